@@ -1,0 +1,202 @@
+Promontory-TLSU design review
+=============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. The plan was then
+fixed, and the specification carries the fixes. Bench runs are named by
+their ``+test=NAME`` argument of ``tb/tlsu_tb.sv``, and run records are kept
+in ``runs/``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A row-linear RGBA8 store fed a two-entry W skid buffer. A pull at
+       edge 0 landed at edge 3 and freed its entry at edge 4, so stores ran
+       at half a beat per cycle (256 cycles a tile). With no reservation, a
+       low ``m_axi_wready`` with three beats in flight lost one, and a beat
+       shared by two slices went out half zero when blend reads delayed one
+       slice.
+     - high
+     - Slices report ready shares. The top pulls a beat only when every
+       contributing slice holds its share and a write data FIFO of at least
+       six beats has room for every beat in flight.
+     - ``+test=stalls`` (random ``m_axi_wready`` stalls, blend reads
+       holding one slice's bank, every beat checked), ``+test=blend``, and
+       the store streams of ``+test=workload``
+   * - 2
+     - In address order a Morton RGBA8 tile sent beats 0, 1, 4 and 5 to
+       slice 0, eight rows within six beats, so the fourth beat waited for
+       credits. A cycle model gave 168 to 184 cycles a tile at 6 staging
+       rows and 210 at 4. The bench ran row-linear tiles only, and its blend
+       agent aimed at the slices of the beat at the pins, whose bank writes
+       come later, so it never met a copy.
+     - high
+     - Morton and compressed tiles move in bursts of one 4x4 block per
+       slice, stepping through the slices. The workload adds Morton tiles
+       and a 64-cycle L2, and its blend agent aims at the banks that a copy
+       accesses when the request arrives. ``STAGE_ROWS`` is chosen among
+       the depths that meet 160.
+     - ``tile_cycles`` of ``+test=workload`` for row-linear and Morton in
+       both directions, and the ``STAGE_ROWS`` sweep from 4 to 7 in
+       ``runs/``
+   * - 3
+     - With one tile in flight per direction, the next tile's addresses
+       waited for the completion, so a tile cost 128 beats, about eight
+       cycles of our registers and the L2 round trip. 160 cycles held only
+       for a round trip under 25 cycles. In the late drop the CRC pass (32
+       cycles at half the bank cycles) had to end before the first W beat,
+       giving at least 167 cycles.
+     - high
+     - Up to two tiles in flight per direction, the next tile's addresses
+       issued right after the current tile's. The store engine reads the
+       buffer a stage ahead of its write stage, where the drop's CRC pass
+       overlaps the previous write pass.
+     - ``tile_cycles`` of ``+test=workload`` with the 64-cycle L2. In the
+       drop, the same run with signature checking on.
+   * - 4
+     - The functional pins already came to about 1,205 against the
+       roughly 1,150 expected, and a scan input and output per chain would
+       add about 110 pairs. A drop slice crossing a multiple of 300 flops
+       would add a chain per slice and 16 pins to a frozen top.
+     - high
+     - Top chains enter on ``m_axi_rdata[k]`` and leave on
+       ``m_axi_wdata[k]`` under ``test_mode``. Scan costs two pins, and up
+       to 256 chains fit with no pin change.
+     - The scan shift simulation through every chain, at the base and in
+       the drop, and the empty pin comparison of the drop against the base
+   * - 5
+     - No port carried the register clock or its phase, so a neighbour on
+       the wrong core edge launched 943 ps late into a 1,886 ps period. The
+       divider, realigned at the release of ``rst_n``, could move
+       ``clk_reg`` by one core cycle under a live register master. The
+       divider had no reset, so ``clk_reg`` stayed unknown in four-state
+       simulation.
+     - high
+     - The registered output ``clk_reg_phase`` marks each core cycle that
+       ends on a ``clk_reg`` rising edge. ``rst_n`` clears the divider, so
+       ``clk_reg`` stops low during a core reset while the register domain
+       keeps its state. The minimum length of ``s_axil_aresetn`` counts
+       ``clk_reg`` edges.
+     - ``+test=resets`` (a register transfer with a core reset in each of
+       its cycles, each reset alone and both together at their minimum
+       lengths from a random start), ``+test=regs``, and the four-state
+       simulation after each reset
+   * - 6
+     - With ``rst_n`` clearing the AXI4 master while the relay stayed live,
+       the rest of an open W burst was taken from the next store, and stale
+       R beats filled the next load. A register read taken just before the
+       reset lost its response. A blend read in the first cycle after the
+       release met the pipelined reset and got no ``blend_rd_rvalid``.
+     - high
+     - ``rst_n`` is the reset of the AXI4 interface too, shared by the
+       relay, the blend unit and the command source. Tiles in flight are
+       abandoned with no completion. The register domain keeps its state
+       through a core reset. Each reset is pipelined in step with the data,
+       so every port takes an access in the first cycle after its reset.
+     - ``+test=resets`` (each reset alone in mid-traffic, with the bench's
+       agents reset as specified, and an access on every port in the first
+       cycle after each reset)
+   * - 7
+     - An RGBA16F store from slot 0 plane 0 uses planes 0 and 1, and a
+       later RGBA8 load into slot 0 plane 1 did not wait, so memory got
+       RGBA8 bytes as blue and alpha. RGBA16F at plane 3 carried into the
+       slot bit. A store of slot 1 to memory tile T after a load of T had no
+       rule, and AXI does not order reads against writes.
+     - medium
+     - The rules compare the set of planes that each command touches.
+       RGBA16F at plane 3 is illegal and completes with status 1 and no
+       access. A store to a memory tile waits for the last read beat of an
+       earlier load of that tile.
+     - The command ordering model at two commands (Murphi models of
+       ordering and the bank pipeline, section Command ordering model),
+       ``+test=ordering`` (a case for each rule), ``+test=formats``
+       (RGBA16F across two planes) and ``+test=errors`` (the plane 3 case)
+   * - 8
+     - With a 16-byte header first, block k started at A + 16 + 64k, off a
+       beat. A base-plus-delta block then spanned two beats and a raw block
+       three, and block 63 crossed 4 KB.
+     - medium
+     - Block k sits at A + 64k, and the header has its own 64-byte slot
+       at A + 4096.
+     - ``+test=compressed`` (all three modes at every block position,
+       against the model)
+   * - 9
+     - The estimates of 26,000 cells a slice and 17,000 at the top include
+       the late drop. Tuning ``STAGE_ROWS`` to them at the base's first
+       synthesis would drive it to 7, and a die sized from them would put
+       the base near 48% and the final near 51%, not 51% and 55%.
+     - medium
+     - The base targets are about 24,100 cells a slice and 15,700 at the
+       top. ``STAGE_ROWS`` and the die are set against the base, and the
+       final sizes serve the 55% check.
+     - The first-synthesis cell counts and the flat utilization of the
+       first placement, recorded in ``runs/``
+
+Review of the late drop
+-----------------------
+
+A later review worked cases through the design with tile signature skip in
+place. Cases 1 and 4 were fixed in the base design. Cases 2, 3 and 5 are
+answered by rules that the specification states for the drop (section Late
+drop: tile signature skip), to be built with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 32 24
+
+   * - #
+     - Failing case
+     - Status
+     - Covered by
+   * - 1
+     - With the divider cleared by the ``rst_n`` pin, a core reset falling
+       in a cycle whose ``clk_reg_phase`` had announced an edge suppressed
+       that edge. The neighbour counted a register transfer that the unit
+       never took.
+     - Fixed in the design. The phase flop is cleared by the ``rst_n``
+       pin and the divider by ``rst_n`` registered once, so an announced
+       edge always occurs.
+     - ``+test=resets``
+   * - 2
+     - Two close stores to one memory tile. The second read the signature
+       before the first had written its own, compared against a stale
+       signature and skipped wrongly.
+     - Late drop, not built yet. Rule a: a store reads its signature only
+       after every earlier store to the same memory tile or signature entry
+       has its data and signature write responses.
+     - none until the drop is built
+   * - 3
+     - A store cut by a core reset or a write error left a signature that
+       matched the next frame, so the repair store was skipped and memory
+       kept the bad tile.
+     - Late drop, not built yet. Rule b: a reserved invalid signature is
+       written, and its response awaited, before the tile's first data
+       write, and the new signature only after every data response is
+       OKAY.
+     - none until the drop is built
+   * - 4
+     - A compressed load waited for its header before its data reads, so
+       with a 64-cycle L2 a tile of raw blocks took 1 + 64 + 128 = 193
+       cycles.
+     - Fixed in the design. The next tile's header is prefetched with
+       ``m_axi_arid`` 1 while the current tile's data streams.
+     - the all-raw compressed stream of ``+test=workload``
+   * - 5
+     - A blend write to the store's slot and planes between the start of
+       its CRC pass and the end of its write pass put new data in memory
+       under a signature of the old data, so the next frame could skip the
+       tile wrongly.
+     - Late drop, not built yet. Rule c: the tile's signature is then
+       saved as invalid.
+     - none until the drop is built

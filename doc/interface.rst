@@ -1,0 +1,1114 @@
+Promontory-TLSU interface
+=========================
+
+``tlsu_top`` sits beside the blend and load/store cluster, which abuts its
+south edge, relays its L2 traffic and drives its blend, command and register
+ports. All 1,208 signal pins are on that edge. They are placed west to east in
+the order of the port tables below, group after group and row after row, and
+every bus runs in ascending bit order so that it crosses the boundary
+straight. The pin order of the floorplan is generated from these tables, so
+their first column holds the port name exactly as in the RTL and the width
+column the bit count. The design behind the ports is in the Promontory-TLSU
+specification, cited below as the specification.
+
+Every input reaches its first register through no more than a decode, a
+skid buffer's select or the reset qualifier, and every output comes straight
+from a register. The only exception is ``m_axi_wdata``, which passes the
+scan mux after its output register. Stage 0 registers at the pins take
+their valid qualified by the ``rst_n`` pin.
+
+Pin groups and budgets
+----------------------
+
+Delays are the neighbour's share of the clock period at our pins. The share
+left for our own path from pin to first register, or from last register to
+pin, is the period less the delay and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 14 12 12 14
+
+   * - Group (west to east)
+     - Pins
+     - Clock
+     - Input delay
+     - Output delay
+     - Left for us
+   * - AXI4 write
+     - 370
+     - ``clk``
+     - 470 ps
+     - 470 ps
+     - 445 ps
+   * - AXI4 read
+     - 336
+     - ``clk``
+     - 470 ps
+     - 470 ps
+     - 445 ps
+   * - clock and reset
+     - 2
+     - ``clk``
+     - 425 ps (``rst_n``)
+     -
+     - 490 ps
+   * - blend write
+     - 141
+     - ``clk``
+     - 380 ps
+     - 380 ps
+     - 535 ps
+   * - blend read
+     - 141
+     - ``clk``
+     - 380 ps
+     - 380 ps
+     - 535 ps
+   * - command and completion
+     - 102
+     - ``clk``
+     - 425 ps
+     - 425 ps
+     - 490 ps
+   * - AXI4-Lite
+     - 114
+     - ``clk_reg`` (``clk_reg_phase``: ``clk``)
+     - 945 ps
+     - 945 ps (``clk_reg_phase``: 425 ps)
+     - 913 ps (``clk_reg_phase``: 490 ps)
+   * - test
+     - 2
+     - held constant in each mode
+     -
+     -
+     -
+   * - total
+     - 1,208
+     -
+     -
+     -
+     -
+
+``clk_reg`` is the register clock, ``clk`` divided by two inside the unit
+(1,886 ps). The AXI4-Lite ports are timed against it. ``clk_reg_phase`` is a
+core-clock output and takes the command group's budget. ``test_mode`` and
+``scan_en`` are held by case analysis, so they carry no budget. In the shift
+mode the chains on ``m_axi_rdata`` and ``m_axi_wdata`` shift at 10 ns.
+
+Ports
+-----
+
+Directions are seen from ``tlsu_top``. Every port is a scalar or a packed
+vector with bit 0 the least significant.
+
+.. list-table:: AXI4 write (370 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - ``clk``
+     - write address valid
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - ``clk``
+     - write address ready
+   * - ``m_axi_awid``
+     - out
+     - 4
+     - ``clk``
+     - always 0
+   * - ``m_axi_awaddr``
+     - out
+     - 40
+     - ``clk``
+     - byte address of the burst
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - ``clk``
+     - beats less one
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - ``clk``
+     - always 5 (32 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - ``clk``
+     - always 1 (INCR)
+   * - ``m_axi_awlock``
+     - out
+     - 1
+     - ``clk``
+     - always 0
+   * - ``m_axi_awcache``
+     - out
+     - 4
+     - ``clk``
+     - CONFIG awcache
+   * - ``m_axi_awprot``
+     - out
+     - 3
+     - ``clk``
+     - CONFIG awprot
+   * - ``m_axi_awqos``
+     - out
+     - 4
+     - ``clk``
+     - CONFIG awqos
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - ``clk``
+     - write data valid
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - ``clk``
+     - write data ready
+   * - ``m_axi_wdata``
+     - out
+     - 256
+     - ``clk``
+     - write beat (with ``test_mode`` high, bit k is the output of scan
+       chain k)
+   * - ``m_axi_wstrb``
+     - out
+     - 32
+     - ``clk``
+     - always all ones
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of the burst
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - ``clk``
+     - write response valid
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - ``clk``
+     - write response ready
+   * - ``m_axi_bid``
+     - in
+     - 4
+     - ``clk``
+     - write response ID
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - ``clk``
+     - write response, where SLVERR and DECERR are errors
+
+.. list-table:: AXI4 read (336 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_arvalid``
+     - out
+     - 1
+     - ``clk``
+     - read address valid
+   * - ``m_axi_arready``
+     - in
+     - 1
+     - ``clk``
+     - read address ready
+   * - ``m_axi_arid``
+     - out
+     - 4
+     - ``clk``
+     - 0 for data, 1 for a compressed tile's header
+   * - ``m_axi_araddr``
+     - out
+     - 40
+     - ``clk``
+     - byte address of the burst
+   * - ``m_axi_arlen``
+     - out
+     - 8
+     - ``clk``
+     - beats less one
+   * - ``m_axi_arsize``
+     - out
+     - 3
+     - ``clk``
+     - always 5 (32 bytes)
+   * - ``m_axi_arburst``
+     - out
+     - 2
+     - ``clk``
+     - always 1 (INCR)
+   * - ``m_axi_arlock``
+     - out
+     - 1
+     - ``clk``
+     - always 0
+   * - ``m_axi_arcache``
+     - out
+     - 4
+     - ``clk``
+     - CONFIG arcache
+   * - ``m_axi_arprot``
+     - out
+     - 3
+     - ``clk``
+     - CONFIG arprot
+   * - ``m_axi_arqos``
+     - out
+     - 4
+     - ``clk``
+     - CONFIG arqos
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     - ``clk``
+     - read data valid
+   * - ``m_axi_rready``
+     - out
+     - 1
+     - ``clk``
+     - read data ready, low while the target slices lack staging room
+   * - ``m_axi_rid``
+     - in
+     - 4
+     - ``clk``
+     - read data ID, used to route the beat
+   * - ``m_axi_rdata``
+     - in
+     - 256
+     - ``clk``
+     - read beat (with ``test_mode`` high, bit k is the input of scan
+       chain k)
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - ``clk``
+     - read response, where SLVERR and DECERR are errors
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of the burst
+
+.. list-table:: clock and reset (2 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 943 ps in the functional mode, 10 ns in the shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous and active low, which is also the reset of
+       the AXI4 interface, the blend port and the command port
+
+.. list-table:: blend write (141 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``blend_wr_valid``
+     - in
+     - 1
+     - ``clk``
+     - write request valid
+   * - ``blend_wr_ready``
+     - out
+     - 1
+     - ``clk``
+     - write request ready, registered
+   * - ``blend_wr_slot``
+     - in
+     - 1
+     - ``clk``
+     - tile slot
+   * - ``blend_wr_plane``
+     - in
+     - 2
+     - ``clk``
+     - 32-bit plane
+   * - ``blend_wr_quad``
+     - in
+     - 8
+     - ``clk``
+     - quad index ``{qy[3:0], qx[3:0]}``
+   * - ``blend_wr_data``
+     - in
+     - 128
+     - ``clk``
+     - the quad's four pixels in buffer word layout
+
+.. list-table:: blend read (141 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``blend_rd_valid``
+     - in
+     - 1
+     - ``clk``
+     - read request, taken in every cycle it is high
+   * - ``blend_rd_slot``
+     - in
+     - 1
+     - ``clk``
+     - tile slot
+   * - ``blend_rd_plane``
+     - in
+     - 2
+     - ``clk``
+     - 32-bit plane
+   * - ``blend_rd_quad``
+     - in
+     - 8
+     - ``clk``
+     - quad index ``{qy[3:0], qx[3:0]}``
+   * - ``blend_rd_rvalid``
+     - out
+     - 1
+     - ``clk``
+     - read data valid, exactly 6 cycles after the request
+   * - ``blend_rd_rdata``
+     - out
+     - 128
+     - ``clk``
+     - the quad in buffer word layout, undefined while ``blend_rd_rvalid``
+       is low
+
+.. list-table:: command and completion (102 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - command valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     - command ready, registered, high while a queue entry is free
+   * - ``cmd_op``
+     - in
+     - 1
+     - ``clk``
+     - 0 load (memory to buffer), 1 store (buffer to memory)
+   * - ``cmd_slot``
+     - in
+     - 1
+     - ``clk``
+     - tile slot
+   * - ``cmd_plane``
+     - in
+     - 2
+     - ``clk``
+     - first 32-bit plane
+   * - ``cmd_format``
+     - in
+     - 2
+     - ``clk``
+     - 0 RGBA8, 1 RGB10A2, 2 RGB565, 3 RGBA16F
+   * - ``cmd_morton``
+     - in
+     - 1
+     - ``clk``
+     - 1 Morton layout, 0 row-linear (ignored when ``cmd_compressed`` is 1)
+   * - ``cmd_compressed``
+     - in
+     - 1
+     - ``clk``
+     - 1 compressed layout (loads only)
+   * - ``cmd_addr``
+     - in
+     - 40
+     - ``clk``
+     - tile base address A in bytes
+   * - ``cmd_pitch``
+     - in
+     - 16
+     - ``clk``
+     - row pitch in bytes, row-linear only
+   * - ``cmd_tile_id``
+     - in
+     - 16
+     - ``clk``
+     - returned with the completion
+   * - ``cpl_valid``
+     - out
+     - 1
+     - ``clk``
+     - completion valid
+   * - ``cpl_ready``
+     - in
+     - 1
+     - ``clk``
+     - completion ready
+   * - ``cpl_tile_id``
+     - out
+     - 16
+     - ``clk``
+     - the command's ``cmd_tile_id``
+   * - ``cpl_status``
+     - out
+     - 2
+     - ``clk``
+     - 0 okay, 1 illegal command or reserved block mode, 2 bus error,
+       3 skipped (reserved, never returned by the base)
+
+.. list-table:: AXI4-Lite (114 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``clk_reg``
+     - write address valid
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``clk_reg``
+     - write address ready, registered
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``clk_reg``
+     - register byte address, bits [1:0] ignored
+   * - ``s_axil_awprot``
+     - in
+     - 3
+     - ``clk_reg``
+     - ignored
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``clk_reg``
+     - write data valid
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``clk_reg``
+     - write data ready, registered
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``clk_reg``
+     - byte enables, honoured byte by byte
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``clk_reg``
+     - write response valid
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``clk_reg``
+     - write response ready
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``clk_reg``
+     - OKAY, or SLVERR for an unmapped address
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``clk_reg``
+     - read address valid
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``clk_reg``
+     - read address ready, registered
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``clk_reg``
+     - register byte address, bits [1:0] ignored
+   * - ``s_axil_arprot``
+     - in
+     - 3
+     - ``clk_reg``
+     - ignored
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``clk_reg``
+     - read data valid
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``clk_reg``
+     - read data ready
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, 0 with SLVERR
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``clk_reg``
+     - OKAY, or SLVERR for an unmapped address
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - ``clk_reg``
+     - reset of the AXI4-Lite interface and of CONFIG, synchronous, active
+       low
+   * - ``clk_reg_phase``
+     - out
+     - 1
+     - ``clk``
+     - high in exactly the core cycles that end on a ``clk_reg`` rising edge
+
+.. list-table:: test (2 pins)
+   :header-rows: 1
+   :widths: 24 6 6 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - 0 in the functional mode and 1 in the shift mode, where ``clk_reg``
+       is ``clk`` and the chains use ``m_axi_rdata`` and ``m_axi_wdata``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan enable of every flop and test enable of every clock gate,
+       0 in the functional mode and 1 in the shift mode
+
+Handshakes
+----------
+
+The ``cmd_``, ``cpl_`` and ``blend_wr_`` ports follow the AXI valid and ready
+rules, like the two AXI interfaces. A transfer takes place at the rising
+edge of ``clk`` ending a cycle in which valid and ready are both high and
+``rst_n`` is high. The unit takes no transfer in a cycle with ``rst_n`` low,
+and neither does any other party on these ports, because they all share
+``rst_n``. AXI4-Lite transfers take place at ``clk_reg`` rising edges only,
+which end the core cycles marked by ``clk_reg_phase``.
+
+Commands and completions
+------------------------
+
+The command queue holds four commands. Commands leave it in order from the
+head. A legal command goes to the load engine or the store engine, each of
+which holds up to two tiles. The head waits while its engine is full or while
+one of the ordering rules holds it (the specification, section Ordering),
+and the commands behind it wait too. An illegal command (the specification,
+section Alignment and illegal commands) takes no engine entry, touches
+neither memory nor the buffer, and completes with status 1.
+
+Every command gets exactly one completion, which carries its
+``cmd_tile_id``. The rules for completions are:
+
+* Completions of one direction return in command order, illegal commands
+  included. Between loads and stores the order is free.
+* A load completes when its last pixel has been written into the buffer.
+* A store completes when every write response of the tile is back.
+* A tile that saw SLVERR or DECERR on any of its beats or responses runs
+  to its end and completes with status 2. A load that did so leaves its slot
+  planes undefined, and a store that did so leaves its memory tile undefined.
+* A completion queue holds completions while ``cpl_ready`` is low. When it
+  is full, the engines stop.
+
+L2 master
+---------
+
+Every burst has size 5 (32 bytes), INCR type, lock 0 and no more than 8
+beats, and none crosses a 4 KB boundary. Cache, protection and QoS come from
+CONFIG. Writes use ID 0 and all strobes. Reads use ID 0 for tile data and
+ID 1 for the header of a compressed tile. The unit issues the bursts of one
+tile in the order that the specification gives (section Memory layouts),
+and the next tile's bursts right after. The header of the next compressed
+tile may be read while the current tile's data streams. R beats of IDs 0 and
+1 may arrive interleaved in any way that AXI4 allows, and the unit routes
+them by ``m_axi_rid``. W beats follow the order of their AW requests.
+Bursts of up to two tiles per direction can be outstanding.
+
+Registers
+---------
+
+The registers sit in the ``clk_reg`` domain. They are 32 bits wide at byte
+addresses, and every address from 0x020 up is unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 12 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x544C5301
+     - constant
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x00000033
+     - [3:0] arcache, [7:4] awcache, [10:8] arprot, [14:12] awprot,
+       [19:16] arqos, [23:20] awqos, other bits read 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] load engine holds a tile, [1] store engine holds a tile,
+       [2] command queue not empty
+   * - 0x00C
+     - LOAD_COUNT
+     - RO
+     - 0
+     - loads completed with status 0
+   * - 0x010
+     - STORE_COUNT
+     - RO
+     - 0
+     - stores completed with status 0
+   * - 0x014
+     - ERROR_COUNT
+     - RO
+     - 0
+     - completions with status 1 or 2
+   * - 0x018
+     - LAST_ERROR
+     - RO
+     - 0
+     - [15:0] tile ID, [17:16] status of the latest completion with status
+       1 or 2
+   * - 0x01C
+     - CLEAR
+     - WO
+     - 
+     - writing 1 to bit 0 clears the three counters and LAST_ERROR
+
+* CONFIG is the only register-domain state, and only ``s_axil_aresetn``
+  resets it. STATUS, the counters and LAST_ERROR are core-domain state that
+  ``rst_n`` clears.
+* A completion counts in the cycle in which it is handed over
+  (``cpl_valid`` and ``cpl_ready`` high). The counters are 32 bits and wrap.
+* A write to a read-only register, and a read of CLEAR, answers OKAY and
+  does nothing (reads return 0). An unmapped address answers SLVERR, with
+  read data 0.
+* AW and W are taken into holding registers independently. The write is
+  performed at the ``clk_reg`` edge after both are held, and its B response
+  follows. The next write is performed only after that B transfer.
+* Reads are answered in order, one R per AR.
+
+Concurrent requests
+-------------------
+
+This section gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free. A load or store is
+*in flight* from its command transfer to its completion transfer. Two
+commands share a *slot plane* when their slots are equal and their plane sets
+intersect, and share a *memory tile* when their byte ranges overlap (the
+specification, section Ordering, defines both).
+
+Blend port
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Read of a word presented in a later cycle than the transfer of a
+       write to that word
+     - Returns the youngest such write's data, whether or not it has
+       reached the SRAM.
+   * - Read and write transfer of one word in the same cycle
+     - The read returns the data before that write (the youngest write
+       transferred in an earlier cycle, else the SRAM).
+   * - Two writes to one word
+     - They take effect in transfer order. There is one write port, so two
+       writes never meet in one cycle.
+   * - Reads in consecutive cycles
+     - Each returns exactly 6 cycles after its request, so data returns in
+       request order with no back-pressure.
+   * - Write stream against ``blend_wr_ready``
+     - Ready may fall in any cycle. A write waits with valid high, and none
+       is lost or reordered.
+
+Blend port against copies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Blend traffic is not ordered against copies. The unit of old or new data is
+a half word of 64 bits (two pixels of one row of one plane), because a copy
+writes and reads the buffer one stripe row at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Blend read of a slot plane while a load into it is in flight
+     - Each half word returns old or new data. A read presented after the
+       load's completion transfer returns new data.
+   * - Blend write to a slot plane while a load into it is in flight
+     - Each half word ends as the blend write or the load, in free order. A
+       write transferred before the load's command transfer is overwritten
+       by the load, and one transferred after the completion transfer stays.
+   * - Blend read of a slot plane while a store from it is in flight
+     - Exact, because a store does not change the buffer.
+   * - Blend write to a slot plane while a store from it is in flight
+     - Each half word in memory gets old or new data. A write transferred
+       before the store's command transfer reaches memory, and one
+       transferred after the completion transfer does not.
+   * - Blend access to a plane or slot that no copy in flight touches
+     - Exact.
+
+Copies
+~~~~~~
+
+The four ordering rules give the first four rows. Each outcome holds for
+every pair of commands in command order, illegal commands aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Store, then load sharing a slot plane
+     - The store writes the buffer content from before the load (rule 1).
+   * - Load, then store sharing a slot plane
+     - The store writes the loaded data (rule 2).
+   * - Store, then load sharing a memory tile
+     - The load reads the stored data (rule 3).
+   * - Load, then store sharing a memory tile
+     - The load reads the data from before the store (rule 4).
+   * - Two loads sharing a slot plane
+     - After both complete, the later load's data is in the buffer.
+   * - Two stores sharing a memory tile
+     - After both complete, the later store's data is in memory, provided
+       that the L2 keeps the order of writes with one ID, as AXI4 requires.
+   * - Two loads sharing a memory tile, or two stores sharing a slot plane
+     - No interaction.
+   * - Copies sharing neither a slot plane nor a memory tile
+     - They run at once in both directions.
+   * - Completions of a load and a store
+     - The order between directions is free. Within one direction
+       completions follow command order.
+   * - Illegal command among legal ones
+     - Its completion keeps its place among the completions of its
+       direction. It holds no rule against other commands.
+
+Registers against copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONFIG reaches the AXI4 master, and the counters reach the register file,
+through a pipeline across the strip. Register accesses that meet copies are
+therefore exact only outside a window of 4 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - CONFIG write while tiles are in flight
+     - A burst whose address valid first rises 4 or more core cycles after
+       ``s_axil_bvalid`` rises carries the new value, and one issued before
+       the write's AW and W are both taken carries the old value. In
+       between it is free, and one tile can carry both.
+   * - CLEAR write while completions are handed over
+     - A completion handed over 4 or more core cycles after
+       ``s_axil_bvalid`` rises is counted from zero, and one handed over
+       before the AW and W transfers is cleared. In between it is free.
+   * - Counter or LAST_ERROR read while completions are handed over
+     - The value counts every completion handed over 4 or more core cycles
+       before the AR transfer and none handed over after the first cycle of
+       ``s_axil_rvalid``. In between it is free.
+   * - STATUS read while tiles run
+     - The state of one core cycle from 4 core cycles before the AR
+       transfer to the first cycle of ``s_axil_rvalid``.
+   * - Read and write of CONFIG
+     - A read whose AR transfer follows the write's B transfer returns the
+       new value. A read whose AR transfer precedes the write's AW and W
+       transfers returns the old value. In between it is free.
+
+Resets
+~~~~~~
+
+A reset length and the cycles below are counted as the specification gives
+them (section Clocks and resets). Let cycle r be the first core cycle with
+``rst_n`` high after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` alone in mid-traffic
+     - Queued commands, tiles in flight and completions not yet handed
+       over are dropped, with no completion. Memory that an abandoned store
+       was writing may hold old and new data, and slot planes that an
+       abandoned load was writing are undefined. Blend writes transferred
+       before the reset may or may not reach the buffer. The rest of the
+       buffer keeps its content. Blend reads whose data falls due during
+       the reset return nothing. STATUS, the counters and LAST_ERROR read
+       0 afterwards.
+   * - Outputs during ``rst_n`` low
+     - In the first cycle of the reset the registered outputs still show
+       what was registered before it. From the second cycle on,
+       ``cmd_ready``, ``blend_wr_ready``, ``m_axi_rready``,
+       ``m_axi_bready``, every ``m_axi_*valid``, ``cpl_valid`` and
+       ``blend_rd_rvalid`` are low, as is ``clk_reg_phase``.
+   * - Register domain during ``rst_n`` low
+     - ``clk_reg`` stops low, so no AXI4-Lite transfer takes place. The
+       interface and CONFIG keep their state and go on when the reset ends.
+   * - ``s_axil_aresetn`` alone in mid-traffic
+     - AXI4-Lite transfers in progress are dropped with no response, and
+       CONFIG returns to 0x00000033. Copies and blend traffic go on. A
+       burst issued during the reset, or within 4 core cycles after it
+       ends, may carry the old or the reset CONFIG. The counters keep
+       counting.
+   * - AXI4-Lite outputs during ``s_axil_aresetn`` low
+     - From the ``clk_reg`` cycle after the first edge that samples it low,
+       the AXI4-Lite readies and valids are low.
+   * - Both resets
+     - Both outcomes above. ``s_axil_aresetn`` is sampled only at ``clk_reg``
+       edges, which run only while ``rst_n`` is high, so it must stay low
+       for three ``clk_reg`` rising edges after ``rst_n`` rises.
+   * - First access after ``rst_n``
+     - A blend read presented in cycle r or later is taken and returns 6
+       cycles later. ``cmd_ready`` and ``blend_wr_ready`` are high in cycle
+       r+1, so a command or blend write presented from cycle r on is taken
+       in cycle r+1. The first ``clk_reg`` rising edge ends cycle r+1, with
+       ``clk_reg_phase`` high in that cycle.
+   * - First access after ``s_axil_aresetn``
+     - Let e be the first ``clk_reg`` edge that samples it high. The
+       readies are high in the ``clk_reg`` cycle after e, so a transfer
+       presented from e on is taken at the next edge.
+   * - Core reset during a register transfer
+     - Every ``clk_reg`` edge announced by ``clk_reg_phase`` occurs, even
+       when ``rst_n`` falls in the announcing cycle, and no edge occurs
+       unannounced. A transfer that the neighbour counts at an announced
+       edge is therefore taken by the unit. The transfer then pauses with
+       the clock and completes after the reset. A counter read that spans
+       the reset may return the value before or after the reset.
+
+Slice ports
+-----------
+
+``tlsu_slice`` is hardened and placed eight times. Every slice input and
+output is registered inside the slice, and the top drives every slice input
+from a register, so each boundary path is one flop-to-flop cycle. Latencies
+count cycles at the slice pins (a signal at the pins in cycle u, the answer
+at the pins in cycle u+n).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 16 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - from a top register (``rst_n`` one cycle late)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable
+   * - ``scan_in``
+     - in
+     - SLICE_CHAINS
+     - chain inputs, unread in the RTL and stitched later
+   * - ``scan_out``
+     - out
+     - SLICE_CHAINS
+     - chain outputs, 0 in the RTL and stitched later
+   * - ``ld_valid``
+     - in
+     - 1
+     - a beat share for this slice
+   * - ``ld_data``
+     - in
+     - 256
+     - the beat, broadcast to all slices
+   * - ``ld_format``
+     - in
+     - 2
+     - format code
+   * - ``ld_kind``
+     - in
+     - 2
+     - 0 row-linear, 1 Morton, 2 compressed block
+   * - ``ld_block_mode``
+     - in
+     - 2
+     - compressed: 0 constant, 1 base-plus-delta, 2 raw
+   * - ``ld_slot``
+     - in
+     - 1
+     - tile slot
+   * - ``ld_plane``
+     - in
+     - 2
+     - first plane
+   * - ``ld_row``
+     - in
+     - 5
+     - first stripe row that the beat carries
+   * - ``ld_lane``
+     - in
+     - 2
+     - row-linear: this slice's 128-bit half (32 b) or 64-bit quarter
+       (16 b) of the beat
+   * - ``ld_part``
+     - in
+     - 1
+     - quad column ``qx[0]`` (Morton 64 b) or beat 0 or 1 (raw compressed)
+   * - ``ld_credit``
+     - out
+     - 2
+     - staging entries freed this cycle (0 to 2), freed in order
+   * - ``st_setup_valid``
+     - in
+     - 1
+     - a store tile (every slice gets every setup)
+   * - ``st_format``
+     - in
+     - 2
+     - format code
+   * - ``st_morton``
+     - in
+     - 1
+     - Morton order
+   * - ``st_slot``
+     - in
+     - 1
+     - tile slot
+   * - ``st_plane``
+     - in
+     - 2
+     - first plane
+   * - ``st_share``
+     - out
+     - 1
+     - one more beat share became ready this cycle
+   * - ``st_pull``
+     - in
+     - 1
+     - take the oldest ready share
+   * - ``st_valid``
+     - out
+     - 1
+     - share data on ``st_data``, 2 cycles after ``st_pull``
+   * - ``st_data``
+     - out
+     - 256
+     - the share in its beat lanes, zero elsewhere and while ``st_valid``
+       is low
+   * - ``bl_rd_valid``
+     - in
+     - 1
+     - blend read
+   * - ``bl_rd_bank``
+     - in
+     - 1
+     - ``qx[0]``
+   * - ``bl_rd_addr``
+     - in
+     - 7
+     - ``{slot, plane, qy}``
+   * - ``bl_rd_rvalid``
+     - out
+     - 1
+     - 3 cycles after ``bl_rd_valid`` (input register, SRAM, output
+       register)
+   * - ``bl_rd_data``
+     - out
+     - 128
+     - the word, zero while ``bl_rd_rvalid`` is low
+   * - ``bl_wr_valid``
+     - in
+     - 1
+     - blend write
+   * - ``bl_wr_bank``
+     - in
+     - 1
+     - ``qx[0]``
+   * - ``bl_wr_addr``
+     - in
+     - 7
+     - ``{slot, plane, qy}``
+   * - ``bl_wr_data``
+     - in
+     - 128
+     - the word
+   * - ``bl_wr_free``
+     - out
+     - 2
+     - per bank, a queue entry drained this cycle

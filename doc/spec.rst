@@ -1,0 +1,906 @@
+Promontory-TLSU specification
+=============================
+
+Promontory-TLSU is the tile-memory load/store unit of a mobile GPU shader
+core, one per core. It copies 32x32 tiles between system memory and the
+core's 32 KB tile buffer, and it serves the blend unit's quad reads and
+writes into that buffer. We build it in ASAP7 at 1.06 GHz (943 ps). The
+ports, the register map and the outcome of every pair of requests that can
+meet are in the Promontory-TLSU interface document. This document gives the
+design and every rule behind those ports.
+
+Design
+------
+
+The unit has two levels. ``tlsu_top`` holds the shared logic in a strip along
+the south edge, and ``tlsu_slice`` is hardened and placed eight times
+(``u_slice_0`` to ``u_slice_7``) above it.
+
+The top holds:
+
+* the AXI4 master to the L2 (40-bit address, 4-bit ID, 256-bit data), with
+  a registered skid buffer on every channel
+* the command queue (four entries) and the tile sequencer, whose load engine
+  runs on the read channel and store engine on the write channel at the same
+  time, each with up to two tiles, and which returns one completion per tile
+* the distribution path, which registers each read beat and broadcasts it to
+  every slice with a valid per slice and a lane select, under credits per
+  slice
+* the gather path, an OR tree of the slices' 256-bit outputs (each zero when
+  not valid) into the gather register and the write data FIFO ahead of the W
+  channel
+* the blend router, which registers blend requests, steers them to a slice,
+  and ORs the slices' read data back
+* the AXI4-Lite register file on the register clock
+* the clock divider (``tlsu_clock_divider``), the clock gates
+  (``tlsu_clock_gate``) and the reset pipeline
+
+Each slice owns a stripe of four pixel columns of both tile slots and holds:
+
+* load staging with the decompressor, the unpacker and the row-to-quad
+  assembly
+* store staging with the quad-to-row split, the packer and the beat
+  assembly
+* one arbiter per bank
+* one blend write queue per bank
+* four ``tlsu_sram`` wrappers, each around one ``fakeram7_128x64`` macro
+
+A load issues read bursts, takes each beat into the distribution register
+and hands the slices their shares. Each slice unpacks or decodes its share
+into staging rows and writes them into its banks. A store runs the other way.
+Each slice reads its stripe row by row into store staging and packs beat
+shares, and the top pulls every share of a beat at once, ORs them into one
+beat and queues it for the W channel. Blend requests cross the strip to one
+slice, access one bank, and their data crosses back.
+
+The package ``tlsu_pkg`` holds the sizes and codes that every module uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``STAGE_ROWS``
+     - 6
+     - staging entries per slice and direction (section Sizes)
+   * - ``BLEND_QUEUE_DEPTH``
+     - 4
+     - blend write queue entries per bank
+   * - ``SLICES``
+     - 8
+     - slices
+   * - ``SLICE_CHAINS``
+     - 20
+     - scan chains per slice
+   * - ``TOP_CHAINS``
+     - 24
+     - scan chains of the top's own flops
+   * - ``SCAN_CHAINS``
+     - 184
+     - ``SLICES * SLICE_CHAINS + TOP_CHAINS``
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Clock
+     - Source
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - port
+     - 943 ps
+     - 10 ns
+   * - ``clk_reg``
+     - output of the test mux in ``u_clock_divider``
+     - 1,886 ps, ``clk`` divided by 2
+     - ``clk``
+
+``clk_reg`` is generated on the output of the divider's test mux, never on the
+divider flop, and in the shift mode the mux passes ``clk`` so that every chain
+shifts on one clock. The two clocks are synchronous, and nothing in the unit
+is asynchronous, so it has no synchronizers and no crossings. The modes are
+``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1), and
+the constraints hold both pins by case analysis.
+
+Register clock and its phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider flop ``div_q`` toggles in every core cycle while it runs, and
+``clk_reg`` rises when ``div_q`` goes from 0 to 1. Two flops see the reset:
+
+* The divider is cleared by ``rst_n`` registered once (``rst_q``), so
+  ``div_q`` is forced to 0 from the cycle after ``rst_q`` is low.
+* The phase flop is cleared by the ``rst_n`` pin itself. Its input is
+  ``rst_n & ~div_next``, where ``div_next`` is the divider's next value, and
+  its output is the port ``clk_reg_phase``.
+
+In cycle c, ``clk_reg`` rises at the end of the cycle exactly when
+``div_q`` is 0 and ``rst_q`` is 1, and ``rst_q`` in cycle c is the pin in
+cycle c-1. ``clk_reg_phase`` in cycle c equals ``rst_n`` in cycle c-1 and
+the inverse of ``div_q`` in cycle c. Both conditions are the same, so
+``clk_reg_phase`` is high in exactly the core cycles that end on a
+``clk_reg`` rising edge. An edge already announced always occurs, even when
+``rst_n`` falls in the announcing cycle, and no edge occurs unannounced.
+Had the divider been cleared by the pin, a reset falling in an announcing
+cycle would have suppressed an edge that the neighbour had already counted.
+
+During a core reset ``clk_reg`` makes at most one more rising edge, at the
+end of the first cycle with ``rst_n`` low, and it is low from the end of the
+second. If cycle r is the first with ``rst_n`` high again, the first edge
+ends cycle r+1, with ``clk_reg_phase`` high in that cycle.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low.
+
+* ``rst_n`` is the core reset and the reset of the AXI4 interface. The L2
+  relay, the blend unit and the command source share it. It clears every
+  core-domain flop (command and completion queues, engines, credits, blend
+  write queues, STATUS, counters and LAST_ERROR) and the divider, but not the
+  SRAM contents.
+* ``s_axil_aresetn`` resets the AXI4-Lite interface and CONFIG. It is sampled
+  at ``clk_reg`` rising edges.
+* The register domain keeps its state through a core reset, because its
+  clock stops low. A register transfer in progress pauses and goes on after
+  the reset.
+* Tiles in flight at a core reset are abandoned with no completion, and the
+  memory that they were writing may hold old and new data. The relay is
+  reset too, so no beat or response of an abandoned burst arrives afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 8 core cycles low
+   * - ``s_axil_aresetn``
+     - low across 3 ``clk_reg`` rising edges, which occur only while
+       ``rst_n`` is high
+
+Each reset is pipelined before its wide fanout, in step with the data. A
+pipeline stage k takes ``rst_n`` delayed by k core cycles, so a request that
+enters in the first cycle after the reset flows through behind the reset
+and is not cleared by it. The stage 0 registers at the pins qualify their
+valid with the ``rst_n`` pin. The valid and ready output registers take the
+pin as well, so they are low from the second cycle of a reset. The slice's
+``rst_n`` pin is driven by a top register (one cycle late), and the slice
+registers it again for its deeper stages. No stage takes the reset more than
+7 cycles late.
+
+The length of 8 follows from those stages. With 8 cycles, every stage is in
+reset at once in at least one cycle, the divider's clear (one cycle late) is
+covered, and every request taken before the reset leaves its pipeline while
+``rst_n`` is still low, because the longest paths (a blend read from pin to
+pin, and a store beat from its pull to the W pins) take 6 cycles. So nothing taken before the
+reset appears after it.
+
+``s_axil_aresetn`` works the same way in the register domain. The AXI4-Lite
+valid and ready registers take the pin, so they are low from the
+``clk_reg`` cycle after the first edge that samples it low. The rest of the
+domain (CONFIG and the holding registers) may take a copy registered once,
+which clears it by the second edge. The third edge of the minimum length is
+a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core domain is cleared and ``clk_reg`` stops low. The register
+       domain keeps its state and resumes with the first announced edge.
+   * - ``s_axil_aresetn`` alone
+     - The AXI4-Lite interface and CONFIG are cleared. Copies and blend
+       traffic go on.
+   * - Both
+     - Both effects. ``s_axil_aresetn`` must stay low until three
+       ``clk_reg`` edges have occurred after ``rst_n`` rises, since no edge
+       samples it before.
+
+The outcome at each port, in mid-traffic and in the first cycles after each
+reset, is given in the interface document, section Concurrent requests.
+
+Tile buffer
+-----------
+
+The buffer holds two tile slots of 32x32 pixels, each of four 32-bit planes.
+A 64-bit format takes two adjacent planes. The size follows from both
+sides:
+
+* 2 slots x 4 planes x 32 x 32 pixels x 4 bytes = 32 KB
+* 8 slices x 4 macros x 128 words x 64 bits = 262,144 bits = 32 KB
+
+Slice s holds the columns 4s to 4s+3 of both slots. A buffer word is one 2x2
+quad of one plane, 128 bits. For pixel (x, y) the quad column is
+``qx = x >> 1`` and the quad row ``qy = y >> 1``, and the quad index at the
+blend port is ``{qy[3:0], qx[3:0]}``. Then:
+
+* the slice is ``qx[3:1]`` and the bank inside it is ``qx[0]``
+* the word address inside the bank is ``{slot, plane[1:0], qy[3:0]}``
+  (7 bits, 128 words)
+* a bank is two macros side by side, the low macro holding bits 63:0 and
+  the high macro bits 127:64
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Word bits
+     - Pixel
+     - Macro
+   * - 31:0
+     - (2qx, 2qy)
+     - low
+   * - 63:32
+     - (2qx+1, 2qy)
+     - low
+   * - 95:64
+     - (2qx, 2qy+1)
+     - high
+   * - 127:96
+     - (2qx+1, 2qy+1)
+     - high
+
+The low macro holds the even row and the high macro the odd row, so a write
+of one stripe row enables one macro alone. Stripe row y goes to macro
+``y[0]`` of both banks, bank 0 taking stripe columns 0 and 1 and bank 1
+columns 2 and 3. A pixel row of a stripe therefore lands in both banks, and
+blend traffic spreads over both.
+
+Formats and conversions
+-----------------------
+
+Every buffer pixel is 32 bits. In memory, pixel i of a beat occupies bits
+``[i*bpp +: bpp]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 56
+
+   * - Code
+     - Format
+     - Bits in memory
+     - Planes
+     - Conversion
+   * - 0
+     - RGBA8
+     - 32
+     - 1
+     - none, with R [7:0], G [15:8], B [23:16], A [31:24]
+   * - 1
+     - RGB10A2
+     - 32
+     - 1
+     - none, stored as it is
+   * - 2
+     - RGB565
+     - 16
+     - 1
+     - to RGBA8 on load and back on store, with R [15:11], G [10:5],
+       B [4:0] in memory
+   * - 3
+     - RGBA16F
+     - 64
+     - 2
+     - none, with R [15:0], G [31:16], B [47:32], A [63:48], bits 31:0 in
+       the named plane p and bits 63:32 in plane p+1
+
+RGB565 is unpacked by bit replication with alpha at 1.0:
+
+* ``R8 = {R5, R5[4:2]}``, ``G8 = {G6, G6[5:4]}``, ``B8 = {B5, B5[4:2]}``,
+  ``A8 = 8'hFF``
+
+It is packed with rounding to nearest, and alpha is dropped:
+
+* ``R5 = round(R8 * 31 / 255)``, ``G6 = round(G8 * 63 / 255)``,
+  ``B5 = round(B8 * 31 / 255)``
+
+No ties occur, because ``2 * v * M`` is even and ``255 * (2k + 1)`` is odd.
+The exact integer form, for M of 31 or 63, is
+``round(v * M / 255) = (t + 1 + (t >> 8)) >> 8`` with ``t = v * M + 127``.
+It matches the rounded quotient for every v from 0 to 255.
+
+Memory layouts
+--------------
+
+A command gives the tile's base address A (``cmd_addr``), and bpp is the
+format's bits in memory. A row of the tile takes ``R = 32 * bpp / 8`` bytes
+(64, 128 or 256). Every burst is a whole number of 32-byte beats.
+
+Row-linear
+~~~~~~~~~~
+
+Row y starts at ``A + y * pitch`` and holds its 32 pixels in x order. Each
+row is one burst, issued for y from 0 to 31. Beat j of a row holds pixels
+16j to 16j+15 (16 bits), 8j to 8j+7 (32 bits) or 4j to 4j+3 (64 bits).
+
+Morton
+~~~~~~
+
+The tile is contiguous from A in Morton order over 32x32, the index
+interleaving the bits of y and x with x in bit 0. Inside a 4x4 block the
+pixel order is ``m = {y[1], x[1], y[0], x[0]}``. Each 4x4 block is one
+burst. Block (bx, by) starts at ``A + morton6(bx, by) * 16 * bpp / 8``, where
+``morton6 = {by[2], bx[2], by[1], bx[1], by[0], bx[0]}``. The bursts are
+issued for by from 0 to 7 and, inside, for bx from 0 to 7, so consecutive
+bursts step through the slices. In address order, a 32-bit tile would send
+beats 0, 1, 4 and 5 to slice 0, eight rows within six beats.
+
+Compressed
+~~~~~~~~~~
+
+Compressed tiles are loads only, in a 32-bit format. Block k = 8 by + bx has
+a 64-byte slot at ``A + 64k``, and the header has its own 64-byte slot at
+``A + 4096``, so every slot starts on a beat and none crosses 4 KB. Bits
+``[2k+1:2k]`` of the header's first 128 bits are block k's mode. The header
+is read as one beat with ID 1, and then the blocks are read with ID 0 for k
+from 0 to 63, which steps through the slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 68
+
+   * - Mode
+     - Name
+     - Beats
+     - Content of the block's slot
+   * - 0
+     - constant
+     - 1
+     - bits 31:0 are the colour of all 16 pixels
+   * - 1
+     - base-plus-delta
+     - 1
+     - Bits 31:0 are the base. For pixel p = 4 row + column of the block
+       and byte lane c, a 3-bit signed delta sits at bits
+       ``[32 + 3 * (4p + c) +: 3]``, and the pixel byte is the base byte
+       plus the delta modulo 256. Bits 255:224 are ignored.
+   * - 2
+     - raw
+     - 2
+     - 16 pixels in raster order inside the block, beat 0 rows 0 and 1,
+       beat 1 rows 2 and 3
+   * - 3
+     - reserved
+     - 0
+     - the tile completes with status 1 after the header read, and no
+       block is read and nothing written
+
+Bursts
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Burst
+     - 16 bits
+     - 32 bits
+     - 64 bits
+     - Bursts per tile
+   * - row-linear row
+     - 2 beats
+     - 4 beats
+     - 8 beats
+     - 32
+   * - Morton block
+     - 1 beat
+     - 2 beats
+     - 4 beats
+     - 64
+   * - compressed header
+     -
+     - 1 beat
+     -
+     - 1
+   * - compressed block
+     -
+     - 1 or 2 beats
+     -
+     - 64
+
+A 32-bit tile is therefore 128 beats, a 16-bit tile 64 and a 64-bit tile
+256. A compressed tile is 65 to 129 beats.
+
+Alignment and illegal commands
+------------------------------
+
+The alignment keeps every burst inside one aligned block of its own size,
+so none crosses 4 KB.
+
+* Row-linear: A and ``cmd_pitch`` are multiples of R. A pitch of 0 is legal,
+  and every row then uses the same memory row.
+* Morton: A is a multiple of ``16 * bpp / 8`` (32, 64 or 128 bytes).
+* Compressed: A is a multiple of 64.
+
+A command is illegal when it breaks an alignment, is a compressed store, is
+compressed with format 2 or 3, or has format 3 with plane 3. An illegal
+command completes with status 1 and touches neither memory nor the buffer.
+``cmd_morton`` and ``cmd_pitch`` are ignored for a compressed tile, and
+``cmd_pitch`` for a Morton tile. Ranges that wrap past the top of the 40-bit
+address space are outside this specification.
+
+Copy flow
+---------
+
+Each engine holds up to two tiles. The next tile's addresses issue as soon
+as the current tile's last ones have, subject to the ordering rules, so the
+L2 round trip is hidden behind the current tile's data.
+
+Loads
+~~~~~
+
+A staging entry is four 32-bit pixels of one plane (128 bits), one stripe row
+of one plane. Each slice has ``STAGE_ROWS`` entries per direction. The top
+counts credits per slice, takes a read beat only while every slice that it
+feeds holds credits for all of its entries, and takes the credits back from
+``ld_credit``. A beat at the R pins in cycle t is registered at the end of
+t and again in the distribution register at the end of t+1. It is at the
+slice pins in t+2 and written into staging at the end of t+3, so its first
+bank write can take place in t+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 12 44
+
+   * - Kind
+     - Format
+     - Slices per beat
+     - Entries per slice
+     - Placement
+   * - row-linear
+     - 16 b
+     - 4
+     - 1
+     - ``ld_lane`` = slice % 4, 64 bits each
+   * - row-linear
+     - 32 b
+     - 2
+     - 1
+     - ``ld_lane`` = slice % 2, 128 bits each
+   * - row-linear
+     - 64 b
+     - 1
+     - 2
+     - four pixels, two planes
+   * - Morton
+     - 16 b
+     - 1
+     - 4
+     - the whole block
+   * - Morton
+     - 32 b
+     - 1
+     - 2
+     - rows 2h and 2h+1 of the block, ``ld_row`` = 4 by + 2h
+   * - Morton
+     - 64 b
+     - 1
+     - 2
+     - quad q, ``ld_row`` = 4 by + 2 (q >> 1), ``ld_part`` = q & 1, two
+       planes
+   * - compressed
+     - constant or base-plus-delta
+     - 1
+     - 4
+     - the decoded block
+   * - compressed
+     - raw
+     - 1
+     - 2 per beat
+     - ``ld_row`` = 4 by + 2h, ``ld_part`` = h
+
+A decoded 4x4 block needs four entries, which sets the floor of
+``STAGE_ROWS``.
+
+Stores
+~~~~~~
+
+Every slice reads its stripe in row order, y from 0 to 31, whatever the
+memory order, and builds beat shares in the order in which the top pulls
+them. ``st_share`` counts each share that becomes ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 56
+
+   * - Kind
+     - Format
+     - Slices per beat
+     - Share
+   * - row-linear
+     - 16 b
+     - 4
+     - one row, 64 bits in lane slice % 4
+   * - row-linear
+     - 32 b
+     - 2
+     - one row, 128 bits in lane slice % 2
+   * - row-linear
+     - 64 b
+     - 1
+     - one row, 256 bits, both planes
+   * - Morton
+     - 16 b
+     - 1
+     - one block
+   * - Morton
+     - 32 b
+     - 1
+     - two rows of the block in Morton order
+   * - Morton
+     - 64 b
+     - 1
+     - one quad, two planes
+
+Row-linear beats go row by row, and a row's beats take the slices from west
+to east. Morton beats go block by block in the load order. The top pulls a
+beat only when every slice that contributes to it holds a ready share and
+the write data FIFO has room for every beat in flight. A beat is therefore
+never split, and a low ``m_axi_wready`` never loses one.
+
+The FIFO depth follows from the loop between a pull and the moment its
+FIFO entry is free again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - c
+     - The pull is decided, an entry is reserved, and ``st_pull`` is
+       registered.
+   * - c+1
+     - ``st_pull`` is at the slice pins and enters the slice input register.
+   * - c+2
+     - The share is read from staging into the slice output register.
+   * - c+3
+     - ``st_data`` is at the slice pins, and the OR of eight slices enters
+       the gather register.
+   * - c+4
+     - The gather register is written into the FIFO.
+   * - c+5
+     - The beat moves from the FIFO into the W output register, and the
+       entry is freed.
+   * - c+6
+     - The beat is on the W pins, and the pull logic sees the free entry.
+
+Each entry is held from cycle c to c+5, six cycles, so one pull per cycle
+needs at least six entries. A FIFO of six beats is the smallest that lets
+stores run at one beat per cycle. A slice refills a staging entry from its
+banks from cycle c+3 at the earliest.
+
+Compressed loads and the header prefetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block modes set the burst lengths, so a tile's data reads cannot start
+before its header is back. With the L2 answering after 64 cycles, a tile of
+raw blocks would cost 1 + 64 + 128 = 193 cycles (header beat, round trip,
+data beats). The load engine therefore reads the next compressed tile's
+header with ID 1 while the current tile's data streams with ID 0, and the
+data reads of the next tile follow the current ones at once.
+
+Blend port
+----------
+
+Blend read
+~~~~~~~~~~
+
+A read presented in cycle t returns in cycle t+6. The latency is fixed and
+has no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Loaded at the end of
+     - Register
+   * - t
+     - top input register beside the blend pins, with a valid per slice
+       decoded from ``blend_rd_quad[3:1]``
+   * - t+1
+     - slice input register
+   * - t+2
+     - SRAM address and control, with the bank's grant and address mux
+       settling in this cycle
+   * - t+3
+     - slice output register, holding the SRAM data or a queued write
+   * - t+4
+     - top gather register after the OR of eight slices
+   * - t+5
+     - top output register beside the pins
+
+Both long trips, from the strip to the far slice and back, get one full
+cycle each, and no stage is spare.
+
+Blend write
+~~~~~~~~~~~
+
+A write enters its bank's queue in the slice, at the SRAM stage (the end
+of t+2 for a write transferred in cycle t), and drains in a later cycle with
+no blend read on that bank. The top keeps a credit counter per bank (16
+banks, ``BLEND_QUEUE_DEPTH`` each), and the slice returns a credit on
+``bl_wr_free`` for each drained entry. ``blend_wr_ready`` is registered, and
+the top lowers it unless every bank holds credits for every write that can
+still be taken before ready falls. The top chooses that threshold from its
+own latencies.
+
+Each bank grants one access per cycle, in this priority:
+
+1. a blend read
+2. the oldest queued blend write
+3. a copy access, a load write or a store read, alternating when both
+   wait.
+
+A copy therefore reaches a bank only when the bank's queue is empty. A blend
+read compares its address with its bank's queue at the SRAM stage and takes
+the youngest matching entry in place of the SRAM data. A write transferred
+in cycle t is in the queue from the end of t+2, so a read presented in t+1
+or later sees it, and one presented in t does not. Writes to one word drain
+in transfer order. The outcomes at the ports are in the interface document,
+section Concurrent requests.
+
+Ordering
+--------
+
+The sequencer orders copies against each other. Two sets are compared:
+
+* The plane set of a command is ``{plane}``, or ``{plane, plane+1}`` for
+  RGBA16F, in its slot. Two commands share a slot plane when their slots are
+  equal and their plane sets intersect.
+* The memory range of a command is ``A`` to ``A + 31 * pitch + R - 1``
+  (row-linear), ``A`` to ``A + 1024 * bpp / 8 - 1`` (Morton) or ``A`` to
+  ``A + 4159`` (compressed). Two commands share a memory tile when their
+  ranges overlap.
+
+The rules, each against every earlier command:
+
+1. A load waits until every earlier store sharing a slot plane has read its
+   last word from the buffer.
+2. A store waits until every earlier load sharing a slot plane has
+   completed.
+3. A load waits for the write responses of every earlier store sharing a
+   memory tile.
+4. A store waits for the last read beat of every earlier load sharing a
+   memory tile.
+
+The head of the command queue waits while a rule holds it, and so do the
+commands behind it. Loads write the buffer in command order and stores
+issue their writes in command order with one ID. Blend traffic is not
+ordered against copies. These rules and the bank pipeline are checked in
+Murphi before their RTL is written, as the note Murphi models of ordering
+and the bank pipeline describes.
+
+Throughput
+----------
+
+A 32-bit tile is 32 x 32 x 4 bytes = 4,096 bytes, or 128 beats of 32
+bytes. At one beat per cycle the channel needs 128 cycles. The target is one
+completion every 160 cycles in each direction, loads and stores at once,
+while blend traffic holds half of the cycles of the banks that the copies
+use.
+
+The bank budget of a 32-bit tile per direction:
+
+* the slice's stripe of one plane is 32 rows, and a load writes each row
+  into one macro of both banks, so each bank takes 32 load cycles
+* a store reads its stripe row by row, so each bank takes 32 store cycles
+* blend holds half the bank's cycles, 80 of 160
+
+That is 80 + 32 + 32 = 144 of 160 cycles per bank, with 16 to spare. The
+blend port carries at most one read and one write per cycle, two bank
+accesses, not the eight that half of 16 banks would take, so the workload
+aims them at the banks that the copies use.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench (``+test=workload``) measures the target
+and gives the activity for power.
+
+* It runs RGBA8 tiles in row-linear and Morton order, loads and stores at
+  once, and a stream of compressed loads whose blocks are all raw.
+* Its L2 model answers every read 64 cycles after the address.
+* Its blend agent issues one read and one write in every cycle. Each is
+  aimed at a bank that a copy will access in the cycle when the request
+  reaches the bank.
+
+The agent aims by these latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Bank access
+   * - blend request at the pins in cycle t
+     - cycle t+2
+   * - load beat at the R pins in cycle t
+     - its first bank write in cycle t+4 or later
+   * - store pull decided in cycle c (beat on the W pins from c+6)
+     - refill read of the same slices from cycle c+3
+
+With the W channel not stalled, a pull reaches the W pins 6 cycles later, so
+a request presented in cycle t aims at the slices of the store beat that
+will be on the W pins in cycle t+5.
+
+It prints two figures:
+
+* ``FIGURE tile_cycles N`` is the mean interval between completions of the
+  slowest stream (direction and order) after its first two tiles. It must
+  be 160 or less.
+* ``FIGURE blend_read_cycles N`` is the longest blend read latency seen. It
+  must be 6.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Chains hold at most 300 flops and never leave
+their partition. There are ``SCAN_CHAINS`` = 184 chains.
+
+* Slice s brings its ``SLICE_CHAINS`` chains to its own ``scan_in`` and
+  ``scan_out`` pins. Its chain c is top chain ``s * SLICE_CHAINS + c``
+  (chains 0 to 159).
+* The top's own chains are ``8 * SLICE_CHAINS + j`` for j below
+  ``TOP_CHAINS`` (chains 160 to 183). In the RTL their outputs are the wire
+  ``top_scan_out[j]``, tied 0 until the stitcher rewires it.
+* Top chain k enters on ``m_axi_rdata[k]`` and leaves on ``m_axi_wdata[k]``
+  while ``test_mode`` is high, through a mux after the W output register.
+  Scan thus costs two pins (``test_mode``, ``scan_en``), and up to 256
+  chains fit, 72 of them spare for the late drop.
+* The chains hold up to 6,000 flops per slice and 7,200 at the top.
+* Scan shifts at 100 MHz.
+
+Clock gates are ICG cells behind ``tlsu_clock_gate``, with their test enable
+on ``scan_en``.
+
+Floorplan
+---------
+
+Every area figure here is an estimate from the trial sizes until the first
+placement replaces it, and the outline is fixed at RTL freeze.
+
+* The die is a 1.5:1 rectangle with its long edge south, about 336 x 224 um
+  (75,264 um2).
+* Utilization starts at 51% with the base netlist, counted flat as all
+  standard cells of both levels plus the 32 SRAMs over the core. That is
+  about 38,400 um2, of which the macros take 32 x 16.72 x 21.6 um =
+  11,560 um2, leaving about 26,800 um2 for 208,000 cells.
+* A strip about 16 um tall along the south edge holds the top logic, each
+  unit behind its pin group: the AXI write channel and the gather at the
+  west, the read channel and the distribution next, the blend router in the
+  middle, and the sequencer, queue and register file at the east.
+* The slices stand in two rows of four above the strip, the near row
+  ``u_slice_0`` to ``u_slice_3`` and the far row ``u_slice_4`` to
+  ``u_slice_7``, west to east. A slice is about 77 x 97 um. Four slices take
+  308 of the 336 um, which leaves 28 um for three channels and the edges,
+  and 16 + 2 x 97 = 210 of the 224 um leaves 14 um for the channel between
+  the rows and the north edge. Channels are at most 12 um wide.
+* In each slice the four SRAMs stand in one column on the east side
+  (16.72 x 86.4 um), pins facing the logic, bank 0 below bank 1. The input
+  and output registers sit along the slice's south edge, where its pins
+  are.
+* Slices route on M1 to M5. The top routes on M1 to M7, reaches the far row
+  on M7 over the near row, and drops to the far row's pins in the channel
+  between the rows.
+* All signal pins are on the south edge, in the order of the interface
+  document, section Ports. 1,208 pins along 336 um come to an average
+  pitch of 0.28 um.
+
+The hot spots are the strip behind the pins, where the 256-bit broadcast,
+the blend fanout and the gather OR trees meet, and each bank's grant and
+address mux. We read the congestion map of the strip at global routing
+before each change.
+
+Clock tree and power
+--------------------
+
+* The top tree starts at the ``clk`` pin near the middle of the south edge
+  and reaches the top's flops and the eight slice clock pins. Each slice
+  has its own tree, and the top's flops are balanced to the latency that the
+  slice views give.
+* ``clk_reg`` is balanced with ``clk``, because the register file and the
+  core-domain state exchange data in both directions.
+* Slice grid: M1 and M2 rails, M4 and M5 straps, supply pins on M5.
+* Top grid: rails in the strip and the channels, M6 and M7 straps over the
+  whole die, supply pins on M7.
+* Static IR drop is at most 3% per rail (18.9 mV at 0.63 V), shared out as
+  2.0% for the top (12.6 mV) and 1.0% inside a slice (6.3 mV), because the
+  drops of the two levels add.
+* Each active SRAM counts 3 mW, an estimate, so the macros of one slice
+  draw 12 mW.
+
+Vt
+--
+
+SLVT cells are at most 32% of the cells, counted over all levels and within
+each level.
+
+Sizes
+-----
+
+The trial estimates mix the base with the late drop, so we keep them apart.
+The base targets set ``STAGE_ROWS`` and the die, and the final sizes serve
+the check near 55% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 28 24
+
+   * - Level
+     - Base, cells as placed
+     - Final drop included
+     - SRAMs
+   * - ``tlsu_slice``
+     - about 24,100 each
+     - about 26,000 each
+     - 4
+   * - ``tlsu_top``
+     - about 15,700
+     - about 17,000
+     - 0
+   * - whole
+     - about 208,000
+     - about 225,000
+     - 32
+
+``STAGE_ROWS`` moves the size most. It may be set from 4 to 7 and is planned
+at 6. We count cells at the first synthesis, sweep ``STAGE_ROWS`` from 4 to
+7 with the workload (at 4 rows a tile is expected to take about 180
+cycles), and among the depths at which ``tile_cycles`` meets 160 we choose
+the one nearest the base size. Where the design stays off these sizes, the
+planned size is corrected, and no logic is added or removed to reach it.
+
+Late drop: tile signature skip
+------------------------------
+
+The final RTL drop adds tile signature skip. It is not built in the base,
+which reserves room for it. Each slice computes a CRC-32 over the pixels
+that it stores, and the top combines the eight CRCs and compares the result
+with the signature that the previous frame left in memory. On a match the
+tile's writes are suppressed and the completion still returns, with status
+3 (skipped). The signature layout awaits the driver team's approval.
+
+The base reserves:
+
+* status 3 in ``cpl_status``
+* ``cmd_tile_id`` carried to the completion, which indexes the signature
+  table in the final
+* the signature's address base and enable as new registers behind the
+  existing AXI4-Lite port
+* the CRC pass in the store engine's buffer-read stage, so that the next
+  tile's pass overlaps the current write pass (per bank of the half-row
+  split, 80 blend, 16 load, 16 CRC and 16 store cycles in 160)
+* new scan chains on spare ``m_axi_rdata`` and ``m_axi_wdata`` bits
+
+There is no pin change at the top. Slice pins may change, but the slice
+outlines, the slice placement, the block outline and the pins may not. The
+drop adds about 8% of logic, from 51% toward 55% utilization.
+
+A later review of the drop added three rules, which are built with it:
+
+a. A store reads its signature only after every earlier store to the same
+   memory tile or signature entry has its data and signature write
+   responses.
+b. Before a tile's first data write, a reserved invalid signature value is
+   written and its response awaited. The new signature is written only
+   after every data response of the tile is OKAY.
+c. If a blend write hits the store's slot and planes between the start of
+   its CRC pass and the end of its write pass, the tile's signature is saved
+   as invalid.
+
+Rule a keeps two close stores to one memory tile from comparing against a
+stale signature. Rule b keeps a store cut by a core reset or a write error
+from leaving a signature that would suppress the repair. Rule c keeps a
+tile whose buffer changed after its CRC from being skipped next frame.

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TOTAL_PINS = 1208
+SECTION = "Ports"
+
+TITLE = re.compile(r"^\.\. list-table::\s*(?P<group>.*?)\s*\((?P<pins>[\d,]+) pins\)\s*$")
+ROW_START = re.compile(r"^   \* - ?(?P<cell>.*)$")
+CELL_START = re.compile(r"^     - ?(?P<cell>.*)$")
+CONTINUATION = re.compile(r"^       \s*(?P<text>\S.*)$")
+PORT_NAME = re.compile(r"^``(?P<name>[a-z][a-z0-9_]*)``$")
+
+
+class TableError(Exception):
+    pass
+
+
+def section_lines(lines, title):
+    # Section body runs to the next heading of the same underline character.
+    for number in range(len(lines) - 1):
+        underline = lines[number + 1].rstrip()
+        if lines[number].strip() == title and underline and set(underline) == {"-"}:
+            start = number + 2
+            break
+    else:
+        raise TableError(f"no section '{title}'")
+
+    for number in range(start, len(lines) - 1):
+        underline = lines[number + 1].rstrip()
+        heading = lines[number].strip()
+        if heading and underline and set(underline) == {"-"} and len(underline) >= len(heading):
+            return lines[start:number]
+    return lines[start:]
+
+
+def read_tables(lines):
+    tables = []
+    number = 0
+    while number < len(lines):
+        match = TITLE.match(lines[number])
+        number += 1
+        if not match:
+            continue
+
+        rows = []
+        while number < len(lines):
+            line = lines[number].rstrip("\n")
+            if line.strip() and not line.startswith(" "):
+                break
+            number += 1
+            if not line.strip() or line.strip().startswith(":"):
+                continue
+            if ROW_START.match(line):
+                rows.append([ROW_START.match(line).group("cell").strip()])
+            elif CELL_START.match(line) and rows:
+                rows[-1].append(CELL_START.match(line).group("cell").strip())
+            elif CONTINUATION.match(line) and rows:
+                rows[-1][-1] += " " + CONTINUATION.match(line).group("text").strip()
+            else:
+                raise TableError(f"unexpected line in table '{match.group('group')}': {line!r}")
+
+        tables.append((match.group("group"), int(match.group("pins").replace(",", "")), rows))
+    return tables
+
+
+def pins_of(tables):
+    pins = []
+    seen = {}
+    for group, stated, rows in tables:
+        if not rows:
+            raise TableError(f"table '{group}' is empty")
+        header = [cell.lower() for cell in rows[0]]
+        if "port" not in header or "width" not in header:
+            raise TableError(f"table '{group}' has no Port and Width columns")
+        port_column = header.index("port")
+        width_column = header.index("width")
+
+        count = 0
+        for row in rows[1:]:
+            if len(row) != len(header):
+                raise TableError(f"table '{group}': row {row[0]} has {len(row)} cells, header has {len(header)}")
+            name_match = PORT_NAME.match(row[port_column])
+            if not name_match:
+                raise TableError(f"table '{group}': bad port cell {row[port_column]!r}")
+            port = name_match.group("name")
+            if port in seen:
+                raise TableError(f"port {port} appears twice (groups '{seen[port]}' and '{group}')")
+            seen[port] = group
+            if not row[width_column].isdigit() or int(row[width_column]) < 1:
+                raise TableError(f"port {port}: width {row[width_column]!r} is not a bit count")
+            width = int(row[width_column])
+
+            # One-bit ports are scalars and get no bit index.
+            if width == 1:
+                pins.append((port, "", group))
+            else:
+                pins.extend((port, str(bit), group) for bit in range(width))
+            count += width
+
+        if count != stated:
+            raise TableError(f"group '{group}' states {stated} pins, its ports give {count}")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the south-edge pin order of tlsu_top from doc/interface.rst.")
+    parser.add_argument("--interface", type=Path, default=ROOT / "doc" / "interface.rst")
+    parser.add_argument("--output", type=Path, default=ROOT / "flow" / "tlsu_top" / "pin_order.csv")
+    arguments = parser.parse_args()
+
+    try:
+        lines = arguments.interface.read_text().splitlines()
+        tables = read_tables(section_lines(lines, SECTION))
+        if not tables:
+            raise TableError(f"no port tables in section '{SECTION}'")
+        pins = pins_of(tables)
+        if len(pins) != TOTAL_PINS:
+            raise TableError(f"{len(pins)} pins in all, expected {TOTAL_PINS}")
+    except (OSError, TableError) as error:
+        print(f"pin_order: {arguments.interface}: {error}", file=sys.stderr)
+        return 1
+
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    with arguments.output.open("w", newline="") as handle:
+        handle.write("# generated by scripts/pin_order.py from doc/interface.rst\n")
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["index", "port", "bit", "group"])
+        for index, (port, bit, group) in enumerate(pins):
+            writer.writerow([index, port, bit, group])
+
+    groups = [group for group, _, _ in tables]
+    print(f"pin_order: {len(pins)} pins in {len(groups)} groups, west to east: {', '.join(groups)}")
+    print(f"pin_order: wrote {arguments.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
