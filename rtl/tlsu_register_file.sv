@@ -1,0 +1,193 @@
+// AXI4-Lite register file on the register clock.
+module tlsu_register_file
+  import tlsu_pkg::*;
+(
+  input  logic        clk_reg,
+  input  logic        s_axil_aresetn,
+
+  // AXI4-LITE
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [11:0] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+
+  // CORE-DOMAIN STATE
+  input  logic [2:0]  status,
+  input  logic [31:0] load_count,
+  input  logic [31:0] store_count,
+  input  logic [31:0] error_count,
+  input  logic [17:0] last_error,
+
+  // CONTROLS
+  output logic [3:0]  arcache,
+  output logic [3:0]  awcache,
+  output logic [2:0]  arprot,
+  output logic [2:0]  awprot,
+  output logic [3:0]  arqos,
+  output logic [3:0]  awqos,
+  output logic        clear
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h544C_5301;
+
+  localparam logic [2:0] WORD_ID          = 3'd0;
+  localparam logic [2:0] WORD_CONFIG      = 3'd1;
+  localparam logic [2:0] WORD_STATUS      = 3'd2;
+  localparam logic [2:0] WORD_LOAD_COUNT  = 3'd3;
+  localparam logic [2:0] WORD_STORE_COUNT = 3'd4;
+  localparam logic [2:0] WORD_ERROR_COUNT = 3'd5;
+  localparam logic [2:0] WORD_LAST_ERROR  = 3'd6;
+  localparam logic [2:0] WORD_CLEAR       = 3'd7;
+
+  // WRITE ADDRESS AND DATA HOLDING
+  // Address and data are taken independently and the write happens once both are held.
+  logic        aw_held;
+  logic [11:2] aw_addr;
+  logic        w_held;
+  logic [23:0] w_data;         // bits above CONFIG are never used
+  logic [2:0]  w_strb;
+  logic        aw_fire;
+  logic        w_fire;
+  logic        write;
+  logic        aw_held_next;
+  logic        w_held_next;
+  logic        write_mapped;
+
+  assign aw_fire      = s_axil_awvalid & s_axil_awready;
+  assign w_fire       = s_axil_wvalid & s_axil_wready;
+  assign write        = aw_held & w_held & ~s_axil_bvalid;
+  assign aw_held_next = aw_fire | (aw_held & ~write);
+  assign w_held_next  = w_fire | (w_held & ~write);
+  assign write_mapped = (aw_addr[11:5] == 7'd0);
+
+  always_ff @(posedge clk_reg) begin
+    if (!s_axil_aresetn) begin
+      aw_held        <= 1'b0;
+      w_held         <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
+      s_axil_bresp   <= RESP_OKAY;
+    end else begin
+      aw_held        <= aw_held_next;
+      w_held         <= w_held_next;
+      s_axil_awready <= ~aw_held_next;
+      s_axil_wready  <= ~w_held_next;
+      if (write) begin
+        s_axil_bvalid <= 1'b1;
+        s_axil_bresp  <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (aw_fire) begin
+      aw_addr <= s_axil_awaddr[11:2];
+    end
+    if (w_fire) begin
+      w_data <= s_axil_wdata[23:0];
+      w_strb <= s_axil_wstrb[2:0];
+    end
+  end
+
+  // CONFIG AND CLEAR
+  logic config_write;
+
+  assign config_write = write & write_mapped & (aw_addr[4:2] == WORD_CONFIG);
+
+  always_ff @(posedge clk_reg) begin
+    if (!s_axil_aresetn) begin
+      arcache <= 4'h3;
+      awcache <= 4'h3;
+      arprot  <= '0;
+      awprot  <= '0;
+      arqos   <= '0;
+      awqos   <= '0;
+      clear   <= 1'b0;
+    end else begin
+      if (config_write && w_strb[0]) begin
+        arcache <= w_data[3:0];
+        awcache <= w_data[7:4];
+      end
+      if (config_write && w_strb[1]) begin
+        arprot <= w_data[10:8];
+        awprot <= w_data[14:12];
+      end
+      if (config_write && w_strb[2]) begin
+        arqos <= w_data[19:16];
+        awqos <= w_data[23:20];
+      end
+      clear <= write & write_mapped & (aw_addr[4:2] == WORD_CLEAR) & w_strb[0] & w_data[0];
+    end
+  end
+
+  // READ
+  logic        ar_held;
+  logic [11:2] ar_addr;
+  logic        ar_fire;
+  logic        read;
+  logic        ar_held_next;
+  logic        read_mapped;
+  logic [31:0] read_value;
+
+  assign ar_fire      = s_axil_arvalid & s_axil_arready;
+  assign read         = ar_held & ~s_axil_rvalid;
+  assign ar_held_next = ar_fire | (ar_held & ~read);
+  assign read_mapped  = (ar_addr[11:5] == 7'd0);
+
+  always_comb begin
+    case (ar_addr[4:2])
+      WORD_ID:          read_value = ID_VALUE;
+      WORD_CONFIG:      read_value = {8'd0, awqos, arqos, 1'b0, awprot, 1'b0, arprot, awcache, arcache};
+      WORD_STATUS:      read_value = {29'd0, status};
+      WORD_LOAD_COUNT:  read_value = load_count;
+      WORD_STORE_COUNT: read_value = store_count;
+      WORD_ERROR_COUNT: read_value = error_count;
+      WORD_LAST_ERROR:  read_value = {14'd0, last_error};
+      default:          read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!s_axil_aresetn) begin
+      ar_held        <= 1'b0;
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_rresp   <= RESP_OKAY;
+    end else begin
+      ar_held        <= ar_held_next;
+      s_axil_arready <= ~ar_held_next;
+      if (read) begin
+        s_axil_rvalid <= 1'b1;
+        s_axil_rresp  <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (ar_fire) begin
+      ar_addr <= s_axil_araddr[11:2];
+    end
+    if (read) begin
+      s_axil_rdata <= read_mapped ? read_value : 32'd0;
+    end
+  end
+
+endmodule

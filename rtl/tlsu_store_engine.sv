@@ -1,0 +1,430 @@
+// Store engine: slice setup, write addresses, pulls, write data FIFO and responses.
+module tlsu_store_engine
+  import tlsu_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // DISPATCH
+  input  logic            dispatch,
+  input  logic            dispatch_slot,
+  input  logic [1:0]      dispatch_plane,
+  input  logic [1:0]      dispatch_format,
+  input  logic            dispatch_morton,
+  input  logic [39:5]     dispatch_addr,
+  input  logic [15:5]     dispatch_pitch,
+
+  // EVENTS
+  output logic            reads_done_event,
+  output logic            done_event,
+  output logic [1:0]      done_status,
+
+  // WRITE ADDRESS, TOWARD THE AW BUFFER
+  input  logic [3:0]      awcache,
+  input  logic [2:0]      awprot,
+  input  logic [3:0]      awqos,
+  output logic            aw_valid,
+  input  logic            aw_ready,
+  output logic [48:0]     aw_data,    // {addr[39:5], len[2:0], cache, prot, qos}
+
+  // WRITE DATA, TOWARD THE W BUFFER
+  output logic            w_valid,
+  input  logic            w_ready,
+  output logic [256:0]    w_data,     // {last, data}
+
+  // WRITE RESPONSE, FROM THE B BUFFER
+  input  logic            b_valid,
+  output logic            b_ready,
+  input  logic [1:0]      b_resp,
+
+  // SLICES
+  output logic            st_setup_valid,
+  output logic [1:0]      st_format,
+  output logic            st_morton,
+  output logic            st_slot,
+  output logic [1:0]      st_plane,
+  input  logic [7:0]      st_share,
+  output logic [7:0]      st_pull,
+  input  logic [7:0]      st_valid,
+  input  logic [2047:0]   st_data
+);
+
+  localparam int FIFO_DEPTH = 6;
+
+  // Lane layouts of a write beat
+  localparam logic [1:0] LAYOUT_WHOLE   = 2'd0;   // one slice fills the beat
+  localparam logic [1:0] LAYOUT_HALF    = 2'd1;   // two slices, 128 bits each
+  localparam logic [1:0] LAYOUT_QUARTER = 2'd2;   // four slices, 64 bits each
+
+  // TILE SLOTS
+  logic [1:0]  slot_valid;
+  logic [1:0]  slot_kind   [2];
+  logic [1:0]  slot_format [2];
+  logic [39:5] slot_addr   [2];
+  logic [15:5] slot_pitch  [2];
+  logic [1:0]  addresses_done;
+  logic [1:0]  reads_done;
+  logic [1:0]  bus_error;
+  logic        alloc_pointer;
+  logic        oldest_pointer;
+
+  // SETUP REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_setup_valid <= 1'b0;
+    end else begin
+      st_setup_valid <= dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      st_format <= dispatch_format;
+      st_morton <= dispatch_morton;
+      st_slot   <= dispatch_slot;
+      st_plane  <= dispatch_plane;
+    end
+  end
+
+  // WRITE ADDRESS GENERATION
+  logic        aw_pointer;
+  logic        aw_active;
+  logic [5:0]  aw_major;
+  logic [1:0]  aw_kind;
+  logic [1:0]  aw_format;
+  logic [39:5] aw_base;
+  logic [15:5] aw_pitch;
+  logic        aw_start;
+  logic        aw_fire;
+  logic [7:0]  aw_mask_unused;
+  logic [2:0]  aw_cost_unused;
+  logic [4:0]  aw_row_unused;
+  logic        aw_part_unused;
+  logic [2:0]  aw_length;
+  logic [12:0] aw_offset;
+  logic        aw_last_beat_unused;
+  logic        aw_last_burst;
+  logic [39:5] aw_address;
+
+  assign aw_start = ~aw_active & slot_valid[aw_pointer] & ~addresses_done[aw_pointer];
+
+  tlsu_beat_map u_aw_map (
+    .kind         (aw_kind),
+    .format       (aw_format),
+    .block_mode   (BLOCK_CONSTANT),
+    .major        (aw_major),
+    .minor        (3'd0),
+    .slice_mask   (aw_mask_unused),
+    .cost         (aw_cost_unused),
+    .row          (aw_row_unused),
+    .part         (aw_part_unused),
+    .burst_length (aw_length),
+    .burst_offset (aw_offset),
+    .last_beat    (aw_last_beat_unused),
+    .last_burst   (aw_last_burst)
+  );
+
+  assign aw_address = aw_base + ((aw_kind == KIND_LINEAR) ? 35'd0 : {27'd0, aw_offset[12:5]});
+  assign aw_valid   = aw_active;
+  assign aw_fire    = aw_active & aw_ready;
+  assign aw_data    = {aw_address, aw_length, awcache, awprot, awqos};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_active  <= 1'b0;
+      aw_pointer <= 1'b0;
+    end else if (aw_start) begin
+      aw_active <= 1'b1;
+    end else if (aw_fire && aw_last_burst) begin
+      aw_active  <= 1'b0;
+      aw_pointer <= ~aw_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_start) begin
+      aw_major  <= '0;
+      aw_kind   <= slot_kind[aw_pointer];
+      aw_format <= slot_format[aw_pointer];
+      aw_base   <= slot_addr[aw_pointer];
+      aw_pitch  <= slot_pitch[aw_pointer];
+    end else if (aw_fire) begin
+      aw_major <= aw_major + 6'd1;
+      if (aw_kind == KIND_LINEAR) begin
+        aw_base <= aw_base + {24'd0, aw_pitch};
+      end
+    end
+  end
+
+  // PULLS
+  logic       pull_pointer;
+  logic       pull_active;
+  logic [5:0] pull_major;
+  logic [2:0] pull_minor;
+  logic [1:0] pull_kind;
+  logic [1:0] pull_format;
+  logic       pull_start;
+  logic [7:0] pull_mask;
+  logic [2:0] pull_cost_unused;
+  logic [4:0] pull_row_unused;
+  logic       pull_part_unused;
+  logic [2:0] pull_length_unused;
+  logic [12:0] pull_offset_unused;
+  logic       pull_last_beat;
+  logic       pull_last_burst;
+  logic [2:0] ready_shares [8];
+  logic [7:0] share_back;
+  logic [7:0] share_ok;
+  logic       room;
+  logic       pull;
+  logic [1:0] pull_layout;
+  logic       tile_reads_end;
+
+  assign pull_start = ~pull_active & slot_valid[pull_pointer] & ~reads_done[pull_pointer];
+
+  tlsu_beat_map u_pull_map (
+    .kind         (pull_kind),
+    .format       (pull_format),
+    .block_mode   (BLOCK_CONSTANT),
+    .major        (pull_major),
+    .minor        (pull_minor),
+    .slice_mask   (pull_mask),
+    .cost         (pull_cost_unused),
+    .row          (pull_row_unused),
+    .part         (pull_part_unused),
+    .burst_length (pull_length_unused),
+    .burst_offset (pull_offset_unused),
+    .last_beat    (pull_last_beat),
+    .last_burst   (pull_last_burst)
+  );
+
+  // A beat is pulled whole: every contributing slice holds a share and the FIFO has a free entry.
+  for (genvar s = 0; s < 8; s++) begin : g_share
+    assign share_ok[s] = ~pull_mask[s] | (ready_shares[s] != 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        share_back[s]   <= 1'b0;
+        ready_shares[s] <= '0;
+        st_pull[s]      <= 1'b0;
+      end else begin
+        share_back[s]   <= st_share[s];
+        ready_shares[s] <= ready_shares[s] + {2'b00, share_back[s]} - {2'b00, pull & pull_mask[s]};
+        st_pull[s]      <= pull & pull_mask[s];
+      end
+    end
+  end
+
+  assign pull           = pull_active & room & (&share_ok);
+  assign pull_layout    = (pull_kind != KIND_LINEAR)          ? LAYOUT_WHOLE :
+                          (pull_format == FORMAT_RGB565)      ? LAYOUT_QUARTER :
+                          (pull_format == FORMAT_RGBA16F)     ? LAYOUT_WHOLE : LAYOUT_HALF;
+  assign tile_reads_end = pull & pull_last_beat & pull_last_burst;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pull_active  <= 1'b0;
+      pull_pointer <= 1'b0;
+    end else if (pull_start) begin
+      pull_active <= 1'b1;
+    end else if (tile_reads_end) begin
+      pull_active  <= 1'b0;
+      pull_pointer <= ~pull_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pull_start) begin
+      pull_major  <= '0;
+      pull_minor  <= '0;
+      pull_kind   <= slot_kind[pull_pointer];
+      pull_format <= slot_format[pull_pointer];
+    end else if (pull) begin
+      if (pull_last_beat) begin
+        pull_minor <= '0;
+        pull_major <= pull_major + 6'd1;
+      end else begin
+        pull_minor <= pull_minor + 3'd1;
+      end
+    end
+  end
+
+  // WRITE DATA FIFO
+  // An entry is reserved at the pull, so the FIFO never holds more beats than it has room for.
+  logic [255:0] fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_last;
+  logic [2:0]   reserve_pointer;
+  logic [2:0]   fill_pointer;
+  logic [2:0]   read_pointer;
+  logic [2:0]   reserved_count;
+  logic [2:0]   reserved_count_next;
+  logic [2:0]   filled_count;
+  logic         arrive;
+  logic         w_pop;
+  logic [255:0] gathered;
+
+  // GATHER
+  // Slices repeat a row-linear share narrower than a beat in every lane, so each slice is
+  // kept to its own 64-bit segments here. The lane layout of a beat is noted at its pull.
+  logic [1:0] fifo_layout [FIFO_DEPTH];
+  logic [1:0] arrive_layout;
+  logic [3:0] segment_enable [8];
+
+  assign arrive_layout = fifo_layout[fill_pointer];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        case (arrive_layout)
+          LAYOUT_HALF:    segment_enable[s][k] = ((s % 2) == (k / 2));
+          LAYOUT_QUARTER: segment_enable[s][k] = ((s % 4) == k);
+          default:        segment_enable[s][k] = 1'b1;
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    gathered = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        gathered[64*k +: 64] = gathered[64*k +: 64] | ({64{segment_enable[s][k]}} & st_data[256*s + 64*k +: 64]);
+      end
+    end
+  end
+
+  assign arrive = |st_valid;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+
+    tlsu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (arrive & (fill_pointer == i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] data_q;
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= gathered;
+    end
+
+    assign fifo_data[i] = data_q;
+
+    always_ff @(posedge clk) begin
+      if (pull && reserve_pointer == i) begin
+        fifo_last[i]   <= pull_last_beat;
+        fifo_layout[i] <= pull_layout;
+      end
+    end
+  end
+
+  assign w_valid = (filled_count != 3'd0);
+  assign w_data  = {fifo_last[read_pointer], fifo_data[read_pointer]};
+  assign w_pop   = w_valid & w_ready;
+
+  assign reserved_count_next = reserved_count + {2'b00, pull} - {2'b00, w_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_pointer <= '0;
+      fill_pointer    <= '0;
+      read_pointer    <= '0;
+      reserved_count  <= '0;
+      filled_count    <= '0;
+      room            <= 1'b1;
+    end else begin
+      if (pull) begin
+        reserve_pointer <= (reserve_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : reserve_pointer + 3'd1;
+      end
+      if (arrive) begin
+        fill_pointer <= (fill_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fill_pointer + 3'd1;
+      end
+      if (w_pop) begin
+        read_pointer <= (read_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+      end
+      reserved_count <= reserved_count_next;
+      filled_count   <= filled_count + {2'b00, arrive} - {2'b00, w_pop};
+      room           <= (reserved_count_next != 3'(FIFO_DEPTH));
+    end
+  end
+
+  // WRITE RESPONSES
+  logic [5:0] response_count;
+  logic       response_last;
+  logic       tile_done;
+
+  assign b_ready       = 1'b1;
+  assign response_last = (slot_kind[oldest_pointer] == KIND_LINEAR) ? (response_count[4:0] == 5'd31) :
+                                                                       (response_count == 6'd63);
+  assign tile_done     = b_valid & response_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_count <= '0;
+      oldest_pointer <= 1'b0;
+      done_event     <= 1'b0;
+      done_status    <= STATUS_OKAY;
+    end else begin
+      if (b_valid) begin
+        response_count <= response_last ? 6'd0 : response_count + 6'd1;
+      end
+      if (tile_done) begin
+        oldest_pointer <= ~oldest_pointer;
+      end
+      done_event  <= tile_done;
+      done_status <= (bus_error[oldest_pointer] | b_resp[1]) ? STATUS_BUS : STATUS_OKAY;
+    end
+  end
+
+  // SLOT FLAGS
+  for (genvar t = 0; t < 2; t++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[t] <= 1'b0;
+      end else if (dispatch && alloc_pointer == t) begin
+        slot_valid[t] <= 1'b1;
+      end else if (tile_done && oldest_pointer == t) begin
+        slot_valid[t] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dispatch && alloc_pointer == t) begin
+        addresses_done[t] <= 1'b0;
+        reads_done[t]     <= 1'b0;
+        bus_error[t]      <= 1'b0;
+        slot_kind[t]      <= dispatch_morton ? KIND_MORTON : KIND_LINEAR;
+        slot_format[t]    <= dispatch_format;
+        slot_addr[t]      <= dispatch_addr;
+        slot_pitch[t]     <= dispatch_pitch;
+      end else begin
+        if (aw_pointer == t && aw_fire && aw_last_burst) begin
+          addresses_done[t] <= 1'b1;
+        end
+        if (pull_pointer == t && tile_reads_end) begin
+          reads_done[t] <= 1'b1;
+        end
+        if (oldest_pointer == t && b_valid && b_resp[1]) begin
+          bus_error[t] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer    <= 1'b0;
+      reads_done_event <= 1'b0;
+    end else begin
+      if (dispatch) begin
+        alloc_pointer <= ~alloc_pointer;
+      end
+      reads_done_event <= tile_reads_end;
+    end
+  end
+
+endmodule
