@@ -1,0 +1,53 @@
+export DESIGN_NAME     = tlsu_top
+export DESIGN_NICKNAME = tlsu_top
+export PLATFORM        = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(LEVEL_DIR)/synth.v
+export SDC_FILE            = $(LEVEL_SDC)
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+# HARDENED SLICE
+# The slice's abstract and timing view, written by its own flow.
+SLICE_DIR              = $(dir $(LEVEL_DIR))tlsu_slice
+export ADDITIONAL_LEFS = $(SLICE_DIR)/tlsu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_DIR)/tlsu_slice.lib
+
+# FLOORPLAN
+include $(FLOW_DIR)/floorplan.mk
+export SLICE_WIDTH SLICE_HEIGHT TOP_STRIP_HEIGHT TOP_EDGE_MARGIN TOP_SLICE_CHANNEL TOP_ROW_CHANNEL
+export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 0.54 0.54 $(shell echo "$(TOP_WIDTH) - 0.54" | bc) $(shell echo "$(TOP_HEIGHT) - 0.54" | bc)
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export TOP_PIN_ORDER      ?= $(FLOW_DIR)/tlsu_top/pin_order.csv
+export FOOTPRINT_TCL       = $(FLOW_DIR)/tlsu_top/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tlsu_top/macros.tcl
+export MACRO_PLACE_HALO    = 0.54 0.54
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(FLOW_DIR)/tlsu_top/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_floorplan.tcl
+
+# SCAN
+# Top chain j enters on m_axi_rdata[k] and leaves on m_axi_wdata[k], where test
+# mode selects it, with k = SLICES * SLICE_CHAINS + j after the slices' chains.
+package_value    = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\).*/\1/p' $(FLOW_DIR)/../rtl/tlsu_pkg.sv)
+SCAN_FIRST_CHAIN := $(shell echo $$(( $(call package_value,SLICES) * $(call package_value,SLICE_CHAINS) )))
+SCAN_CHAIN_COUNT := $(call package_value,TOP_CHAINS)
+SCAN_CHAIN_BITS  := $(shell seq $(SCAN_FIRST_CHAIN) $$(( $(SCAN_FIRST_CHAIN) + $(SCAN_CHAIN_COUNT) - 1 )))
+export SCAN_ENABLE_NET       = scan_en
+export SCAN_CHAIN_INPUTS     = $(foreach k,$(SCAN_CHAIN_BITS),m_axi_rdata[$(k)])
+export SCAN_CHAIN_OUTPUTS    = $(foreach k,$(SCAN_CHAIN_BITS),m_axi_wdata[$(k)])
+export SCAN_OUTPUT_ENABLE    = test_mode
+export SCAN_OUTPUT_MERGE     = AO21x1_ASAP7_75t_L
+export SCAN_MAX_CHAIN_LENGTH = 300
+export SCAN_OUTPUT_BUFFER    = BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+export PLACE_DENSITY                 = $(TOP_PLACE_DENSITY)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
+export POST_SYNTH_TCL                = $(FLOW_DIR)/check_constraints.tcl

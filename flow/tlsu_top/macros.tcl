@@ -1,0 +1,28 @@
+# SLICE ROWS
+# Slices 0 to 3 form the near row just above the top's strip, slices 4 to 7 the
+# far row, each row west to east. All face south: the near row's pins meet the
+# strip, the far row's pins meet the channel between the rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set slice_names {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "tlsu_slice" } {
+    lappend slice_names [$inst getName]
+  }
+}
+set slice_names [lsort -dictionary $slice_names]
+if { [llength $slice_names] != 8 } {
+  error "macros.tcl: found [llength $slice_names] slices, expected 8"
+}
+
+set index 0
+foreach name $slice_names {
+  set column [expr { $index % 4 }]
+  set row [expr { $index / 4 }]
+  set x [expr { $::env(TOP_EDGE_MARGIN) + $column * ($::env(SLICE_WIDTH) + $::env(TOP_SLICE_CHANNEL)) }]
+  set y [expr { $::env(TOP_STRIP_HEIGHT) + $row * ($::env(SLICE_HEIGHT) + $::env(TOP_ROW_CHANNEL)) }]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  puts "Placed $name at $x $y R0"
+  incr index
+}
