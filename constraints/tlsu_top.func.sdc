@@ -1,0 +1,93 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+
+# Register clock
+# The test mux is the cell of the divider wrapper where clk and the divider register meet.
+# Synthesis may map it to several cells, so the last of them, the one with the widest fanin, is taken.
+set test_mux {}
+set widest 0
+foreach cell [get_cells -filter "ref_name !~ *DFF* && ref_name !~ SDF* && ref_name != register" u_clock_divider.*] {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set sources [lmap source [get_fanin -to $inputs -startpoints_only -flat] {get_full_name $source}]
+  set fanin [llength [get_fanin -to $inputs -only_cells -flat]]
+  if {"clk" in $sources && [lsearch -glob $sources u_clock_divider.*] >= 0 && $fanin > $widest} {
+    set test_mux $cell
+    set widest $fanin
+  }
+}
+if {![llength $test_mux]} {
+  error "no cell of u_clock_divider joins clk and the divider register"
+}
+set test_mux_output [get_pins -of_objects $test_mux -filter "direction == output"]
+# Defined on the output of the divider wrapper's test mux, never on the divider register itself,
+# which stops the tree builder.
+create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 $test_mux_output
+
+# CASE ANALYSIS
+# Functional mode: the test mux passes the divided clock and every scan flop takes its data input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+foreach pin [get_pins -of_objects $test_mux -filter "direction == input"] {
+  if {"clk" in [lmap source [get_fanin -to $pin -startpoints_only -flat] {get_full_name $source}]} {
+    set_disable_timing $pin ;# a mapped mux may pass clk where only reconvergence masks it, so its clk inputs are cut in this mode
+  }
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival clk_reg]
+
+# AXI4 master
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core_clock -max 470 $axi_inputs
+set_input_delay {*}$core_clock -min 0 $axi_inputs
+set_output_delay {*}$core_clock -max 470 $axi_outputs
+set_output_delay {*}$core_clock -min 0 $axi_outputs
+
+# Blend port
+set blend_inputs [get_ports -filter "direction == input" blend_*]
+set blend_outputs [get_ports -filter "direction == output" blend_*]
+set_input_delay {*}$core_clock -max 380 $blend_inputs
+set_input_delay {*}$core_clock -min 0 $blend_inputs
+set_output_delay {*}$core_clock -max 380 $blend_outputs
+set_output_delay {*}$core_clock -min 0 $blend_outputs
+
+# Commands and completions
+set command_inputs [get_ports -filter "direction == input" {cmd_* cpl_*}]
+set command_outputs [get_ports -filter "direction == output" {cmd_* cpl_*}]
+set_input_delay {*}$core_clock -max 425 $command_inputs
+set_input_delay {*}$core_clock -min 0 $command_inputs
+set_output_delay {*}$core_clock -max 425 $command_outputs
+set_output_delay {*}$core_clock -min 0 $command_outputs
+
+# AXI4-Lite registers, on the register clock
+set register_inputs [get_ports -filter "direction == input" s_axil_*]
+set register_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$register_clock -max 945 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max 945 $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Core reset, test pins and register clock phase
+set control_inputs [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$core_clock -max 470 $control_inputs
+set_input_delay {*}$core_clock -min 0 $control_inputs
+set_output_delay {*}$core_clock -max 470 [get_ports clk_reg_phase]
+set_output_delay {*}$core_clock -min 0 [get_ports clk_reg_phase]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 28 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
