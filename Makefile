@@ -1,0 +1,56 @@
+# Promontory-TLSU build
+.DEFAULT_GOAL := help
+BUILD   ?= build
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+
+include flow/flow.mk
+
+.PHONY: help cases check-model pins check-pins model function-slice function-top \
+        early-slice early-top check-floorplan ci signoff
+
+help:
+	@echo "make ci               what CI runs: function, slice flow to global placement, equivalence, early checks"
+	@echo "make synth-slice      synthesis of one level (also synth-top)"
+	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make model            the Murphi models (installs rumur; outside CI)"
+	@echo "make signoff          every level from RTL to GDS and the whole sign-off"
+
+# MODEL, CASES AND PINS
+cases:
+	$(PYTHON) model/gen_cases.py
+
+check-model:
+	$(PYTHON) -m unittest model/test_model.py
+
+pins:
+	$(PYTHON) scripts/pin_order.py
+
+check-pins:
+	$(PYTHON) scripts/pin_order.py --output $(BUILD)/pin_order.csv
+	cmp $(BUILD)/pin_order.csv flow/tlsu_top/pin_order.csv
+
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	scripts/run_models.sh $(abspath $(BUILD))/murphi
+
+# FUNCTION
+function-slice:
+	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice
+
+function-top:
+	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+
+# EARLY CHECKS
+early-slice: place-slice
+	$(SIGNOFF) run signoff/tlsu_slice.toml --early $(BUILD)/tlsu_slice/3_place.def --out $(BUILD)/signoff/early_slice
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/tlsu_top.toml --early $(BUILD)/tlsu_top/synth.v --out $(BUILD)/signoff/early_top
+
+check-floorplan: place-slice
+	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/3_place.def
+
+# CI
+ci: check-model check-pins function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
