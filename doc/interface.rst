@@ -407,8 +407,8 @@ vector with bit 0 the least significant.
      - out
      - 128
      - ``clk``
-     - the quad in buffer word layout, undefined while ``blend_rd_rvalid``
-       is low
+     - the quad in buffer word layout, zero while ``blend_rd_rvalid`` is
+       low
 
 .. list-table:: command and completion (102 pins)
    :header-rows: 1
