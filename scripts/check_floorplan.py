@@ -16,8 +16,8 @@ SLICES = 8
 SRAMS_PER_SLICE = 4
 
 # Limits of the specification
-MAX_UTILIZATION_PCT = 55.0   # the final drop's level inside the base outline
-PLANNED_UTILIZATION_PCT = 51.0
+STARTING_UTILIZATION_PCT = (50.0, 52.0)   # base netlist as synthesized, 51% planned
+MAX_PLACED_UTILIZATION_PCT = 70.0        # after scan, taps and repair, so detailed routing keeps room
 MAX_SLVT_PCT = 32.0
 MAX_CHANNEL_UM = 12.0
 ASPECT_RATIO = 1.5
@@ -305,6 +305,20 @@ def area_um2(box, design):
     return microns(design, box[2] - box[0]) * microns(design, box[3] - box[1])
 
 
+def read_count(path):
+    """Standard cell area of a synthesized level, from the count that synthesis leaves beside its netlist."""
+    if not path.is_file():
+        raise InputError(f"missing cell count {path}")
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) == 2 and words[0] == "area_um2":
+            try:
+                return float(words[1])
+            except ValueError:
+                raise InputError(f"{path}:{number}: cannot read {line!r}")
+    raise InputError(f"{path}: no area_um2 line")
+
+
 def cell_census(design, masters, skip=()):
     """Standard cell area, logic cell count and SLVT count; taps count in the area, fill and decap nowhere."""
     area = 0.0
@@ -464,10 +478,18 @@ def check(arguments):
     memory_area = len(slices) * len(srams) * sram_width * sram_height
     core = area_um2(core_box(top, sites), top)
     flat = 100.0 * (top_area + len(slices) * slice_area + memory_area) / core
-    results.item(flat <= MAX_UTILIZATION_PCT, "flat utilization",
+    results.item(flat <= MAX_PLACED_UTILIZATION_PCT, "placed utilization",
                  f"{flat:.1f}% of {core:.0f} um2 (top cells {top_area:.0f}, {len(slices)} x slice cells {slice_area:.0f},"
-                 f" {len(slices) * len(srams)} SRAMs {memory_area:.0f} um2; planned {PLANNED_UTILIZATION_PCT:g}% at the base,"
-                 f" at most {MAX_UTILIZATION_PCT:g}%)")
+                 f" {len(slices) * len(srams)} SRAMs {memory_area:.0f} um2; at most {MAX_PLACED_UTILIZATION_PCT:g}%)")
+
+    # The outline is sized so that the base netlist, as synthesized, fills 51% of the core.
+    top_synth = read_count(Path(arguments.top_count))
+    slice_synth = read_count(Path(arguments.slice_count))
+    starting = 100.0 * (top_synth + len(slices) * slice_synth + memory_area) / core
+    low, high = STARTING_UTILIZATION_PCT
+    results.item(low <= starting <= high, "starting utilization",
+                 f"{starting:.1f}% of {core:.0f} um2 from the synthesized cells (top {top_synth:.0f},"
+                 f" {len(slices)} x slice {slice_synth:.0f} um2) and the SRAMs (planned {low:g} to {high:g}%)")
 
     # THRESHOLD VOLTAGE MIX
     shares = [("tlsu_slice", slice_slvt, slice_logic), ("tlsu_top", top_slvt, top_logic),
@@ -627,6 +649,8 @@ def main():
     parser.add_argument("--top-config", default="flow/tlsu_top/config.mk")
     parser.add_argument("--slice-config", default="flow/tlsu_slice/config.mk")
     parser.add_argument("--top-chains", default="build/tlsu_top/scan_chains.txt")
+    parser.add_argument("--top-count", default="build/tlsu_top/synth_count.txt")
+    parser.add_argument("--slice-count", default="build/tlsu_slice/synth_count.txt")
     parser.add_argument("--slice-chains", default="build/tlsu_slice/scan_chains.txt")
     arguments = parser.parse_args()
     try:
