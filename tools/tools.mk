@@ -33,3 +33,5 @@ synthesize = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef 
 # $(call write_def,ODB,DEF,LEVEL): a DEF of a saved database, for OpenROAD and sign-off.
 write_def = DB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) \
   $(PNR_EXE) -exit $(abspath $(TOOLS_DIR)write_def.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+include $(TOOLS_DIR)equiv.mk
