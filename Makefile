@@ -53,4 +53,4 @@ check-floorplan: place-slice
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/3_place.def
 
 # CI
-ci: check-model check-pins function-slice function-top place-slice equiv-slice early-slice early-top check-floorplan
+ci: check-model check-pins function-slice function-top place-slice equiv-slice equiv-top early-slice early-top check-floorplan
