@@ -46,11 +46,13 @@ function-top:
 early-slice: place-slice
 	$(SIGNOFF) run signoff/tlsu_slice.toml --early $(BUILD)/tlsu_slice/3_place.def --out $(BUILD)/signoff/early_slice
 
-early-top: synth-top
-	$(SIGNOFF) run signoff/tlsu_top.toml --early $(BUILD)/tlsu_top/synth.v --out $(BUILD)/signoff/early_top
+early-top: place-top
+	$(SIGNOFF) run signoff/tlsu_top.toml --early $(BUILD)/tlsu_top/3_place.def --out $(BUILD)/signoff/early_top
 
-check-floorplan: place-slice
-	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/3_place.def
+check-floorplan: place-slice place-top
+	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/3_place.def --top-def $(BUILD)/tlsu_top/3_place.def \
+	  --slice-count $(BUILD)/tlsu_slice/synth_count.txt --top-count $(BUILD)/tlsu_top/synth_count.txt \
+	  --slice-chains $(BUILD)/tlsu_slice/scan_chains.txt --top-chains $(BUILD)/tlsu_top/scan_chains.txt
 
 # CI
-ci: check-model check-pins function-slice function-top place-slice equiv-slice equiv-top early-slice early-top check-floorplan
+ci: check-model check-pins function-slice function-top place-slice place-top equiv-slice equiv-top early-slice early-top check-floorplan
