@@ -2,52 +2,52 @@
 module tlsu_load_engine
   import tlsu_pkg::*;
 (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           scan_en,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
 
   // DISPATCH
-  input  logic           dispatch,
-  input  logic           dispatch_slot,
-  input  logic [1:0]     dispatch_plane,
-  input  logic [1:0]     dispatch_format,
-  input  logic           dispatch_morton,
-  input  logic           dispatch_compressed,
-  input  logic [39:5]    dispatch_addr,
-  input  logic [15:5]    dispatch_pitch,
+  input  logic              dispatch,
+  input  logic              dispatch_slot,
+  input  logic [1:0]        dispatch_plane,
+  input  logic [1:0]        dispatch_format,
+  input  logic              dispatch_morton,
+  input  logic              dispatch_compressed,
+  input  logic [39:5]       dispatch_addr,
+  input  logic [15:5]       dispatch_pitch,
 
   // EVENTS
-  output logic           beats_done_event,
-  output logic           done_event,
-  output logic [1:0]     done_status,
+  output logic              beats_done_event,
+  output logic              done_event,
+  output logic [1:0]        done_status,
 
   // READ ADDRESS, TOWARD THE AR BUFFER
-  input  logic [3:0]     arcache,
-  input  logic [2:0]     arprot,
-  input  logic [3:0]     arqos,
-  output logic           ar_valid,
-  input  logic           ar_ready,
-  output logic [49:0]    ar_data,    // {id[0], addr[39:5], len[2:0], cache, prot, qos}
+  input  logic [3:0]        arcache,
+  input  logic [2:0]        arprot,
+  input  logic [3:0]        arqos,
+  output logic              ar_valid,
+  input  logic              ar_ready,
+  output logic [49:0]       ar_data,    // {id[0], addr[39:5], len[2:0], cache, prot, qos}
 
   // READ DATA, FROM THE R BUFFER
-  input  logic           r_valid,
-  output logic           r_ready,
-  input  logic [3:0]     r_id,
-  input  logic [255:0]   r_data,
-  input  logic [1:0]     r_resp,
+  input  logic              r_valid,
+  output logic              r_ready,
+  input  logic [3:0]        r_id,
+  input  logic [255:0]      r_data,
+  input  logic [1:0]        r_resp,
 
-  // SLICES
-  output logic [7:0]     ld_valid,
-  output logic [255:0]   ld_data,
-  output logic [1:0]     ld_format,
-  output logic [1:0]     ld_kind,
-  output logic [1:0]     ld_block_mode,
-  output logic           ld_slot,
-  output logic [1:0]     ld_plane,
-  output logic [4:0]     ld_row,
-  output logic [15:0]    ld_lane,    // two bits per slice
-  output logic           ld_part,
-  input  logic [15:0]    ld_credit   // two bits per slice
+  // SLICES, ONE COPY PER COLUMN (SLICES K AND K+4)
+  output logic [7:0]        ld_valid,
+  output logic [3:0][255:0] ld_data,
+  output logic [3:0][1:0]   ld_format,
+  output logic [3:0][1:0]   ld_kind,
+  output logic [3:0][1:0]   ld_block_mode,
+  output logic [3:0]        ld_slot,
+  output logic [3:0][1:0]   ld_plane,
+  output logic [3:0][4:0]   ld_row,
+  output logic [3:0][1:0]   ld_lane,
+  output logic [3:0]        ld_part,
+  input  logic [15:0]       ld_credit   // two bits per slice
 );
 
   // TILE SLOTS
@@ -372,82 +372,168 @@ module tlsu_load_engine
   end
 
   // DISTRIBUTION REGISTER
-  logic ld_data_clk;
+  logic [7:0]   beat_valid;
+  logic [255:0] beat_data;
+  logic [1:0]   beat_format;
+  logic [1:0]   beat_kind;
+  logic [1:0]   beat_block_mode;
+  logic         beat_slot;
+  logic [1:0]   beat_plane;
+  logic [4:0]   beat_row;
+  logic         beat_part;
+  logic [2:0]   beat_cost;
+  logic         beat_tile;
+  logic         beat_clk;
 
-  tlsu_clock_gate u_ld_data_gate (
+  tlsu_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      (pop),
     .test_enable (scan_en),
-    .gated_clk   (ld_data_clk)
+    .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge ld_data_clk) begin
-    ld_data <= r_data;
+  always_ff @(posedge beat_clk) begin
+    beat_data <= r_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ld_valid <= '0;
+      beat_valid <= '0;
     end else begin
-      ld_valid <= pop ? r_mask : 8'd0;
+      beat_valid <= pop ? r_mask : 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      ld_format     <= r_format;
-      ld_kind       <= r_kind;
-      ld_block_mode <= r_mode;
-      ld_slot       <= r_buffer_slot;
-      ld_plane      <= r_plane;
-      ld_row        <= r_row;
-      ld_part       <= r_part;
-      for (int s = 0; s < 8; s++) begin
-        ld_lane[2*s +: 2] <= (r_format == FORMAT_RGB565) ? 2'(s % 4) : 2'(s % 2);
-      end
+      beat_format     <= r_format;
+      beat_kind       <= r_kind;
+      beat_block_mode <= r_mode;
+      beat_slot       <= r_buffer_slot;
+      beat_plane      <= r_plane;
+      beat_row        <= r_row;
+      beat_part       <= r_part;
+      beat_cost       <= r_cost;
+      beat_tile       <= r_pointer;
     end
   end
 
+  // COLUMN COPIES
+  // Each copy stands below its column and drives the near slice k and the far slice k+4.
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    logic column_load;
+    logic column_clk;
+
+    logic [1:0] valid_q;   // near slice k, far slice k+4
+
+    assign column_load = beat_valid[k] | beat_valid[k+4];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= {beat_valid[k+4], beat_valid[k]};
+      end
+    end
+
+    assign ld_valid[k]   = valid_q[0];
+    assign ld_valid[k+4] = valid_q[1];
+
+    tlsu_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_load),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    logic [255:0] data_q;
+    logic [1:0]   format_q;
+    logic [1:0]   kind_q;
+    logic [1:0]   block_mode_q;
+    logic         slot_q;
+    logic [1:0]   plane_q;
+    logic [4:0]   row_q;
+    logic         part_q;
+    logic [1:0]   lane_q;
+
+    always_ff @(posedge column_clk) begin
+      data_q       <= beat_data;
+      format_q     <= beat_format;
+      kind_q       <= beat_kind;
+      block_mode_q <= beat_block_mode;
+      slot_q       <= beat_slot;
+      plane_q      <= beat_plane;
+      row_q        <= beat_row;
+      part_q       <= beat_part;
+      lane_q       <= (beat_format == FORMAT_RGB565) ? 2'(k % 4) : 2'(k % 2);
+    end
+
+    assign ld_data[k]       = data_q;
+    assign ld_format[k]     = format_q;
+    assign ld_kind[k]       = kind_q;
+    assign ld_block_mode[k] = block_mode_q;
+    assign ld_slot[k]       = slot_q;
+    assign ld_plane[k]      = plane_q;
+    assign ld_row[k]        = row_q;
+    assign ld_part[k]       = part_q;
+    assign ld_lane[k]       = lane_q;
+  end
+
   // CREDITS AND COMPLETION
+  // Credits are spent at the pop. The counts of entries not yet freed take the spend a
+  // cycle later from the distribution register, and a tile cannot complete while its last
+  // spend is there. Each slice keeps the oldest tile's count apart from the newer one's, so
+  // no pointer selects them, and the newer count moves over when the oldest tile completes.
   // Slices free entries in order, so a free first drains the oldest tile's count.
   logic [7:0] pending_zero;
+  logic       spend_oldest;
+  logic       spend_newest;
+
+  assign spend_oldest = (|beat_valid) & (beat_tile == oldest_pointer);
+  assign spend_newest = (|beat_valid) & (beat_tile != oldest_pointer);
 
   for (genvar s = 0; s < 8; s++) begin : g_credit
     logic [2:0] credit_q;
     logic [1:0] credit_back;
-    logic [2:0] pending [2];   // entries of each tile not yet freed by this slice
+    logic [2:0] pending_oldest;   // entries not yet freed by this slice, oldest tile
+    logic [2:0] pending_newest;   // the same for the newer tile
     logic [2:0] spent;
+    logic [2:0] free;
     logic [2:0] take_oldest;
     logic [2:0] take_newest;
-    logic [2:0] free;
+    logic [2:0] oldest_next;
+    logic [2:0] newest_next;
 
-    assign spent       = (pop & r_mask[s]) ? r_cost : 3'd0;
-    assign free        = {1'b0, credit_back};
-    assign take_oldest = (pending[oldest_pointer] >= free) ? free : pending[oldest_pointer];
+    assign spent = (pop & r_mask[s]) ? r_cost : 3'd0;
+    assign free  = {1'b0, credit_back};
+
+    assign take_oldest = (pending_oldest >= free) ? free : pending_oldest;
     assign take_newest = free - take_oldest;
+    assign oldest_next = pending_oldest - take_oldest +
+                         ((spend_oldest & beat_valid[s]) ? beat_cost : 3'd0);
+    assign newest_next = pending_newest - take_newest +
+                         ((spend_newest & beat_valid[s]) ? beat_cost : 3'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit_back <= '0;
-        credit_q    <= 3'(STAGE_ROWS);
-        pending[0]  <= '0;
-        pending[1]  <= '0;
+        credit_back    <= '0;
+        credit_q       <= 3'(STAGE_ROWS);
+        pending_oldest <= '0;
+        pending_newest <= '0;
       end else begin
-        credit_back <= ld_credit[2*s +: 2];
-        credit_q    <= credit_q - spent + free;
-        pending[0]  <= pending[0] - ((oldest_pointer == 1'b0) ? take_oldest : take_newest) +
-                       ((r_pointer == 1'b0) ? spent : 3'd0);
-        pending[1]  <= pending[1] - ((oldest_pointer == 1'b1) ? take_oldest : take_newest) +
-                       ((r_pointer == 1'b1) ? spent : 3'd0);
+        credit_back    <= ld_credit[2*s +: 2];
+        credit_q       <= credit_q - spent + free;
+        pending_oldest <= tile_done ? newest_next : oldest_next;
+        pending_newest <= tile_done ? 3'd0 : newest_next;
       end
     end
 
     assign credit[s]       = credit_q;
-    assign pending_zero[s] = (pending[oldest_pointer] == 3'd0);
+    assign pending_zero[s] = (pending_oldest == 3'd0);
   end
 
   assign tile_done = slot_valid[oldest_pointer] & beats_done[oldest_pointer] &
-                     addresses_done[oldest_pointer] & (&pending_zero);
+                     addresses_done[oldest_pointer] & (&pending_zero) & ~spend_oldest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -57,7 +57,6 @@ module tlsu_sequencer
   logic [15:0] head_pitch;
   logic [15:0] head_tile_id;
   logic        head_retire;
-  logic [3:0]  head_other;     // the other direction, one copy per compare group for fanout
 
   assign head_pop = rst_n & head_available & ~head_valid;
 
@@ -82,7 +81,6 @@ module tlsu_sequencer
     if (head_pop) begin
       {head_op, head_slot, head_plane, head_format, head_morton, head_compressed,
        head_addr, head_pitch, head_tile_id} <= head_data;
-      head_other <= {4{~head_data[79]}};
     end
   end
 
@@ -172,37 +170,63 @@ module tlsu_sequencer
     assign inflight[d] = {1'b0, table_valid[d][0]} + {1'b0, table_valid[d][1]};
   end
 
+  // OTHER DIRECTION'S ENTRIES
+  // Only the head dispatches, and it writes its table entry in the cycle it retires, so the
+  // entries of the other direction are fixed from the pop of the next head until it retires.
+  // They are copied while the head is empty, which keeps the direction select out of the
+  // compares and the queue count out of the copy enable. The copy made at the pop stays.
+  logic [7:0]  other_planes [2];
+  logic [39:5] other_start  [2];
+  logic [40:5] other_end    [2];
+
+  always_ff @(posedge clk) begin
+    if (!head_valid) begin
+      for (int i = 0; i < 2; i++) begin
+        other_planes[i] <= table_planes[~head_data[79]][i];
+        other_start[i]  <= table_start[~head_data[79]][i];
+        other_end[i]    <= table_end[~head_data[79]][i];
+      end
+    end
+  end
+
   // COMPARE STAGES
-  // Against the other direction's entries only. Legal tiles start and end on 32-byte
-  // boundaries, so bits 4:0 are left out, and each compare is split at bit 23 and joined a
-  // cycle later to keep the select fanout and the carry chain in separate cycles.
+  // Legal tiles start and end on 32-byte boundaries, so bits 4:0 are left out. Each compare
+  // is split into three parts of 12 bits, joined a cycle later.
   logic [1:0] share_q;
   logic [1:0] overlap_q;
-  logic [1:0] start_high_less;
-  logic [1:0] start_high_equal;
-  logic [1:0] start_low_less;
-  logic [1:0] end_high_less;
-  logic [1:0] end_high_equal;
-  logic [1:0] end_low_less;
+  logic [2:0] start_less  [2];   // per part: head start below the entry's end
+  logic [2:1] start_equal [2];
+  logic [2:0] end_less    [2];   // per part: entry start below the head's end
+  logic [2:1] end_equal   [2];
   logic [1:0] share_early;
+  logic [40:5] head_start;
+  logic [40:5] entry_start [2];
+
+  assign head_start     = {1'b0, head_addr[39:5]};
+  assign entry_start[0] = {1'b0, other_start[0]};
+  assign entry_start[1] = {1'b0, other_start[1]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      start_high_less[i]  <= ({1'b0, head_addr[39:23]} < table_end[head_other[2*i]][i][40:23]);
-      start_high_equal[i] <= ({1'b0, head_addr[39:23]} == table_end[head_other[2*i]][i][40:23]);
-      start_low_less[i]   <= (head_addr[22:5] < table_end[head_other[2*i]][i][22:5]);
-      end_high_less[i]    <= ({1'b0, table_start[head_other[2*i+1]][i][39:23]} < end_q[40:23]);
-      end_high_equal[i]   <= ({1'b0, table_start[head_other[2*i+1]][i][39:23]} == end_q[40:23]);
-      end_low_less[i]     <= (table_start[head_other[2*i+1]][i][22:5] < end_q[22:5]);
-      share_early[i]      <= |(planes_q & table_planes[head_other[2*i+1]][i]);
+      for (int p = 0; p < 3; p++) begin
+        start_less[i][p] <= (head_start[5 + 12*p +: 12] < other_end[i][5 + 12*p +: 12]);
+        end_less[i][p]   <= (entry_start[i][5 + 12*p +: 12] < end_q[5 + 12*p +: 12]);
+      end
+      for (int p = 1; p < 3; p++) begin
+        start_equal[i][p] <= (head_start[5 + 12*p +: 12] == other_end[i][5 + 12*p +: 12]);
+        end_equal[i][p]   <= (entry_start[i][5 + 12*p +: 12] == end_q[5 + 12*p +: 12]);
+      end
+      share_early[i] <= |(planes_q & other_planes[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
       share_q[i]   <= share_early[i];
-      overlap_q[i] <= (start_high_less[i] | (start_high_equal[i] & start_low_less[i])) &
-                      (end_high_less[i] | (end_high_equal[i] & end_low_less[i]));
+      overlap_q[i] <= (start_less[i][2] | (start_equal[i][2] & (start_less[i][1] |
+                       (start_equal[i][1] & start_less[i][0])))) &
+                      (end_less[i][2] | (end_equal[i][2] & (end_less[i][1] |
+                       (end_equal[i][1] & end_less[i][0]))));
     end
   end
 

@@ -50,7 +50,7 @@ module tlsu_store_engine
   input  logic [2047:0]   st_data
 );
 
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 7;
 
   // Lane layouts of a write beat
   localparam logic [1:0] LAYOUT_WHOLE   = 2'd0;   // one slice fills the beat
@@ -250,104 +250,173 @@ module tlsu_store_engine
     end
   end
 
-  // WRITE DATA FIFO
-  // An entry is reserved at the pull, so the FIFO never holds more beats than it has room for.
-  logic [255:0] fifo_data [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] fifo_last;
-  logic [2:0]   reserve_pointer;
-  logic [2:0]   fill_pointer;
-  logic [2:0]   read_pointer;
-  logic [2:0]   reserved_count;
-  logic [2:0]   reserved_count_next;
-  logic [2:0]   filled_count;
-  logic         arrive;
-  logic         w_pop;
-  logic [255:0] gathered;
-
-  // GATHER
+  // GATHER PIPELINE
   // Slices repeat a row-linear share narrower than a beat in every lane, so each slice is
-  // kept to its own 64-bit segments here. The lane layout of a beat is noted at its pull.
-  logic [1:0] fifo_layout [FIFO_DEPTH];
-  logic [1:0] arrive_layout;
-  logic [3:0] segment_enable [8];
+  // kept to its own 64-bit segments. Slices k and k+4 share a column and the same segments.
+  // The lane layout and last flag of a pull travel beside it and meet its data at the slice
+  // pins, two cycles after st_pull there.
+  logic [1:0]   layout_pipe [3];
+  logic [2:0]   last_pipe;
+  logic [3:0]   column_valid;
+  logic [255:0] column_data [4];
+  logic         column_last;
+  logic         gather_valid;
+  logic [255:0] gather_data;
+  logic         gather_last;
+  logic [255:0] gathered;
+  logic         gather_clk;
 
-  assign arrive_layout = fifo_layout[fill_pointer];
+  always_ff @(posedge clk) begin
+    layout_pipe[0] <= pull_layout;
+    layout_pipe[1] <= layout_pipe[0];
+    layout_pipe[2] <= layout_pipe[1];
+    last_pipe      <= {last_pipe[1:0], pull_last_beat};
+    column_last    <= last_pipe[2];
+    gather_last    <= column_last;
+  end
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int k = 0; k < 4; k++) begin
-        case (arrive_layout)
-          LAYOUT_HALF:    segment_enable[s][k] = ((s % 2) == (k / 2));
-          LAYOUT_QUARTER: segment_enable[s][k] = ((s % 4) == k);
-          default:        segment_enable[s][k] = 1'b1;
+  for (genvar k = 0; k < 4; k++) begin : g_column
+    logic [3:0]   segment_enable;
+    logic [255:0] column_mask;
+    logic         column_clk;
+
+    always_comb begin
+      for (int j = 0; j < 4; j++) begin
+        case (layout_pipe[2])
+          LAYOUT_HALF:    segment_enable[j] = ((k % 2) == (j / 2));
+          LAYOUT_QUARTER: segment_enable[j] = ((k % 4) == j);
+          default:        segment_enable[j] = 1'b1;
         endcase
+        column_mask[64*j +: 64] = {64{segment_enable[j]}};
       end
     end
-  end
 
-  always_comb begin
-    gathered = '0;
-    for (int s = 0; s < 8; s++) begin
-      for (int k = 0; k < 4; k++) begin
-        gathered[64*k +: 64] = gathered[64*k +: 64] | ({64{segment_enable[s][k]}} & st_data[256*s + 64*k +: 64]);
+    logic valid_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= st_valid[k] | st_valid[k+4];
       end
     end
-  end
 
-  assign arrive = |st_valid;
+    assign column_valid[k] = valid_q;
 
-  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    logic entry_clk;
-
-    tlsu_clock_gate u_entry_gate (
+    tlsu_clock_gate u_column_gate (
       .clk         (clk),
-      .enable      (arrive & (fill_pointer == i)),
+      .enable      (st_valid[k] | st_valid[k+4]),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (column_clk)
     );
 
     logic [255:0] data_q;
 
-    always_ff @(posedge entry_clk) begin
-      data_q <= gathered;
+    always_ff @(posedge column_clk) begin
+      data_q <= (st_data[256*k +: 256] | st_data[256*(k+4) +: 256]) & column_mask;
     end
 
-    assign fifo_data[i] = data_q;
+    assign column_data[k] = data_q;
+  end
 
-    always_ff @(posedge clk) begin
-      if (pull && reserve_pointer == i) begin
-        fifo_last[i]   <= pull_last_beat;
-        fifo_layout[i] <= pull_layout;
-      end
+  // A column register holds its last share until its column is pulled again, so idle
+  // columns are masked out here.
+  always_comb begin
+    gathered = '0;
+    for (int k = 0; k < 4; k++) begin
+      gathered = gathered | ({256{column_valid[k]}} & column_data[k]);
     end
   end
 
-  assign w_valid = (filled_count != 3'd0);
-  assign w_data  = {fifo_last[read_pointer], fifo_data[read_pointer]};
-  assign w_pop   = w_valid & w_ready;
-
-  assign reserved_count_next = reserved_count + {2'b00, pull} - {2'b00, w_pop};
+  // column_any is |column_valid in a register of its own, which keeps the gather control
+  // off the wide masks.
+  logic column_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve_pointer <= '0;
-      fill_pointer    <= '0;
-      read_pointer    <= '0;
-      reserved_count  <= '0;
-      filled_count    <= '0;
-      room            <= 1'b1;
+      column_any   <= 1'b0;
+      gather_valid <= 1'b0;
     end else begin
-      if (pull) begin
-        reserve_pointer <= (reserve_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : reserve_pointer + 3'd1;
-      end
-      if (arrive) begin
-        fill_pointer <= (fill_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fill_pointer + 3'd1;
-      end
-      if (w_pop) begin
-        read_pointer <= (read_pointer == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
-      end
+      column_any   <= |st_valid;
+      gather_valid <= column_any;
+    end
+  end
+
+  tlsu_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (column_any),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_data <= gathered;
+  end
+
+  // WRITE DATA FIFO
+  // An entry is reserved at the pull, so the FIFO never holds more beats than it has room for.
+  // Entry 0 is always the head and entries move down on a pop, so the W register reads a
+  // fixed entry. filled is a thermometer of the occupied entries.
+  logic [256:0]          fifo_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] filled;
+  logic [FIFO_DEPTH-1:0] filled_shifted;
+  logic [FIFO_DEPTH-1:0] land;
+  logic [2:0]            reserved_count;
+  logic [2:0]            reserved_count_next;
+  logic                  w_pop;
+
+  assign w_valid = filled[0];
+  assign w_data  = fifo_entry[0];
+  assign w_pop   = filled[0] & w_ready;
+
+  assign filled_shifted = w_pop ? {1'b0, filled[FIFO_DEPTH-1:1]} : filled;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic         entry_enable;
+    logic         entry_clk;
+    logic [256:0] entry_next;
+
+    // A beat lands on the lowest entry that is free once the pop has moved the others down.
+    if (i == 0) begin : g_head
+      assign land[i] = gather_valid & ~filled_shifted[i];
+    end else begin : g_body
+      assign land[i] = gather_valid & ~filled_shifted[i] & filled_shifted[i-1];
+    end
+
+    if (i == FIFO_DEPTH - 1) begin : g_tail
+      assign entry_enable = land[i];
+      assign entry_next   = {gather_last, gather_data};
+    end else begin : g_move
+      assign entry_enable = land[i] | (w_pop & filled[i+1]);
+      assign entry_next   = land[i] ? {gather_last, gather_data} : fifo_entry[i+1];
+    end
+
+    tlsu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [256:0] entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= entry_next;
+    end
+
+    assign fifo_entry[i] = entry_q;
+  end
+
+  assign reserved_count_next = reserved_count + {2'd0, pull} - {2'd0, w_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled         <= '0;
+      reserved_count <= '0;
+      room           <= 1'b1;
+    end else begin
+      filled         <= filled_shifted | land;
       reserved_count <= reserved_count_next;
-      filled_count   <= filled_count + {2'b00, arrive} - {2'b00, w_pop};
       room           <= (reserved_count_next != 3'(FIFO_DEPTH));
     end
   end

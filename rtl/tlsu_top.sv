@@ -151,6 +151,10 @@ module tlsu_top
   end
 
   // REGISTER FILE
+  // Core state reaches the register file only through the snapshot in the status counters.
+  // CONFIG and CLEAR need no snapshot: they change only after a clk_reg edge, so the core
+  // registers that sample them on that clk edge take the old value, in the hardware and in
+  // a zero-delay simulation alike.
   logic [3:0]  arcache;
   logic [3:0]  awcache;
   logic [2:0]  arprot;
@@ -159,10 +163,11 @@ module tlsu_top
   logic [3:0]  awqos;
   logic        counter_clear;
   logic [2:0]  status;
-  logic [31:0] load_count;
-  logic [31:0] store_count;
-  logic [31:0] error_count;
-  logic [17:0] last_error;
+  logic [2:0]  status_snapshot;
+  logic [31:0] load_count_snapshot;
+  logic [31:0] store_count_snapshot;
+  logic [31:0] error_count_snapshot;
+  logic [17:0] last_error_snapshot;
 
   tlsu_register_file u_register_file (
     .clk_reg        (clk_reg),
@@ -184,11 +189,11 @@ module tlsu_top
     .s_axil_rready  (s_axil_rready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
-    .status         (status),
-    .load_count     (load_count),
-    .store_count    (store_count),
-    .error_count    (error_count),
-    .last_error     (last_error),
+    .status         (status_snapshot),
+    .load_count     (load_count_snapshot),
+    .store_count    (store_count_snapshot),
+    .error_count    (error_count_snapshot),
+    .last_error     (last_error_snapshot),
     .arcache        (arcache),
     .awcache        (awcache),
     .arprot         (arprot),
@@ -273,51 +278,55 @@ module tlsu_top
   assign status = {queue_not_empty | head_busy, store_busy, load_busy};
 
   tlsu_status_counters u_status_counters (
-    .clk         (clk),
-    .rst_n       (counter_rst_n),
-    .clear       (counter_clear),
-    .cpl_valid   (cpl_valid),
-    .cpl_ready   (cpl_ready),
-    .cpl_op      (cpl_op),
-    .cpl_tile_id (cpl_tile_id),
-    .cpl_status  (cpl_status),
-    .load_count  (load_count),
-    .store_count (store_count),
-    .error_count (error_count),
-    .last_error  (last_error)
+    .clk                  (clk),
+    .rst_n                (counter_rst_n),
+    .scan_en              (scan_en),
+    .clear                (counter_clear),
+    .register_edge        (clk_reg_phase),
+    .cpl_valid            (cpl_valid),
+    .cpl_ready            (cpl_ready),
+    .cpl_op               (cpl_op),
+    .cpl_tile_id          (cpl_tile_id),
+    .cpl_status           (cpl_status),
+    .status               (status),
+    .status_snapshot      (status_snapshot),
+    .load_count_snapshot  (load_count_snapshot),
+    .store_count_snapshot (store_count_snapshot),
+    .error_count_snapshot (error_count_snapshot),
+    .last_error_snapshot  (last_error_snapshot)
   );
 
   // SLICE SIGNALS
-  logic [7:0]    ld_valid;
-  logic [255:0]  ld_data;
-  logic [1:0]    ld_format;
-  logic [1:0]    ld_kind;
-  logic [1:0]    ld_block_mode;
-  logic          ld_slot;
-  logic [1:0]    ld_plane;
-  logic [4:0]    ld_row;
-  logic [15:0]   ld_lane;
-  logic          ld_part;
-  logic [15:0]   ld_credit;
-  logic          st_setup_valid;
-  logic [1:0]    st_format;
-  logic          st_morton;
-  logic          st_slot;
-  logic [1:0]    st_plane;
-  logic [7:0]    st_share;
-  logic [7:0]    st_pull;
-  logic [7:0]    st_valid;
-  logic [2047:0] st_data;
-  logic [7:0]    bl_rd_valid;
-  logic          bl_rd_bank;
-  logic [6:0]    bl_rd_addr;
-  logic [7:0]    bl_rd_rvalid;
-  logic [1023:0] bl_rd_data;
-  logic [7:0]    bl_wr_valid;
-  logic          bl_wr_bank;
-  logic [6:0]    bl_wr_addr;
-  logic [127:0]  bl_wr_data;
-  logic [15:0]   bl_wr_free;
+  logic [7:0]         ld_valid;
+  logic [3:0][255:0]  ld_data;         // one copy per column, slices k and k+4
+  logic [3:0][1:0]    ld_format;
+  logic [3:0][1:0]    ld_kind;
+  logic [3:0][1:0]    ld_block_mode;
+  logic [3:0]         ld_slot;
+  logic [3:0][1:0]    ld_plane;
+  logic [3:0][4:0]    ld_row;
+  logic [3:0][1:0]    ld_lane;
+  logic [3:0]         ld_part;
+  logic [15:0]        ld_credit;
+  logic               st_setup_valid;
+  logic [1:0]         st_format;
+  logic               st_morton;
+  logic               st_slot;
+  logic [1:0]         st_plane;
+  logic [7:0]         st_share;
+  logic [7:0]         st_pull;
+  logic [7:0]         st_valid;
+  logic [2047:0]      st_data;
+  logic [7:0]         bl_rd_valid;
+  logic [3:0]         bl_rd_bank;      // one copy per column
+  logic [3:0][6:0]    bl_rd_addr;
+  logic [7:0]         bl_rd_rvalid;
+  logic [1023:0]      bl_rd_data;
+  logic [7:0]         bl_wr_valid;
+  logic [3:0]         bl_wr_bank;
+  logic [3:0][6:0]    bl_wr_addr;
+  logic [3:0][127:0]  bl_wr_data;
+  logic [15:0]        bl_wr_free;
   logic [SLICES*SLICE_CHAINS-1:0] slice_scan_out;
 
   // LOAD PATH
@@ -551,15 +560,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[0*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[0]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[1:0]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[0]),
+    .ld_format      (ld_format[0]),
+    .ld_kind        (ld_kind[0]),
+    .ld_block_mode  (ld_block_mode[0]),
+    .ld_slot        (ld_slot[0]),
+    .ld_plane       (ld_plane[0]),
+    .ld_row         (ld_row[0]),
+    .ld_lane        (ld_lane[0]),
+    .ld_part        (ld_part[0]),
     .ld_credit      (ld_credit[1:0]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -571,14 +580,14 @@ module tlsu_top
     .st_valid       (st_valid[0]),
     .st_data        (st_data[255:0]),
     .bl_rd_valid    (bl_rd_valid[0]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[0]),
+    .bl_rd_addr     (bl_rd_addr[0]),
     .bl_rd_rvalid   (bl_rd_rvalid[0]),
     .bl_rd_data     (bl_rd_data[127:0]),
     .bl_wr_valid    (bl_wr_valid[0]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[0]),
+    .bl_wr_addr     (bl_wr_addr[0]),
+    .bl_wr_data     (bl_wr_data[0]),
     .bl_wr_free     (bl_wr_free[1:0])
   );
 
@@ -589,15 +598,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[1*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[1]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[3:2]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[1]),
+    .ld_format      (ld_format[1]),
+    .ld_kind        (ld_kind[1]),
+    .ld_block_mode  (ld_block_mode[1]),
+    .ld_slot        (ld_slot[1]),
+    .ld_plane       (ld_plane[1]),
+    .ld_row         (ld_row[1]),
+    .ld_lane        (ld_lane[1]),
+    .ld_part        (ld_part[1]),
     .ld_credit      (ld_credit[3:2]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -609,14 +618,14 @@ module tlsu_top
     .st_valid       (st_valid[1]),
     .st_data        (st_data[511:256]),
     .bl_rd_valid    (bl_rd_valid[1]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[1]),
+    .bl_rd_addr     (bl_rd_addr[1]),
     .bl_rd_rvalid   (bl_rd_rvalid[1]),
     .bl_rd_data     (bl_rd_data[255:128]),
     .bl_wr_valid    (bl_wr_valid[1]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[1]),
+    .bl_wr_addr     (bl_wr_addr[1]),
+    .bl_wr_data     (bl_wr_data[1]),
     .bl_wr_free     (bl_wr_free[3:2])
   );
 
@@ -627,15 +636,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[2*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[2]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[5:4]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[2]),
+    .ld_format      (ld_format[2]),
+    .ld_kind        (ld_kind[2]),
+    .ld_block_mode  (ld_block_mode[2]),
+    .ld_slot        (ld_slot[2]),
+    .ld_plane       (ld_plane[2]),
+    .ld_row         (ld_row[2]),
+    .ld_lane        (ld_lane[2]),
+    .ld_part        (ld_part[2]),
     .ld_credit      (ld_credit[5:4]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -647,14 +656,14 @@ module tlsu_top
     .st_valid       (st_valid[2]),
     .st_data        (st_data[767:512]),
     .bl_rd_valid    (bl_rd_valid[2]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[2]),
+    .bl_rd_addr     (bl_rd_addr[2]),
     .bl_rd_rvalid   (bl_rd_rvalid[2]),
     .bl_rd_data     (bl_rd_data[383:256]),
     .bl_wr_valid    (bl_wr_valid[2]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[2]),
+    .bl_wr_addr     (bl_wr_addr[2]),
+    .bl_wr_data     (bl_wr_data[2]),
     .bl_wr_free     (bl_wr_free[5:4])
   );
 
@@ -665,15 +674,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[3]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[7:6]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[3]),
+    .ld_format      (ld_format[3]),
+    .ld_kind        (ld_kind[3]),
+    .ld_block_mode  (ld_block_mode[3]),
+    .ld_slot        (ld_slot[3]),
+    .ld_plane       (ld_plane[3]),
+    .ld_row         (ld_row[3]),
+    .ld_lane        (ld_lane[3]),
+    .ld_part        (ld_part[3]),
     .ld_credit      (ld_credit[7:6]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -685,14 +694,14 @@ module tlsu_top
     .st_valid       (st_valid[3]),
     .st_data        (st_data[1023:768]),
     .bl_rd_valid    (bl_rd_valid[3]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[3]),
+    .bl_rd_addr     (bl_rd_addr[3]),
     .bl_rd_rvalid   (bl_rd_rvalid[3]),
     .bl_rd_data     (bl_rd_data[511:384]),
     .bl_wr_valid    (bl_wr_valid[3]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[3]),
+    .bl_wr_addr     (bl_wr_addr[3]),
+    .bl_wr_data     (bl_wr_data[3]),
     .bl_wr_free     (bl_wr_free[7:6])
   );
 
@@ -703,15 +712,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[4*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[4*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[4]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[9:8]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[0]),
+    .ld_format      (ld_format[0]),
+    .ld_kind        (ld_kind[0]),
+    .ld_block_mode  (ld_block_mode[0]),
+    .ld_slot        (ld_slot[0]),
+    .ld_plane       (ld_plane[0]),
+    .ld_row         (ld_row[0]),
+    .ld_lane        (ld_lane[0]),
+    .ld_part        (ld_part[0]),
     .ld_credit      (ld_credit[9:8]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -723,14 +732,14 @@ module tlsu_top
     .st_valid       (st_valid[4]),
     .st_data        (st_data[1279:1024]),
     .bl_rd_valid    (bl_rd_valid[4]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[0]),
+    .bl_rd_addr     (bl_rd_addr[0]),
     .bl_rd_rvalid   (bl_rd_rvalid[4]),
     .bl_rd_data     (bl_rd_data[639:512]),
     .bl_wr_valid    (bl_wr_valid[4]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[0]),
+    .bl_wr_addr     (bl_wr_addr[0]),
+    .bl_wr_data     (bl_wr_data[0]),
     .bl_wr_free     (bl_wr_free[9:8])
   );
 
@@ -741,15 +750,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[5*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[5*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[5]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[11:10]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[1]),
+    .ld_format      (ld_format[1]),
+    .ld_kind        (ld_kind[1]),
+    .ld_block_mode  (ld_block_mode[1]),
+    .ld_slot        (ld_slot[1]),
+    .ld_plane       (ld_plane[1]),
+    .ld_row         (ld_row[1]),
+    .ld_lane        (ld_lane[1]),
+    .ld_part        (ld_part[1]),
     .ld_credit      (ld_credit[11:10]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -761,14 +770,14 @@ module tlsu_top
     .st_valid       (st_valid[5]),
     .st_data        (st_data[1535:1280]),
     .bl_rd_valid    (bl_rd_valid[5]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[1]),
+    .bl_rd_addr     (bl_rd_addr[1]),
     .bl_rd_rvalid   (bl_rd_rvalid[5]),
     .bl_rd_data     (bl_rd_data[767:640]),
     .bl_wr_valid    (bl_wr_valid[5]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[1]),
+    .bl_wr_addr     (bl_wr_addr[1]),
+    .bl_wr_data     (bl_wr_data[1]),
     .bl_wr_free     (bl_wr_free[11:10])
   );
 
@@ -779,15 +788,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[6*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[6*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[6]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[13:12]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[2]),
+    .ld_format      (ld_format[2]),
+    .ld_kind        (ld_kind[2]),
+    .ld_block_mode  (ld_block_mode[2]),
+    .ld_slot        (ld_slot[2]),
+    .ld_plane       (ld_plane[2]),
+    .ld_row         (ld_row[2]),
+    .ld_lane        (ld_lane[2]),
+    .ld_part        (ld_part[2]),
     .ld_credit      (ld_credit[13:12]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -799,14 +808,14 @@ module tlsu_top
     .st_valid       (st_valid[6]),
     .st_data        (st_data[1791:1536]),
     .bl_rd_valid    (bl_rd_valid[6]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[2]),
+    .bl_rd_addr     (bl_rd_addr[2]),
     .bl_rd_rvalid   (bl_rd_rvalid[6]),
     .bl_rd_data     (bl_rd_data[895:768]),
     .bl_wr_valid    (bl_wr_valid[6]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[2]),
+    .bl_wr_addr     (bl_wr_addr[2]),
+    .bl_wr_data     (bl_wr_data[2]),
     .bl_wr_free     (bl_wr_free[13:12])
   );
 
@@ -817,15 +826,15 @@ module tlsu_top
     .scan_in        (m_axi_rdata[7*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out       (slice_scan_out[7*SLICE_CHAINS +: SLICE_CHAINS]),
     .ld_valid       (ld_valid[7]),
-    .ld_data        (ld_data),
-    .ld_format      (ld_format),
-    .ld_kind        (ld_kind),
-    .ld_block_mode  (ld_block_mode),
-    .ld_slot        (ld_slot),
-    .ld_plane       (ld_plane),
-    .ld_row         (ld_row),
-    .ld_lane        (ld_lane[15:14]),
-    .ld_part        (ld_part),
+    .ld_data        (ld_data[3]),
+    .ld_format      (ld_format[3]),
+    .ld_kind        (ld_kind[3]),
+    .ld_block_mode  (ld_block_mode[3]),
+    .ld_slot        (ld_slot[3]),
+    .ld_plane       (ld_plane[3]),
+    .ld_row         (ld_row[3]),
+    .ld_lane        (ld_lane[3]),
+    .ld_part        (ld_part[3]),
     .ld_credit      (ld_credit[15:14]),
     .st_setup_valid (st_setup_valid),
     .st_format      (st_format),
@@ -837,14 +846,14 @@ module tlsu_top
     .st_valid       (st_valid[7]),
     .st_data        (st_data[2047:1792]),
     .bl_rd_valid    (bl_rd_valid[7]),
-    .bl_rd_bank     (bl_rd_bank),
-    .bl_rd_addr     (bl_rd_addr),
+    .bl_rd_bank     (bl_rd_bank[3]),
+    .bl_rd_addr     (bl_rd_addr[3]),
     .bl_rd_rvalid   (bl_rd_rvalid[7]),
     .bl_rd_data     (bl_rd_data[1023:896]),
     .bl_wr_valid    (bl_wr_valid[7]),
-    .bl_wr_bank     (bl_wr_bank),
-    .bl_wr_addr     (bl_wr_addr),
-    .bl_wr_data     (bl_wr_data),
+    .bl_wr_bank     (bl_wr_bank[3]),
+    .bl_wr_addr     (bl_wr_addr[3]),
+    .bl_wr_data     (bl_wr_data[3]),
     .bl_wr_free     (bl_wr_free[15:14])
   );
 
