@@ -1,0 +1,6 @@
+rtl/tlsu_pkg.sv
+-y rtl
++libext+.sv
+tb/models/fakeram7_128x64.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tests/xprop_tb.sv
