@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 PYTHON  ?= python3
 
 include flow/flow.mk
+include scripts/sim.mk
 
 .PHONY: help cases check-model pins check-pins model function-slice function-top \
         early-slice early-top check-floorplan ci signoff
