@@ -13,7 +13,21 @@ module tlsu_clock_divider (
   end
 
   // TEST MUX
-  // The register clock is defined on this output, so in shift mode every chain runs on clk.
-  assign clk_reg = test_mode ? clk : divider_q;
+  // Kit cells by name, so that the register clock can be defined on u_clock_mux/Y.
+  // In shift mode the mux passes clk, and every chain runs on one clock.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_clock_mux (
+    .A1 (clk),
+    .A2 (test_mode),
+    .B1 (divider_q),
+    .B2 (test_mode_n),
+    .Y  (clk_reg)
+  );
 
 endmodule

@@ -16,6 +16,11 @@ module tlsu_load_engine
   input  logic [39:5]       dispatch_addr,
   input  logic [15:5]       dispatch_pitch,
 
+  // HEADER PREFETCH
+  input  logic              header_prefetch,
+  input  logic [39:6]       header_addr,
+  output logic              header_ready,
+
   // EVENTS
   output logic              beats_done_event,
   output logic              done_event,
@@ -58,8 +63,6 @@ module tlsu_load_engine
   logic [1:0]   slot_plane    [2];
   logic [39:5]  slot_addr     [2];
   logic [15:5]  slot_pitch    [2];
-  logic [1:0]   header_requested;
-  logic [1:0]   header_valid;
   logic [127:0] header        [2];
   logic [1:0]   reserved;
   logic [1:0]   bus_error;
@@ -76,6 +79,7 @@ module tlsu_load_engine
   logic [1:0]   ar_format;
   logic [1:0]   ar_mode;
   logic [39:5]  ar_base;
+  logic [39:13] ar_base_high_next;   // upper bits plus one, for an offset that carries
   logic [15:5]  ar_pitch;
 
   // READ DATA STATE
@@ -92,26 +96,25 @@ module tlsu_load_engine
   // CREDITS
   logic [2:0]   credit       [8];
 
-  // HEADER PREFETCH
-  // The oldest compressed tile without a header read goes first; header reads have priority.
+  // HEADER REQUEST
+  // The sequencer asks for a compressed tile's header before the tile is dispatched, and
+  // holds the address until the header is back. The request goes ahead of data reads.
   logic        header_request;
-  logic        header_pick;
-  logic [1:0]  header_wanted;
-  logic [27:0] header_page;
 
-  for (genvar t = 0; t < 2; t++) begin : g_header_wanted
-    assign header_wanted[t] = slot_valid[t] & (slot_kind[t] == KIND_COMPRESSED) & ~header_requested[t];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_request <= 1'b0;
+    end else if (header_prefetch) begin
+      header_request <= 1'b1;
+    end else if (ar_ready) begin
+      header_request <= 1'b0;
+    end
   end
-
-  assign header_request = |header_wanted;
-  assign header_pick    = header_wanted[oldest_pointer] ? oldest_pointer : ~oldest_pointer;
-  assign header_page    = slot_addr[header_pick][39:12] + 28'd1;
 
   // READ ADDRESS GENERATION
   logic        ar_start;
   logic        ar_skip;
   logic        ar_data_valid;
-  logic        ar_fire;
   logic        ar_data_fire;
   logic [7:0]  ar_mask_unused;
   logic [2:0]  ar_cost_unused;
@@ -122,10 +125,10 @@ module tlsu_load_engine
   logic        ar_last_beat_unused;
   logic        ar_last_burst;
   logic [39:5] ar_address;
+  logic [13:5] ar_low_sum;
   logic [5:0]  ar_major_next;
 
-  assign ar_start = ~ar_active & slot_valid[ar_pointer] & ~addresses_done[ar_pointer] &
-                    ((slot_kind[ar_pointer] != KIND_COMPRESSED) | header_valid[ar_pointer]);
+  assign ar_start = ~ar_active & slot_valid[ar_pointer] & ~addresses_done[ar_pointer];
   assign ar_skip  = ar_start & (slot_kind[ar_pointer] == KIND_COMPRESSED) & reserved[ar_pointer];
 
   tlsu_beat_map u_ar_map (
@@ -145,16 +148,17 @@ module tlsu_load_engine
   );
 
   // Row-linear tiles step ar_base by the pitch; the other orders add a block offset.
-  assign ar_address    = ar_base + ((ar_kind == KIND_LINEAR) ? 35'd0 : {27'd0, ar_offset[12:5]});
+  // The offset reaches bit 12 at most, so only a short add is left before the AR buffer.
+  assign ar_low_sum    = {1'b0, ar_base[12:5]} + {1'b0, ar_offset[12:5]};
+  assign ar_address    = {ar_low_sum[13] ? ar_base_high_next : ar_base[39:13], ar_low_sum[12:5]};
   assign ar_data_valid = ar_active & ~header_request;
   assign ar_valid      = header_request | ar_data_valid;
-  assign ar_fire       = ar_valid & ar_ready;
   assign ar_data_fire  = ar_data_valid & ar_ready;
   assign ar_major_next = ar_major + 6'd1;
 
   always_comb begin
     if (header_request) begin
-      ar_data = {ID_HEADER[0], header_page, slot_addr[header_pick][11:5], 3'd0, arcache, arprot, arqos};
+      ar_data = {ID_HEADER[0], header_addr, 1'b0, 3'd0, arcache, arprot, arqos};
     end else begin
       ar_data = {ID_DATA[0], ar_address, ar_length, arcache, arprot, arqos};
     end
@@ -192,12 +196,16 @@ module tlsu_load_engine
     end
   end
 
+  // The first burst of a tile has no offset, so this is ready for the second.
+  always_ff @(posedge clk) begin
+    ar_base_high_next <= ar_base[39:13] + 27'd1;
+  end
+
   // READ DATA WALK
   logic        r_start;
   logic        r_skip;
   logic        header_beat;
   logic        data_beat;
-  logic        header_target;
   logic        header_reserved;
   logic [7:0]  r_mask;
   logic [2:0]  r_cost;
@@ -212,8 +220,7 @@ module tlsu_load_engine
   logic        tile_beats_end;
   logic [5:0]  r_major_next;
 
-  assign r_start = ~r_active & slot_valid[r_pointer] & ~beats_done[r_pointer] &
-                   ((slot_kind[r_pointer] != KIND_COMPRESSED) | header_valid[r_pointer]);
+  assign r_start = ~r_active & slot_valid[r_pointer] & ~beats_done[r_pointer];
   assign r_skip  = r_start & (slot_kind[r_pointer] == KIND_COMPRESSED) & reserved[r_pointer];
 
   tlsu_beat_map u_r_map (
@@ -280,9 +287,18 @@ module tlsu_load_engine
   end
 
   // HEADER CAPTURE
-  // Header beats return in request order, and the oldest waiting tile requested first.
-  assign header_target = (header_requested[oldest_pointer] & ~header_valid[oldest_pointer]) ?
-                         oldest_pointer : ~oldest_pointer;
+  // Only the command at the head of the queue has a header read open, and the sequencer
+  // dispatches it once its header is back, so every header beat lands in the spare
+  // register and moves to the tile's own register at the dispatch.
+  logic         spare_valid;
+  logic         spare_reserved;
+  logic         spare_error;
+  logic [127:0] spare_modes;
+  logic         spare_clk;
+  logic         header_take;
+
+  assign header_take  = dispatch & dispatch_compressed;
+  assign header_ready = spare_valid;
 
   always_comb begin
     header_reserved = 1'b0;
@@ -291,12 +307,35 @@ module tlsu_load_engine
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (header_beat) begin
+      spare_valid <= 1'b1;
+    end else if (header_take) begin
+      spare_valid <= 1'b0;
+    end
+  end
+
+  tlsu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (header_beat),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_modes    <= r_data[127:0];
+    spare_reserved <= header_reserved;
+    spare_error    <= r_resp[1];
+  end
+
   for (genvar t = 0; t < 2; t++) begin : g_header
     logic header_clk;
 
     tlsu_clock_gate u_header_gate (
       .clk         (clk),
-      .enable      (header_beat & (header_target == t)),
+      .enable      (header_take & (alloc_pointer == t)),
       .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
@@ -304,7 +343,7 @@ module tlsu_load_engine
     logic [127:0] modes_q;
 
     always_ff @(posedge header_clk) begin
-      modes_q <= r_data[127:0];
+      modes_q <= spare_modes;
     end
 
     assign header[t] = modes_q;
@@ -326,10 +365,8 @@ module tlsu_load_engine
 
     always_ff @(posedge clk) begin
       if (dispatch && alloc_pointer == t) begin
-        header_requested[t] <= 1'b0;
-        header_valid[t]     <= 1'b0;
-        reserved[t]         <= 1'b0;
-        bus_error[t]        <= 1'b0;
+        reserved[t]         <= dispatch_compressed & spare_reserved;
+        bus_error[t]        <= dispatch_compressed & spare_error;
         addresses_done[t]   <= 1'b0;
         beats_done[t]       <= 1'b0;
         slot_kind[t]        <= dispatch_compressed ? KIND_COMPRESSED :
@@ -340,16 +377,6 @@ module tlsu_load_engine
         slot_addr[t]        <= dispatch_addr;
         slot_pitch[t]       <= dispatch_pitch;
       end else begin
-        if (ar_fire && header_request && header_pick == t) begin
-          header_requested[t] <= 1'b1;
-        end
-        if (header_beat && header_target == t) begin
-          header_valid[t] <= 1'b1;
-          reserved[t]     <= header_reserved;
-          if (r_resp[1]) begin
-            bus_error[t] <= 1'b1;
-          end
-        end
         if (pop && r_pointer == t && r_resp[1]) begin
           bus_error[t] <= 1'b1;
         end

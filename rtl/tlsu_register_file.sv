@@ -52,6 +52,39 @@ module tlsu_register_file
   localparam logic [2:0] WORD_LAST_ERROR  = 3'd6;
   localparam logic [2:0] WORD_CLEAR       = 3'd7;
 
+  // PIN REGISTERS
+  // Every input except the response readies is registered at the pins, and the logic
+  // behind sees each handshake one register cycle late. A ready is therefore high for
+  // one cycle at most and then waits for the outcome, so a transfer always finds room.
+  // The reset is registered here too, for the holding registers and CONFIG. Only the
+  // ready and valid outputs take the reset pin, so they are low in the cycle after the
+  // first edge that samples it low.
+  logic        aresetn_q;
+  logic        awvalid_q;
+  logic        awready_q;
+  logic [11:2] awaddr_q;
+  logic        wvalid_q;
+  logic        wready_q;
+  logic [23:0] wdata_q;
+  logic [2:0]  wstrb_q;
+  logic        arvalid_q;
+  logic        arready_q;
+  logic [11:2] araddr_q;
+
+  always_ff @(posedge clk_reg) begin
+    aresetn_q <= s_axil_aresetn;
+    awvalid_q <= s_axil_awvalid;
+    awready_q <= s_axil_awready;
+    awaddr_q  <= s_axil_awaddr[11:2];
+    wvalid_q  <= s_axil_wvalid;
+    wready_q  <= s_axil_wready;
+    wdata_q   <= s_axil_wdata[23:0];
+    wstrb_q   <= s_axil_wstrb[2:0];
+    arvalid_q <= s_axil_arvalid;
+    arready_q <= s_axil_arready;
+    araddr_q  <= s_axil_araddr[11:2];
+  end
+
   // WRITE ADDRESS AND DATA HOLDING
   // Address and data are taken independently and the write happens once both are held.
   logic        aw_held;
@@ -66,42 +99,48 @@ module tlsu_register_file
   logic        w_held_next;
   logic        write_mapped;
 
-  assign aw_fire      = s_axil_awvalid & s_axil_awready;
-  assign w_fire       = s_axil_wvalid & s_axil_wready;
+  assign aw_fire      = awvalid_q & awready_q;
+  assign w_fire       = wvalid_q & wready_q;
   assign write        = aw_held & w_held & ~s_axil_bvalid;
   assign aw_held_next = aw_fire | (aw_held & ~write);
   assign w_held_next  = w_fire | (w_held & ~write);
   assign write_mapped = (aw_addr[11:5] == 7'd0);
 
   always_ff @(posedge clk_reg) begin
+    if (!aresetn_q) begin
+      aw_held      <= 1'b0;
+      w_held       <= 1'b0;
+      s_axil_bresp <= RESP_OKAY;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
+      if (write) begin
+        s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+      end
+    end
+  end
+
+  // bready reaches bvalid directly, because a registered bready would leave bvalid high
+  // for a cycle after its transfer.
+  always_ff @(posedge clk_reg) begin
     if (!s_axil_aresetn) begin
-      aw_held        <= 1'b0;
-      w_held         <= 1'b0;
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
       s_axil_bvalid  <= 1'b0;
-      s_axil_bresp   <= RESP_OKAY;
     end else begin
-      aw_held        <= aw_held_next;
-      w_held         <= w_held_next;
-      s_axil_awready <= ~aw_held_next;
-      s_axil_wready  <= ~w_held_next;
-      if (write) begin
-        s_axil_bvalid <= 1'b1;
-        s_axil_bresp  <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-      end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
-      end
+      s_axil_awready <= ~aw_held_next & ~s_axil_awready;
+      s_axil_wready  <= ~w_held_next & ~s_axil_wready;
+      s_axil_bvalid  <= write | (s_axil_bvalid & ~s_axil_bready);
     end
   end
 
   always_ff @(posedge clk_reg) begin
     if (aw_fire) begin
-      aw_addr <= s_axil_awaddr[11:2];
+      aw_addr <= awaddr_q;
     end
     if (w_fire) begin
-      w_data <= s_axil_wdata[23:0];
-      w_strb <= s_axil_wstrb[2:0];
+      w_data <= wdata_q;
+      w_strb <= wstrb_q;
     end
   end
 
@@ -111,7 +150,7 @@ module tlsu_register_file
   assign config_write = write & write_mapped & (aw_addr[4:2] == WORD_CONFIG);
 
   always_ff @(posedge clk_reg) begin
-    if (!s_axil_aresetn) begin
+    if (!aresetn_q) begin
       arcache <= 4'h3;
       awcache <= 4'h3;
       arprot  <= '0;
@@ -145,7 +184,7 @@ module tlsu_register_file
   logic        read_mapped;
   logic [31:0] read_value;
 
-  assign ar_fire      = s_axil_arvalid & s_axil_arready;
+  assign ar_fire      = arvalid_q & arready_q;
   assign read         = ar_held & ~s_axil_rvalid;
   assign ar_held_next = ar_fire | (ar_held & ~read);
   assign read_mapped  = (ar_addr[11:5] == 7'd0);
@@ -164,26 +203,30 @@ module tlsu_register_file
   end
 
   always_ff @(posedge clk_reg) begin
-    if (!s_axil_aresetn) begin
-      ar_held        <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b0;
-      s_axil_rresp   <= RESP_OKAY;
+    if (!aresetn_q) begin
+      ar_held      <= 1'b0;
+      s_axil_rresp <= RESP_OKAY;
     end else begin
-      ar_held        <= ar_held_next;
-      s_axil_arready <= ~ar_held_next;
+      ar_held <= ar_held_next;
       if (read) begin
-        s_axil_rvalid <= 1'b1;
-        s_axil_rresp  <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-      end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end
     end
   end
 
   always_ff @(posedge clk_reg) begin
+    if (!s_axil_aresetn) begin
+      s_axil_arready <= 1'b0;
+      s_axil_rvalid  <= 1'b0;
+    end else begin
+      s_axil_arready <= ~ar_held_next & ~s_axil_arready;
+      s_axil_rvalid  <= read | (s_axil_rvalid & ~s_axil_rready);
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
     if (ar_fire) begin
-      ar_addr <= s_axil_araddr[11:2];
+      ar_addr <= araddr_q;
     end
     if (read) begin
       s_axil_rdata <= read_mapped ? read_value : 32'd0;

@@ -23,6 +23,11 @@ module tlsu_sequencer
   output logic [39:5] dispatch_addr,     // beat aligned once legal
   output logic [15:5] dispatch_pitch,
 
+  // HEADER PREFETCH
+  output logic        header_prefetch,
+  output logic [39:6] header_addr,       // header slot of a compressed load, A + 4096
+  input  logic        header_ready,      // the head's header is back
+
   // ENGINE EVENTS
   input  logic        load_beats_done,   // last read beat of the oldest unflagged load
   input  logic        load_done,
@@ -57,17 +62,25 @@ module tlsu_sequencer
   logic [15:0] head_pitch;
   logic [15:0] head_tile_id;
   logic        head_retire;
+  logic        head_prefetched;
+  logic        prefetch_go;
+  logic        compressed_load;
 
   assign head_pop = rst_n & head_available & ~head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_age   <= '0;
+      head_valid      <= 1'b0;
+      head_age        <= '0;
+      head_prefetched <= 1'b0;
     end else if (head_pop) begin
-      head_valid <= 1'b1;
-      head_age   <= '0;
+      head_valid      <= 1'b1;
+      head_age        <= '0;
+      head_prefetched <= 1'b0;
     end else begin
+      if (prefetch_go) begin
+        head_prefetched <= 1'b1;
+      end
       if (head_retire) begin
         head_valid <= 1'b0;
       end
@@ -253,7 +266,12 @@ module tlsu_sequencer
   assign room = (inflight[head_op] != 2'd2) &
                 ({1'b0, inflight[head_op]} + fifo_count[head_op] < 3'd4);
 
-  assign dispatch_go = settled & ~illegal_q & room & ~stall;
+  // A compressed load at the head reads its header as soon as no ordering rule holds it,
+  // even while its engine is full, so that the header is back before the tile ahead of it
+  // finishes streaming. It is dispatched once the header is back.
+  assign compressed_load = (head_op == OP_LOAD) & head_compressed;
+  assign prefetch_go     = settled & ~illegal_q & ~stall & compressed_load & ~head_prefetched;
+  assign dispatch_go     = settled & ~illegal_q & room & ~stall & (~compressed_load | header_ready);
   assign illegal_go  = settled & illegal_q & (inflight[head_op] == 2'd0) & (fifo_count[head_op] != 3'd4);
   assign head_retire = dispatch_go | illegal_go;
 
@@ -277,6 +295,21 @@ module tlsu_sequencer
       dispatch_compressed <= head_compressed;
       dispatch_addr       <= head_addr[39:5];
       dispatch_pitch      <= head_pitch[15:5];
+    end
+  end
+
+  // HEADER PREFETCH REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_prefetch <= 1'b0;
+    end else begin
+      header_prefetch <= prefetch_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_go) begin
+      header_addr <= {head_addr[39:12] + 28'd1, head_addr[11:6]};
     end
   end
 

@@ -106,6 +106,9 @@ module tlsu_store_engine
   logic        aw_last_beat_unused;
   logic        aw_last_burst;
   logic [39:5] aw_address;
+  logic [13:5] aw_low_sum;
+
+  logic [39:13] aw_base_high_next;   // upper bits plus one, for an offset that carries
 
   assign aw_start = ~aw_active & slot_valid[aw_pointer] & ~addresses_done[aw_pointer];
 
@@ -125,7 +128,10 @@ module tlsu_store_engine
     .last_burst   (aw_last_burst)
   );
 
-  assign aw_address = aw_base + ((aw_kind == KIND_LINEAR) ? 35'd0 : {27'd0, aw_offset[12:5]});
+  // Row-linear tiles step aw_base by the pitch; Morton tiles add a block offset. The
+  // offset reaches bit 12 at most, so only a short add is left before the AW buffer.
+  assign aw_low_sum = {1'b0, aw_base[12:5]} + {1'b0, aw_offset[12:5]};
+  assign aw_address = {aw_low_sum[13] ? aw_base_high_next : aw_base[39:13], aw_low_sum[12:5]};
   assign aw_valid   = aw_active;
   assign aw_fire    = aw_active & aw_ready;
   assign aw_data    = {aw_address, aw_length, awcache, awprot, awqos};
@@ -155,6 +161,11 @@ module tlsu_store_engine
         aw_base <= aw_base + {24'd0, aw_pitch};
       end
     end
+  end
+
+  // The first burst of a tile has no offset, so this is ready for the second.
+  always_ff @(posedge clk) begin
+    aw_base_high_next <= aw_base[39:13] + 27'd1;
   end
 
   // PULLS

@@ -217,6 +217,9 @@ module tlsu_top
   logic        dispatch_compressed;
   logic [39:5] dispatch_addr;
   logic [15:5] dispatch_pitch;
+  logic        header_prefetch;
+  logic [39:6] header_addr;
+  logic        header_ready;
   logic        load_beats_done;
   logic        load_done;
   logic [1:0]  load_status;
@@ -259,6 +262,9 @@ module tlsu_top
     .dispatch_compressed (dispatch_compressed),
     .dispatch_addr       (dispatch_addr),
     .dispatch_pitch      (dispatch_pitch),
+    .header_prefetch     (header_prefetch),
+    .header_addr         (header_addr),
+    .header_ready        (header_ready),
     .load_beats_done     (load_beats_done),
     .load_done           (load_done),
     .load_status         (load_status),
@@ -350,6 +356,9 @@ module tlsu_top
     .dispatch_compressed (dispatch_compressed),
     .dispatch_addr       (dispatch_addr),
     .dispatch_pitch      (dispatch_pitch),
+    .header_prefetch     (header_prefetch),
+    .header_addr         (header_addr),
+    .header_ready        (header_ready),
     .beats_done_event    (load_beats_done),
     .done_event          (load_done),
     .done_status         (load_status),
