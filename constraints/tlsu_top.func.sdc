@@ -2,37 +2,16 @@
 create_clock -name clk -period 943 [get_ports clk]
 
 # Register clock
-# The test mux is the cell of the divider wrapper where clk and the divider register meet.
-# Synthesis may map it to several cells, so the last of them, the one with the widest fanin, is taken.
-set test_mux {}
-set widest 0
-foreach cell [get_cells -filter "ref_name !~ *DFF* && ref_name !~ SDF* && ref_name != register" u_clock_divider.*] {
-  set inputs [get_pins -of_objects $cell -filter "direction == input"]
-  set sources [lmap source [get_fanin -to $inputs -startpoints_only -flat] {get_full_name $source}]
-  set fanin [llength [get_fanin -to $inputs -only_cells -flat]]
-  if {"clk" in $sources && [lsearch -glob $sources u_clock_divider.*] >= 0 && $fanin > $widest} {
-    set test_mux $cell
-    set widest $fanin
-  }
-}
-if {![llength $test_mux]} {
-  error "no cell of u_clock_divider joins clk and the divider register"
-}
-set test_mux_output [get_pins -of_objects $test_mux -filter "direction == output"]
-# Defined on the output of the divider wrapper's test mux, never on the divider register itself,
-# which stops the tree builder.
-create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 $test_mux_output
+# Defined on the output of the divider wrapper's test mux, never on the divider register
+# itself, which stops the tree builder. The mux is a named kit cell; the pattern finds it both
+# in the hierarchical netlist of synthesis and in the flat netlist of the layout.
+set clock_mux [get_cells -hierarchical *u_clock_mux]
+create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 2 [get_pins -of_objects $clock_mux -filter "direction == output"]
 
 # CASE ANALYSIS
 # Functional mode: the test mux passes the divided clock and every scan flop takes its data input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-
-foreach pin [get_pins -of_objects $test_mux -filter "direction == input"] {
-  if {"clk" in [lmap source [get_fanin -to $pin -startpoints_only -flat] {get_full_name $source}]} {
-    set_disable_timing $pin ;# a mapped mux may pass clk where only reconvergence masks it, so its clk inputs are cut in this mode
-  }
-}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
