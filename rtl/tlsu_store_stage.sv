@@ -289,7 +289,8 @@ module tlsu_store_stage
   logic            announce_go;
   logic            announce_end;
   logic            announce_double;
-  logic            second_share;
+  logic            announce_share;
+  logic            share_owed;     // announced share still to be signalled
 
   logic [ROWS-1:0] complete;
 
@@ -302,7 +303,11 @@ module tlsu_store_stage
   assign announce_go     = |(announce_pointer & complete);
   assign announce_end    = |(announce_pointer & group_end);
   assign announce_double = |(announce_pointer & group_double);
-  assign share           = (announce_go && announce_end) || second_share;
+  assign announce_share  = announce_go && announce_end;
+
+  // A Morton 64-bit group gives two shares and one pulse leaves a cycle, so a share can be owed to the
+  // next cycle. Two are never owed, because a group's three earlier entries are announced without a share.
+  assign share           = announce_share || share_owed;
 
   // PULL
   logic [5:0]   pull_kind;
@@ -414,7 +419,7 @@ module tlsu_store_stage
       read_pointer[0]  <= ROWS'(1);
       read_pointer[1]  <= ROWS'(1);
       announce_pointer <= ROWS'(1);
-      second_share     <= 1'b0;
+      share_owed       <= 1'b0;
       head             <= ROWS'(1);
       pull_count       <= '0;
       pull_column      <= 1'b0;
@@ -475,7 +480,7 @@ module tlsu_store_stage
       if (announce_go) begin
         announce_pointer <= rotate(announce_pointer, 1);
       end
-      second_share <= announce_go && announce_end && announce_double;
+      share_owed <= announce_share && (announce_double || share_owed);
 
       // pull
       if (pull && pull_morton_64) begin
