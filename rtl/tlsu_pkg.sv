@@ -6,7 +6,7 @@ package tlsu_pkg;
   localparam int BLEND_QUEUE_DEPTH = 4;   // blend write queue entries per bank
   localparam int SLICES            = 8;
   localparam int SLICE_CHAINS      = 20;  // scan chains per slice
-  localparam int TOP_CHAINS        = 24;  // scan chains of the top's own flops
+  localparam int TOP_CHAINS        = 40;  // scan chains of the top's own flops
   localparam int SCAN_CHAINS       = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // FORMATS
