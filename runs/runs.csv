@@ -15,3 +15,4 @@ exp-01,2026-12-23,uncommitted,tlsu_slice,global place,-10.5,-10.5,14.6,0.0993,,1
 exp-02,2026-12-23,uncommitted,tlsu_top,global place,-172.9,-6928.4,20.7,0.0998,,36755,60134.4,trial: top on the slice views of exp-01; TNS halves against flow-12 and blend-gather misses fall from 48 to 7 endpoints because the slice output buffers are sized for the real load; cells are placed standard cells without taps
 flow-13,2026-12-23,uncommitted,tlsu_slice,synth,,,,,,15493,2549.9,latest slice RTL with same-polarity registers; 4230 registers; estimate misses 943 ps by 14 ps on the bl_rd_data output ports (port budget of 40%)
 flow-14,2026-12-23,uncommitted,tlsu_top,synth,,,,,,17085,2787.1,latest top RTL; 5812 registers; used by flow-12
+lead-01,2026-12-24,29622c5,tlsu_top,global place,0.0,0.0,19.4,,,27014,62489.3,after the column copies, registered gathers, shifting write FIFO, split compares and registered AXI4-Lite inputs; setup slack +7.1 ps with no failing endpoint (worst u_r_buffer.out_data); 9815 flops in 40 chains of at most 246; starting utilization 55.8% on the old outline: the outline must be resized
