@@ -30,7 +30,9 @@ Review of the plan
      - high
      - Slices report ready shares. The top pulls a beat only when every
        contributing slice holds its share and a write data FIFO of at least
-       six beats has room for every beat in flight.
+       six beats has room for every beat in flight. The FIFO has seven
+       entries, because the registered gathers made the loop seven cycles
+       long (specification, section Stores).
      - ``+test=stalls`` (random ``m_axi_wready`` stalls, blend reads
        holding one slice's bank, every beat checked), ``+test=blend``, and
        the store streams of ``+test=workload``
@@ -49,7 +51,7 @@ Review of the plan
        the depths that meet 160.
      - ``tile_cycles`` of ``+test=workload`` for row-linear and Morton in
        both directions, and the ``STAGE_ROWS`` sweep from 4 to 7 in
-       ``runs/``
+       ``runs/stage-rows-sweep.rst``
    * - 3
      - With one tile in flight per direction, the next tile's addresses
        waited for the completion, so a tile cost 128 beats, about eight
@@ -103,7 +105,9 @@ Review of the plan
        relay, the blend unit and the command source. Tiles in flight are
        abandoned with no completion. The register domain keeps its state
        through a core reset. Each reset is pipelined in step with the data,
-       so every port takes an access in the first cycle after its reset.
+       so an access presented in the first cycle after its reset is taken,
+       a blend read in that cycle and a handshake in the next, when the
+       registered ready rises.
      - ``+test=resets`` (each reset alone in mid-traffic, with the bench's
        agents reset as specified, and an access on every port in the first
        cycle after each reset)
@@ -189,9 +193,18 @@ drop: tile signature skip), to be built with it.
      - A compressed load waited for its header before its data reads, so
        with a 64-cycle L2 a tile of raw blocks took 1 + 64 + 128 = 193
        cycles.
-     - Fixed in the design. The next tile's header is prefetched with
-       ``m_axi_arid`` 1 while the current tile's data streams.
-     - the all-raw compressed stream of ``+test=workload``
+     - Fixed in the design, further than the suggested prefetch. The
+       header read (``m_axi_arid`` 1) is issued as soon as the load is
+       settled at the head of the command queue, is legal and is held by no
+       ordering rule, even while the load engine holds two tiles, and the
+       load is dispatched once its header is back. With the prefetch alone
+       the header read waited behind the data of the tile ahead, and the
+       stream took 163 cycles a tile in ``+test=workload`` before that
+       change.
+     - The all-raw compressed stream of ``+test=workload``. At the commit
+       "Prefetch compressed headers early, register the AXI4-Lite inputs,
+       name the clock mux" it ran at 129.8 cycles a tile, and
+       ``tile_cycles`` was 130.
    * - 5
      - A blend write to the store's slot and planes between the start of
        its CRC pass and the end of its write pass put new data in memory

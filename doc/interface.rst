@@ -13,9 +13,12 @@ specification, cited below as the specification.
 
 Every input reaches its first register through no more than a decode, a
 skid buffer's select or the reset qualifier, and every output comes straight
-from a register. The only exception is ``m_axi_wdata``, which passes the
-scan mux after its output register. Stage 0 registers at the pins take
-their valid qualified by the ``rst_n`` pin.
+from a register. The exceptions are ``m_axi_wdata``, which passes the scan
+mux after its output register, and ``s_axil_bready`` and ``s_axil_rready``,
+which reach the response valid registers through one gate. Every other
+AXI4-Lite input, ``s_axil_aresetn`` included, is registered at the pins.
+Stage 0 registers at the pins take their valid qualified by the ``rst_n``
+pin.
 
 Pin groups and budgets
 ----------------------
@@ -514,7 +517,8 @@ vector with bit 0 the least significant.
      - out
      - 1
      - ``clk_reg``
-     - write address ready, registered
+     - write address ready, registered, high for one ``clk_reg`` cycle at
+       most (section Registers)
    * - ``s_axil_awaddr``
      - in
      - 12
@@ -534,7 +538,8 @@ vector with bit 0 the least significant.
      - out
      - 1
      - ``clk_reg``
-     - write data ready, registered
+     - write data ready, registered, high for one ``clk_reg`` cycle at
+       most (section Registers)
    * - ``s_axil_wdata``
      - in
      - 32
@@ -569,7 +574,8 @@ vector with bit 0 the least significant.
      - out
      - 1
      - ``clk_reg``
-     - read address ready, registered
+     - read address ready, registered, high for one ``clk_reg`` cycle at
+       most (section Registers)
    * - ``s_axil_araddr``
      - in
      - 12
@@ -677,11 +683,14 @@ beats, and none crosses a 4 KB boundary. Cache, protection and QoS come from
 CONFIG. Writes use ID 0 and all strobes. Reads use ID 0 for tile data and
 ID 1 for the header of a compressed tile. The unit issues the bursts of one
 tile in the order that the specification gives (section Memory layouts),
-and the next tile's bursts right after. The header of the next compressed
-tile may be read while the current tile's data streams. R beats of IDs 0 and
-1 may arrive interleaved in any way that AXI4 allows, and the unit routes
-them by ``m_axi_rid``. W beats follow the order of their AW requests.
-Bursts of up to two tiles per direction can be outstanding.
+and the next tile's bursts right after. The header of a compressed load is
+read as soon as the load is settled at the head of the command queue, is
+legal and is held by no ordering rule. That read can therefore appear on AR
+while up to two earlier loads still stream their data, and before the load
+is dispatched. The load's data reads follow once the header is back. R
+beats of IDs 0 and 1 may arrive interleaved in any way that AXI4 allows, and
+the unit routes them by ``m_axi_rid``. W beats follow the order of their
+AW requests. Bursts of up to two tiles per direction can be outstanding.
 
 Registers
 ---------
@@ -750,10 +759,20 @@ addresses, and every address from 0x020 up is unmapped.
 * A write to a read-only register, and a read of CLEAR, answers OKAY and
   does nothing (reads return 0). An unmapped address answers SLVERR, with
   read data 0.
+* Every AXI4-Lite input but the two response readies is registered at the
+  pins, so the unit sees a transfer one ``clk_reg`` cycle after it. Each of
+  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` is high for
+  one ``clk_reg`` cycle at most and then low until the unit has seen whether
+  a transfer took place and, if one did, until its holding register is free
+  again. Each of these channels therefore takes at most one transfer every
+  two ``clk_reg`` cycles.
 * AW and W are taken into holding registers independently. The write is
-  performed at the ``clk_reg`` edge after both are held, and its B response
-  follows. The next write is performed only after that B transfer.
-* Reads are answered in order, one R per AR.
+  performed, and ``s_axil_bvalid`` rises, at the second ``clk_reg`` edge
+  after the later of the two transfers. The next write is performed only
+  after that B transfer.
+* Reads are answered in order, one R per AR. ``s_axil_rvalid`` rises with
+  the read data at the second ``clk_reg`` edge after the AR transfer, or
+  after the previous R transfer if that comes later.
 
 Concurrent requests
 -------------------
@@ -859,9 +878,14 @@ every pair of commands in command order, illegal commands aside.
 Registers against copies
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-CONFIG reaches the AXI4 master, and the counters reach the register file,
-through a pipeline across the strip. Register accesses that meet copies are
-therefore exact only outside a window of 4 core cycles.
+CONFIG and CLEAR reach the core directly, and the core samples them at the
+``clk_reg`` edge on which they change, so it still sees the old value at
+that edge. The register file reads the counters, LAST_ERROR and STATUS from
+a core snapshot that loads only in core cycles that do not end on a
+``clk_reg`` edge (the specification, section Values between the clocks).
+The outcomes below are therefore fixed to the core cycle. Let cycle b be
+the first core cycle in which the write's ``s_axil_bvalid`` is high, and
+cycle v the first core cycle in which the read's ``s_axil_rvalid`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -870,25 +894,25 @@ therefore exact only outside a window of 4 core cycles.
    * - Case
      - Outcome
    * - CONFIG write while tiles are in flight
-     - A burst whose address valid first rises 4 or more core cycles after
-       ``s_axil_bvalid`` rises carries the new value, and one issued before
-       the write's AW and W are both taken carries the old value. In
-       between it is free, and one tile can carry both.
+     - A burst first presented on its address channel in cycle b or
+       earlier carries the old value, and one first presented from cycle
+       b+1 on carries the new value, so one tile can carry both. One burst
+       is an exception: when a burst was presented but not yet accepted in
+       cycle b-1, the burst presented after it may carry either value.
    * - CLEAR write while completions are handed over
-     - A completion handed over 4 or more core cycles after
-       ``s_axil_bvalid`` rises is counted from zero, and one handed over
-       before the AW and W transfers is cleared. In between it is free.
+     - A completion handed over in cycle b or earlier is cleared, and one
+       handed over from cycle b+1 on is counted from zero.
    * - Counter or LAST_ERROR read while completions are handed over
-     - The value counts every completion handed over 4 or more core cycles
-       before the AR transfer and none handed over after the first cycle of
-       ``s_axil_rvalid``. In between it is free.
+     - The value counts every completion handed over in cycle v-4 or
+       earlier and none handed over later.
    * - STATUS read while tiles run
-     - The state of one core cycle from 4 core cycles before the AR
-       transfer to the first cycle of ``s_axil_rvalid``.
+     - The state of core cycle v-2.
    * - Read and write of CONFIG
-     - A read whose AR transfer follows the write's B transfer returns the
-       new value. A read whose AR transfer precedes the write's AW and W
-       transfers returns the old value. In between it is free.
+     - The read returns the new value when its ``s_axil_rvalid`` rises at a
+       later ``clk_reg`` edge than the write's ``s_axil_bvalid``, and the old
+       value when it rises at the same edge or earlier. A read whose AR
+       transfer follows the write's B transfer therefore returns the new
+       value.
 
 Resets
 ~~~~~~
@@ -923,10 +947,11 @@ them (section Clocks and resets). Let cycle r be the first core cycle with
        interface and CONFIG keep their state and go on when the reset ends.
    * - ``s_axil_aresetn`` alone in mid-traffic
      - AXI4-Lite transfers in progress are dropped with no response, and
-       CONFIG returns to 0x00000033. Copies and blend traffic go on. A
-       burst issued during the reset, or within 4 core cycles after it
-       ends, may carry the old or the reset CONFIG. The counters keep
-       counting.
+       CONFIG returns to 0x00000033 at the second ``clk_reg`` edge that
+       samples the reset low. Bursts take the reset value as they take a
+       CONFIG write (section Registers against copies), with cycle b the
+       core cycle that starts at that edge. Copies and blend traffic go on,
+       and the counters keep counting.
    * - AXI4-Lite outputs during ``s_axil_aresetn`` low
      - From the ``clk_reg`` cycle after the first edge that samples it low,
        the AXI4-Lite readies and valids are low.
@@ -936,10 +961,11 @@ them (section Clocks and resets). Let cycle r be the first core cycle with
        for three ``clk_reg`` rising edges after ``rst_n`` rises.
    * - First access after ``rst_n``
      - A blend read presented in cycle r or later is taken and returns 6
-       cycles later. ``cmd_ready`` and ``blend_wr_ready`` are high in cycle
-       r+1, so a command or blend write presented from cycle r on is taken
-       in cycle r+1. The first ``clk_reg`` rising edge ends cycle r+1, with
-       ``clk_reg_phase`` high in that cycle.
+       cycles later. The registered readies (``cmd_ready``,
+       ``blend_wr_ready``, ``m_axi_rready`` and ``m_axi_bready``) are low
+       in cycle r and high in cycle r+1, so a transfer presented in cycle r
+       is held and taken in cycle r+1. The first ``clk_reg`` rising edge
+       ends cycle r+1, with ``clk_reg_phase`` high in that cycle.
    * - First access after ``s_axil_aresetn``
      - Let e be the first ``clk_reg`` edge that samples it high. The
        readies are high in the ``clk_reg`` cycle after e, so a transfer
@@ -957,7 +983,10 @@ Slice ports
 
 ``tlsu_slice`` is hardened and placed eight times. Every slice input and
 output is registered inside the slice, and the top drives every slice input
-from a register, so each boundary path is one flop-to-flop cycle. Latencies
+from a register, so each boundary path is one flop-to-flop cycle. The top
+drives the load and blend inputs of slices k and k+4 from one column copy of
+its registers, and it registers the OR of the same two slices' ``st_data``
+and ``bl_rd_data``, each of which is zero while its valid is low. Latencies
 count cycles at the slice pins (a signal at the pins in cycle u, the answer
 at the pins in cycle u+n).
 

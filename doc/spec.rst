@@ -23,15 +23,17 @@ The top holds:
 * the command queue (four entries) and the tile sequencer, whose load engine
   runs on the read channel and store engine on the write channel at the same
   time, each with up to two tiles, and which returns one completion per tile
-* the distribution path, which registers each read beat and broadcasts it to
-  every slice with a valid per slice and a lane select, under credits per
-  slice
-* the gather path, an OR tree of the slices' 256-bit outputs (each zero when
-  not valid) into the gather register and the write data FIFO ahead of the W
-  channel
-* the blend router, which registers blend requests, steers them to a slice,
-  and ORs the slices' read data back
-* the AXI4-Lite register file on the register clock
+* the distribution path, which takes each read beat into a central register
+  and then into four column copies, under credits per slice
+* the gather path, which ORs the slices' 256-bit outputs (each zero when not
+  valid) into a column gather register per column, ORs the four columns into
+  the gather register and queues the beat in the write data FIFO ahead of the
+  W channel
+* the blend router, which registers blend requests in four column copies
+  beside the pins, steers them to a slice, and ORs the slices' read data back
+  through four column gather registers
+* the AXI4-Lite register file on the register clock, with its inputs
+  registered at the pins
 * the clock divider (``tlsu_clock_divider``), the clock gates
   (``tlsu_clock_gate``) and the reset pipeline
 
@@ -53,6 +55,10 @@ shares, and the top pulls every share of a beat at once, ORs them into one
 beat and queues it for the W channel. Blend requests cross the strip to one
 slice, access one bank, and their data crosses back.
 
+A column is the pair of slices k and k+4, one in each row, and one copy of
+a register placed below the column feeds both. The column copies and column
+gather registers keep every wide net across the strip to one cycle.
+
 The package ``tlsu_pkg`` holds the sizes and codes that every module uses.
 
 .. list-table::
@@ -63,8 +69,8 @@ The package ``tlsu_pkg`` holds the sizes and codes that every module uses.
      - Value
      - Meaning
    * - ``STAGE_ROWS``
-     - 6
-     - staging entries per slice and direction (section Sizes)
+     - 7
+     - staging entries per slice and direction (sections Loads and Sizes)
    * - ``BLEND_QUEUE_DEPTH``
      - 4
      - blend write queue entries per bank
@@ -97,13 +103,17 @@ Clocks and resets
      - 943 ps
      - 10 ns
    * - ``clk_reg``
-     - output of the test mux in ``u_clock_divider``
+     - output of ``u_clock_divider/u_clock_mux``
      - 1,886 ps, ``clk`` divided by 2
      - ``clk``
 
-``clk_reg`` is generated on the output of the divider's test mux, never on the
-divider flop, and in the shift mode the mux passes ``clk`` so that every chain
-shifts on one clock. The two clocks are synchronous, and nothing in the unit
+The divider's test mux is two named kit cells, the inverter
+``u_test_mode_inverter`` and the AO22 ``u_clock_mux``, which passes ``clk``
+when ``test_mode`` is high and the divider flop otherwise. ``clk_reg`` is
+generated on the output of ``u_clock_mux``, never on the divider flop, and
+the named cells let the constraints find it by the same hierarchical name in
+the synthesized and the laid-out netlist. In the shift mode every chain
+shifts on ``clk``. The two clocks are synchronous, and nothing in the unit
 is asynchronous, so it has no synchronizers and no crossings. The modes are
 ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1), and
 the constraints hold both pins by case analysis.
@@ -135,6 +145,22 @@ end of the first cycle with ``rst_n`` low, and it is low from the end of the
 second. If cycle r is the first with ``rst_n`` high again, the first edge
 ends cycle r+1, with ``clk_reg_phase`` high in that cycle.
 
+Values between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file reads STATUS, the counters and LAST_ERROR from a snapshot
+in the core domain, which loads only in the core cycles that do not end on a
+``clk_reg`` rising edge. ``clk_reg`` comes from a flop, so in a zero-delay
+simulation it rises after the core flops have taken their new values, and
+the register file would sample values one core cycle newer than the
+hardware does. The snapshot holds still across every ``clk_reg`` edge, so
+simulation and hardware sample the same value.
+
+CONFIG and CLEAR go the other way. They change only at a ``clk_reg`` rising
+edge, and the core registers that sample them at that edge take the old
+value, in the hardware and in simulation alike. The interface document gives
+the resulting timing at the ports (section Registers against copies).
+
 Resets
 ~~~~~~
 
@@ -146,7 +172,7 @@ Both resets are synchronous and active low.
   write queues, STATUS, counters and LAST_ERROR) and the divider, but not the
   SRAM contents.
 * ``s_axil_aresetn`` resets the AXI4-Lite interface and CONFIG. It is sampled
-  at ``clk_reg`` rising edges.
+  at ``clk_reg`` rising edges and registered once before its fanout.
 * The register domain keeps its state through a core reset, because its
   clock stops low. A register transfer in progress pauses and goes on after
   the reset.
@@ -171,24 +197,32 @@ pipeline stage k takes ``rst_n`` delayed by k core cycles, so a request that
 enters in the first cycle after the reset flows through behind the reset
 and is not cleared by it. The stage 0 registers at the pins qualify their
 valid with the ``rst_n`` pin. The valid and ready output registers take the
-pin as well, so they are low from the second cycle of a reset. The slice's
+pin as well, so they are low from the second cycle of a reset. The logic
+behind them in the top (sequencer, engines, blend credits and gathers,
+counters and divider) takes ``rst_n`` registered once. The slice's
 ``rst_n`` pin is driven by a top register (one cycle late), and the slice
-registers it again for its deeper stages. No stage takes the reset more than
-7 cycles late.
+registers it again for its deeper stages, which therefore take the reset 2
+cycles late. No stage takes it later.
+
+After the reset the registered readies (``cmd_ready``, ``blend_wr_ready``,
+``m_axi_rready``, ``m_axi_bready``) rise in the second cycle with ``rst_n``
+high, so an access presented in the first cycle is held and taken in the
+second. A blend read has no handshake, and one presented in the first cycle
+is taken in that cycle.
 
 The length of 8 follows from those stages. With 8 cycles, every stage is in
 reset at once in at least one cycle, the divider's clear (one cycle late) is
 covered, and every request taken before the reset leaves its pipeline while
-``rst_n`` is still low, because the longest paths (a blend read from pin to
-pin, and a store beat from its pull to the W pins) take 6 cycles. So nothing taken before the
-reset appears after it.
+``rst_n`` is still low. The longest pipeline is a store beat from its pull
+to the W pins, 7 cycles, and a blend read takes 6 from pin to pin. So
+nothing taken before the reset appears after it.
 
 ``s_axil_aresetn`` works the same way in the register domain. The AXI4-Lite
 valid and ready registers take the pin, so they are low from the
 ``clk_reg`` cycle after the first edge that samples it low. The rest of the
-domain (CONFIG and the holding registers) may take a copy registered once,
-which clears it by the second edge. The third edge of the minimum length is
-a margin.
+domain (CONFIG, CLEAR, the holding registers and the response codes) takes
+the copy registered once, which clears it at the second edge. The third
+edge of the minimum length is a margin.
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +478,12 @@ A staging entry is four 32-bit pixels of one plane (128 bits), one stripe row
 of one plane. Each slice has ``STAGE_ROWS`` entries per direction. The top
 counts credits per slice, takes a read beat only while every slice that it
 feeds holds credits for all of its entries, and takes the credits back from
-``ld_credit``. A beat at the R pins in cycle t is registered at the end of
-t and again in the distribution register at the end of t+1. It is at the
-slice pins in t+2 and written into staging at the end of t+3, so its first
-bank write can take place in t+4.
+``ld_credit``. A beat whose R handshake is at the pins in cycle t is
+registered at the end of t, leaves that register in t+1 (the pop, which
+spends the credits) into the central distribution register, and is copied
+into its column copy at the end of t+2. ``ld_valid`` is at the slice pins
+in t+3, and the first bank write of the beat takes place in t+6 at the
+earliest.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +536,57 @@ bank write can take place in t+4.
      - 2 per beat
      - ``ld_row`` = 4 by + 2h, ``ld_part`` = h
 
-A decoded 4x4 block needs four entries, which sets the floor of
-``STAGE_ROWS``.
+A credit is away for at least 9 cycles, from the pop in cycle p to the
+first pop that can spend it again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Loaded at the end of
+     - Register
+   * - p
+     - central distribution register, with the credits of its slices spent
+   * - p+1
+     - column copy
+   * - p+2
+     - slice input register
+   * - p+3
+     - staging entry, after the decode
+   * - p+4
+     - the bank's write candidate register
+   * - p+5
+     - the bank's macros, if no blend access holds the bank
+   * - p+6
+     - ``ld_credit`` output register, once every bank write of the entry is
+       done
+   * - p+7
+     - the top's credit return register
+   * - p+8
+     - the slice's credit counter, so a pop in p+9 can spend the credit
+
+At one beat per cycle a slice must hold a credit for every entry spent in 9
+consecutive cycles. For the 32-bit tiles of the throughput target, and for
+raw compressed blocks, that is at most 4 entries. A row-linear beat gives
+each of its two slices one entry every fourth cycle (3 in 9 cycles), and a
+Morton block or a raw block gives its slice 4 entries in two beats and then
+none for 14. The floor of ``STAGE_ROWS`` is 4, because a decoded 4x4 block
+takes four entries in one beat, and a beat is only taken when every entry
+has its credit. Entries beyond 4 cover the bank cycles that blend traffic
+takes, which lengthen the loop.
+
+Other formats and modes need more entries in some cases:
+
+* A constant or base-plus-delta block, like a Morton 16-bit block, gives
+  its slice 4 entries in one beat and the next 4 eight beats later, so one
+  cycle in 9 is lost. Such tiles are 64 beats.
+* A row-linear 16-bit beat gives each of four slices one entry every second
+  cycle, 5 in 9 cycles, which 7 entries cover.
+* A Morton 64-bit block gives one slice 8 entries in four beats, so its
+  fourth beat waits for the first beat's credits. By this loop such a tile
+  takes about 10 cycles per block, near 640 cycles.
+
+Only 32-bit tiles carry the 160-cycle target.
 
 Stores
 ~~~~~~
@@ -549,8 +634,13 @@ beat only when every slice that contributes to it holds a ready share and
 the write data FIFO has room for every beat in flight. A beat is therefore
 never split, and a low ``m_axi_wready`` never loses one.
 
-The FIFO depth follows from the loop between a pull and the moment its
-FIFO entry is free again:
+The gather runs per column. Each column's two ``st_data`` outputs are ORed
+into its column gather register, the four columns into the gather register,
+and the beat then enters the write data FIFO. The FIFO's head is always
+entry 0. A pop moves every entry down by one, and an arriving beat takes the
+lowest entry that is free after that move, so the W output register reads a
+fixed entry. The FIFO depth follows from the loop between a pull and the
+moment its FIFO entry is free again:
 
 .. list-table::
    :header-rows: 1
@@ -559,27 +649,30 @@ FIFO entry is free again:
    * - Cycle
      - Step
    * - c
-     - The pull is decided, an entry is reserved, and ``st_pull`` is
+     - The pull is decided, a FIFO entry is reserved, and ``st_pull`` is
        registered.
    * - c+1
      - ``st_pull`` is at the slice pins and enters the slice input register.
    * - c+2
      - The share is read from staging into the slice output register.
    * - c+3
-     - ``st_data`` is at the slice pins, and the OR of eight slices enters
-       the gather register.
+     - ``st_data`` is at the slice pins, and the OR of the column's two
+       slices enters the column gather register.
    * - c+4
-     - The gather register is written into the FIFO.
+     - The OR of the four columns enters the gather register.
    * - c+5
-     - The beat moves from the FIFO into the W output register, and the
-       entry is freed.
+     - The gather register is written into the FIFO.
    * - c+6
-     - The beat is on the W pins, and the pull logic sees the free entry.
+     - Entry 0 moves into the W output register, and its reservation is
+       released.
+   * - c+7
+     - The beat is on the W pins, and the pull logic sees the free room.
 
-Each entry is held from cycle c to c+5, six cycles, so one pull per cycle
-needs at least six entries. A FIFO of six beats is the smallest that lets
-stores run at one beat per cycle. A slice refills a staging entry from its
-banks from cycle c+3 at the earliest.
+Each reservation is held from cycle c to c+6, seven cycles, so one pull per
+cycle needs seven entries, and the FIFO has seven. A beat pulled in cycle c
+is on the W pins from c+7, where it is taken at once while ``m_axi_wready``
+is high. A slice refills the staging entry of a pulled share from its banks
+from cycle c+5 at the earliest.
 
 Compressed loads and the header prefetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,9 +680,22 @@ Compressed loads and the header prefetch
 The block modes set the burst lengths, so a tile's data reads cannot start
 before its header is back. With the L2 answering after 64 cycles, a tile of
 raw blocks would cost 1 + 64 + 128 = 193 cycles (header beat, round trip,
-data beats). The load engine therefore reads the next compressed tile's
-header with ID 1 while the current tile's data streams with ID 0, and the
-data reads of the next tile follow the current ones at once.
+data beats). The header is therefore read early, with ID 1, while earlier
+tiles' data streams with ID 0:
+
+* The sequencer issues the header read of a compressed load as soon as the
+  load is settled at the head of the command queue (its decode and ordering
+  compares done), is legal, and no ordering rule holds it. This happens even
+  while the load engine holds two tiles.
+* The header read goes onto AR ahead of any data read that waits.
+* The load is dispatched once its header is back and the engine has room,
+  and its data reads follow the earlier tile's at once.
+
+A header read can therefore appear on AR before the load's dispatch and
+before the data reads of the tiles ahead of it end. Only the command at the
+head has a header read open, so at most one is outstanding. The sustained
+workload measures the compressed stream at 129.8 cycles a tile (section
+Sustained workload).
 
 Blend port
 ----------
@@ -607,8 +713,9 @@ has no back-pressure.
    * - Loaded at the end of
      - Register
    * - t
-     - top input register beside the blend pins, with a valid per slice
-       decoded from ``blend_rd_quad[3:1]``
+     - the four column copies of the top input register, which all sample
+       the pins, each with a valid for its two slices decoded from
+       ``blend_rd_quad[3:1]``
    * - t+1
      - slice input register
    * - t+2
@@ -617,12 +724,16 @@ has no back-pressure.
    * - t+3
      - slice output register, holding the SRAM data or a queued write
    * - t+4
-     - top gather register after the OR of eight slices
+     - four column gather registers, each the OR of its two slices
    * - t+5
-     - top output register beside the pins
+     - top output register beside the pins, the OR of the four column
+       gather registers that hold a read
 
 Both long trips, from the strip to the far slice and back, get one full
-cycle each, and no stage is spare.
+cycle each, and no stage is spare. A column gather register keeps its last
+read until its column is read again, so the output register takes only the
+columns whose valid is set. It also loads zero in the cycle after a read,
+so ``blend_rd_rdata`` is zero while ``blend_rd_rvalid`` is low.
 
 Blend write
 ~~~~~~~~~~~
@@ -633,8 +744,11 @@ no blend read on that bank. The top keeps a credit counter per bank (16
 banks, ``BLEND_QUEUE_DEPTH`` each), and the slice returns a credit on
 ``bl_wr_free`` for each drained entry. ``blend_wr_ready`` is registered, and
 the top lowers it unless every bank holds credits for every write that can
-still be taken before ready falls. The top chooses that threshold from its
-own latencies.
+still be taken before ready falls. Blend writes pass the same four column
+copies at the pins as blend reads. A write is counted against its bank one
+cycle after its transfer, and a ready computed for the next cycle can still
+admit the write of this cycle and one more, so ready needs two credits in
+every bank.
 
 Each bank grants one access per cycle, in this priority:
 
@@ -727,13 +841,13 @@ The agent aims by these latencies:
    * - blend request at the pins in cycle t
      - cycle t+2
    * - load beat at the R pins in cycle t
-     - its first bank write in cycle t+4 or later
-   * - store pull decided in cycle c (beat on the W pins from c+6)
-     - refill read of the same slices from cycle c+3
+     - its first bank write in cycle t+6 or later
+   * - store pull decided in cycle c (beat on the W pins from c+7)
+     - refill read of the same slices from cycle c+5
 
-With the W channel not stalled, a pull reaches the W pins 6 cycles later, so
-a request presented in cycle t aims at the slices of the store beat that
-will be on the W pins in cycle t+5.
+So a request presented in cycle t aims at the slices of the R beat taken in
+cycle t-4, or at the slices of the store beat that will be on the W pins in
+cycle t+4 while the W channel is not stalled.
 
 It prints two figures:
 
@@ -742,6 +856,30 @@ It prints two figures:
   be 160 or less.
 * ``FIGURE blend_read_cycles N`` is the longest blend read latency seen. It
   must be 6.
+
+At the commit "Prefetch compressed headers early, register the AXI4-Lite
+inputs, name the clock mux" (``STAGE_ROWS`` = 6), the run gave
+``tile_cycles`` 130, set by the compressed stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stream
+     - Cycles a tile
+   * - load, row-linear
+     - 128.9
+   * - store, row-linear
+     - 129.0
+   * - load, Morton
+     - 128.8
+   * - store, Morton
+     - 129.0
+   * - load, compressed (all raw)
+     - 129.8
+
+The same run at every depth from 4 to 7 is recorded in
+``runs/stage-rows-sweep.rst`` (section Sizes).
 
 Scan and clock gating
 ---------------------
@@ -855,12 +993,17 @@ the check near 55% utilization.
      - about 225,000
      - 32
 
-``STAGE_ROWS`` moves the size most. It may be set from 4 to 7 and is planned
-at 6. We count cells at the first synthesis, sweep ``STAGE_ROWS`` from 4 to
-7 with the workload (at 4 rows a tile is expected to take about 180
-cycles), and among the depths at which ``tile_cycles`` meets 160 we choose
-the one nearest the base size. Where the design stays off these sizes, the
-planned size is corrected, and no logic is added or removed to reach it.
+``STAGE_ROWS`` moves the size most. It may be set from 4 to 7, and among the
+depths at which ``tile_cycles`` meets 160 we choose the one nearest the base
+size. Where the design stays off these sizes, the planned size is corrected,
+and no logic is added or removed to reach it.
+
+The sweep in ``runs/stage-rows-sweep.rst`` ran the workload and synthesized
+the slice at each depth. Every depth met 160 (``tile_cycles`` 135, 130, 130
+and 130 for 4 to 7 rows), and the slice at 7 rows comes nearest the base
+size, at about 21,700 cells as placed (an estimate scaled from the laid-out
+slice at 6 rows). ``STAGE_ROWS`` is therefore 7, and the planned slice size
+of about 24,100 cells is corrected to it.
 
 Late drop: tile signature skip
 ------------------------------
