@@ -138,8 +138,7 @@ module tlsu_blend_router
   end
 
   // column_any is |column_valid in a register of its own, which keeps the output control
-  // off the wide masks.  // The output register also loads in the cycle after a read and during a reset, when the
-  // masked gather is zero, so blend_rd_rdata is zero whenever blend_rd_rvalid is low.
+  // off the wide masks.
   logic column_any;
 
   always_ff @(posedge clk) begin
@@ -156,13 +155,21 @@ module tlsu_blend_router
 
   tlsu_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (column_any | blend_rd_rvalid | ~core_rst_n),
+    .enable      (column_any | blend_rd_rvalid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  // The output register also loads in the cycle after a read, when the masked gather is
+  // zero, so blend_rd_rdata is zero whenever blend_rd_rvalid is low. The reset pin clears it
+  // as it clears blend_rd_rvalid, because the column valids reset a cycle later and a read
+  // in flight would still be gathered.
   always_ff @(posedge output_clk) begin
-    blend_rd_rdata <= gathered;
+    if (!rst_n) begin
+      blend_rd_rdata <= '0;
+    end else begin
+      blend_rd_rdata <= gathered;
+    end
   end
 
   // WRITE COUNT REGISTER

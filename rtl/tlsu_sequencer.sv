@@ -427,7 +427,10 @@ module tlsu_sequencer
     end
   end
 
-  tlsu_skid_buffer #(.WIDTH(19)) u_completion_buffer (
+  tlsu_skid_buffer #(
+    .WIDTH        (19),
+    .CONTROL_MASK (19'b11)
+  ) u_completion_buffer (
     .clk       (clk),
     .rst_n     (port_rst_n),
     .scan_en   (scan_en),

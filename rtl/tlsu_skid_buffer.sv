@@ -1,6 +1,7 @@
 // Two-entry registered skid buffer for one AXI channel.
 module tlsu_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH        = 8,
+  parameter logic [WIDTH-1:0] CONTROL_MASK = '0  // fields that read zero while out_valid is low
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,12 +20,14 @@ module tlsu_skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic             in_fire;
   logic             main_load;
+  logic             item_load;
   logic             skid_fill;
   logic             main_clk;
   logic             skid_clk;
 
   assign in_fire   = in_valid & in_ready;
   assign main_load = ~out_valid | out_ready;
+  assign item_load = skid_valid | in_fire;
   assign skid_fill = in_fire & ~main_load;
 
   // CONTROL
@@ -35,7 +38,7 @@ module tlsu_skid_buffer #(
       in_ready   <= 1'b0;
     end else begin
       if (main_load) begin
-        out_valid <= skid_valid | in_fire;
+        out_valid <= item_load;
       end
       if (skid_valid) begin
         skid_valid <= ~main_load;
@@ -48,6 +51,8 @@ module tlsu_skid_buffer #(
   end
 
   // OUTPUT REGISTER
+  // The control fields load zero when no item enters, so they follow out_valid and are
+  // never unknown after a reset. The data fields keep no such guarantee.
   tlsu_clock_gate u_main_gate (
     .clk         (clk),
     .enable      (main_load),
@@ -56,7 +61,7 @@ module tlsu_skid_buffer #(
   );
 
   always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data <= (skid_valid ? skid_data : in_data) & ({WIDTH{item_load}} | ~CONTROL_MASK);
   end
 
   // SKID REGISTER

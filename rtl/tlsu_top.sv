@@ -494,7 +494,10 @@ module tlsu_top
   assign m_axi_awburst = BURST_INCR;
   assign m_axi_awlock  = 1'b0;
 
-  tlsu_skid_buffer #(.WIDTH(257)) u_w_buffer (
+  tlsu_skid_buffer #(
+    .WIDTH        (257),
+    .CONTROL_MASK ({1'b1, 256'd0})
+  ) u_w_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
