@@ -7,8 +7,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
+# Each output drives 34 to 48 fF of top wiring to the strip, so repair sizes the
+# output drivers for 40 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 40 [all_outputs]
 
 # PORT BUDGETS
 # Every port is registered in the slice and at the top, so the top's launch, wire and

@@ -75,8 +75,10 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the level's registers, by
 ``at_mean_arrival`` in the sign-off procedures. Minimum delays are 0. Drivers are
-``BUFx4_ASAP7_75t_R`` on every input, the clock included, and every output
-carries 5 fF.
+``BUFx4_ASAP7_75t_R`` on every input, the clock included. Every top output
+carries 5 fF. A slice output drives 34 to 48 fF of top wiring at the top's
+placement, so every slice output carries 40 fF and repair sizes its driver for
+that. No measured path has asked for another split of the input budgets.
 
 Top
 ~~~

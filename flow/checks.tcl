@@ -84,3 +84,37 @@ proc check_constrained { report } {
   }
   puts "Every endpoint is constrained"
 }
+
+# STAGE SUMMARY
+# Setup and hold at each corner, with the worst paths, for the run table.
+proc report_stage { stage } {
+  set reports $::env(REPORTS_DIR)
+  set summary [open $reports/${stage}_summary.txt w]
+  foreach corner $::env(CORNERS) {
+    set setup_slack [worst_slack -max -scene $corner]
+    puts $summary "${corner}_wns_ps [format %.1f [expr { min(0, $setup_slack) }]]"
+    puts $summary "${corner}_tns_ps [format %.1f [total_negative_slack -max -scene $corner]]"
+    puts $summary "${corner}_setup_slack_ps [format %.1f $setup_slack]"
+    puts $summary "${corner}_hold_slack_ps [format %.1f [worst_slack -min -scene $corner]]"
+    puts $summary "${corner}_hold_tns_ps [format %.1f [total_negative_slack -min -scene $corner]]"
+  }
+  puts $summary "setup_violations [sta::endpoint_violation_count max]"
+  puts $summary "hold_violations [sta::endpoint_violation_count min]"
+
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      incr cells
+    }
+  }
+  puts $summary "cells $cells"
+  puts $summary "cell_area_um2 [format %.1f [expr { [rsz::design_area] * 1e12 }]]"
+  close $summary
+
+  report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} \
+    > $reports/${stage}_hold.rpt
+  report_clock_skew > $reports/${stage}_skew.rpt
+}

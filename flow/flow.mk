@@ -13,19 +13,23 @@ RTL_FILES  := rtl/tlsu_pkg.sv $(filter-out rtl/tlsu_pkg.sv,$(sort $(wildcard rtl
 SLICE_SDC  ?= constraints/tlsu_slice.func.sdc
 TOP_SDC    ?= constraints/tlsu_top.func.sdc
 
+# The slice is built from its own files alone, so that work on the top's RTL
+# does not rebuild it.
+SLICE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tlsu_slice.json"))["files"]))')
+
 # Registers may not use DFFHQx4, which has no scan twin. The platform sets this
 # list itself, so it is given on the command line.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top slice-views
+.PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top
 
 # SYNTHESIS
 synth-slice: $(BUILD)/tlsu_slice/synth.v
 synth-top: $(BUILD)/tlsu_top/synth.v
 
-$(BUILD)/tlsu_slice/synth.v: $(RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk
+$(BUILD)/tlsu_slice/synth.v: $(SLICE_RTL_FILES) $(SLICE_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(@D)
-	$(call synthesize,tlsu_slice,$(abspath $@),$(abspath $(SLICE_SDC)),$(abspath $(RTL_FILES)),,$(abspath $(@D)))
+	$(call synthesize,tlsu_slice,$(abspath $@),$(abspath $(SLICE_SDC)),$(abspath $(SLICE_RTL_FILES)),,$(abspath $(@D)))
 	python3 scripts/floorplan.py --count $@ --top tlsu_slice | tee $(@D)/synth_count.txt
 
 $(BUILD)/tlsu_top/synth.v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk
@@ -45,10 +49,12 @@ floorplan-size: $(BUILD)/tlsu_slice/synth.v $(BUILD)/tlsu_top/synth.v
 # Settings and hooks that the stock flow does not track, with the stage that
 # reads them first.
 STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorplan \
-  flow/LEVEL/pin_order.csv:2_1_floorplan \
+  flow/LEVEL/pin_order.csv:2_1_floorplan flow/wire_rc.tcl:2_1_floorplan \
   flow/scan_swap.tcl:2_1_floorplan flow/check_constraints.tcl:1_synth \
   flow/checks.tcl:2_4_floorplan_pdn flow/check_floorplan.tcl:2_4_floorplan_pdn \
-  flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp
+  flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
+  flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts \
+  flow/report_global_route.tcl:5_1_grt flow/report_final.tcl:6_1_fill
 
 # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
 # The netlist and constraints are copied in by hand and given to make with -o,
@@ -74,33 +80,90 @@ layout = mkdir -p $(call layout_results,$(1)) && \
     -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(foreach target,$(3),$(call layout_results,$(1))/$(target))
 
-# The slice's abstract and timing view for the top, from its global placement.
-slice-views: place-slice
-	$(call layout,tlsu_slice,$(SLICE_SDC),) ABSTRACT_SOURCE=3_3_place_gp do-generate_abstract
-	cp $(call layout_results,tlsu_slice)/tlsu_slice.lef $(BUILD)/tlsu_slice/tlsu_slice.lef
-	cp $(call layout_results,tlsu_slice)/tlsu_slice_typ.lib $(BUILD)/tlsu_slice/tlsu_slice.lib
-
 # $(call save_stage,LEVEL,ORFS ODB,STABLE NAME): keeps the database and its DEF.
 save_stage = cp $(call layout_results,$(1))/$(2) $(BUILD)/$(1)/$(3).odb && \
   $(call write_def,$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/$(3).def,$(1))
 
-floorplan-slice: $(BUILD)/tlsu_slice/synth.v
-	$(call layout,tlsu_slice,$(SLICE_SDC),2_floorplan.odb)
+# The layout reads the functional constraints with scan_en left free, so that
+# the scan enable gets a buffer tree and shift paths get hold repair. Sign-off's
+# modes hold it by case analysis.
+SLICE_LAYOUT_SDC := $(BUILD)/tlsu_slice/layout.sdc
+$(SLICE_LAYOUT_SDC): $(SLICE_SDC)
+	mkdir -p $(@D)
+	grep -v 'set_case_analysis.*scan_en' $< > $@
+
+floorplan-slice: $(BUILD)/tlsu_slice/synth.v $(SLICE_LAYOUT_SDC)
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),2_floorplan.odb)
 	$(call save_stage,tlsu_slice,2_floorplan.odb,2_floorplan)
 
 place-slice: floorplan-slice
-	$(call layout,tlsu_slice,$(SLICE_SDC),3_3_place_gp.odb)
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),3_3_place_gp.odb)
 	$(call save_stage,tlsu_slice,3_3_place_gp.odb,3_place)
 	cp $(call layout_results,tlsu_slice)/scan_chains.txt $(BUILD)/tlsu_slice/scan_chains.txt
 
-floorplan-top: $(BUILD)/tlsu_top/synth.v slice-views
-	$(call layout,tlsu_top,$(TOP_SDC),2_floorplan.odb)
+# CLOCK TREE, ROUTING AND GDS
+# Each stage keeps its database and DEF under a stable name. Global routing is
+# judged from reports/5_grt_summary.txt before the detailed router runs.
+.PHONY: cts-slice grt-slice route-slice final-slice views-slice signoff-slice
+cts-slice: place-slice
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),4_cts.odb)
+	$(call save_stage,tlsu_slice,4_cts.odb,4_cts)
+
+grt-slice: cts-slice
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),5_1_grt.odb)
+	$(call save_stage,tlsu_slice,5_1_grt.odb,5_grt)
+
+route-slice: grt-slice
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),5_route.odb)
+	$(call save_stage,tlsu_slice,5_route.odb,5_route)
+
+final-slice: route-slice
+	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),6_final.gds)
+	cp $(call layout_results,tlsu_slice)/6_final.odb $(BUILD)/tlsu_slice/final.odb
+	cp $(call layout_results,tlsu_slice)/6_final.def $(BUILD)/tlsu_slice/final.def
+	cp $(call layout_results,tlsu_slice)/6_final.gds $(BUILD)/tlsu_slice/final.gds
+	cp $(call layout_results,tlsu_slice)/6_final.v $(BUILD)/tlsu_slice/final.v
+	cp $(call layout_results,tlsu_slice)/6_final.spef $(BUILD)/tlsu_slice/final.spef
+
+# The top is laid out on the routed slice's views, with scan_en free as in the
+# slice. Its setup is not timed in the layout: the functional mode holds it and
+# the shift mode has 10 ns, while 470 ps of outside delay and a tree to 15,000
+# enables miss 943 ps by about 400 ps. Its hold stays timed.
+TOP_LAYOUT_SDC := $(BUILD)/tlsu_top/layout.sdc
+$(TOP_LAYOUT_SDC): $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v 'set_case_analysis.*scan_en' $< > $@
+	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@
+
+floorplan-top: $(BUILD)/tlsu_top/synth.v $(TOP_LAYOUT_SDC) \
+  $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib)
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),2_floorplan.odb)
 	$(call save_stage,tlsu_top,2_floorplan.odb,2_floorplan)
 
 place-top: floorplan-top
-	$(call layout,tlsu_top,$(TOP_SDC),3_3_place_gp.odb)
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),3_3_place_gp.odb)
 	$(call save_stage,tlsu_top,3_3_place_gp.odb,3_place)
 	cp $(call layout_results,tlsu_top)/scan_chains.txt $(BUILD)/tlsu_top/scan_chains.txt
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top: place-top
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),4_cts.odb)
+	$(call save_stage,tlsu_top,4_cts.odb,4_cts)
+
+grt-top: cts-top
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_1_grt.odb)
+	$(call save_stage,tlsu_top,5_1_grt.odb,5_grt)
+
+route-top: grt-top
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_route.odb)
+	$(call save_stage,tlsu_top,5_route.odb,5_route)
+
+final-top: route-top
+	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds)
+	cp $(call layout_results,tlsu_top)/6_final.odb $(BUILD)/tlsu_top/final.odb
+	cp $(call layout_results,tlsu_top)/6_final.def $(BUILD)/tlsu_top/final.def
+	cp $(call layout_results,tlsu_top)/6_final.gds $(BUILD)/tlsu_top/final.gds
+	cp $(call layout_results,tlsu_top)/6_final.v $(BUILD)/tlsu_top/final.v
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display
@@ -110,7 +173,56 @@ images: runs/img/tlsu_slice_place.png runs/img/tlsu_top_place.png
 
 runs/img/%_place.png: $(BUILD)/%/3_place.def
 	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(BUILD))/$*/3_place_large.png IMAGE_WIDTH=1500 \
-	IMAGE_EXTRA_LEFS="$(if $(filter tlsu_top,$*),$(abspath $(BUILD))/tlsu_slice/tlsu_slice.lef)" \
+	IMAGE_EXTRA_LEFS="$(if $(filter tlsu_top,$*),$(abspath $(BUILD))/tlsu_slice/views/tlsu_slice.lef)" \
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD_VIEWER) -exit $(FLOW_DIR)/save_image.tcl > $(BUILD)/$*/image.log 2>&1
 	python3 scripts/floorplan_image.py $(BUILD)/$*/3_place_large.png $@ --factor 3
+
+# HAND-OFF VIEWS
+# The top reads the slice through its abstract, its GDS and one timing view a
+# corner. Their constraints are the functional ones without the driving cells,
+# which write_timing_model would count into every arc, and with scan_en free,
+# so that the top's shift mode sees the scan arcs.
+SLICE_VIEWS  := $(BUILD)/tlsu_slice/views
+VIEW_CORNERS := slow fast typical
+view_library_corner_slow    := SS
+view_library_corner_fast    := FF
+view_library_corner_typical := TT
+
+# $(call corner_libs,SS|FF|TT): the kit's NLDM files of one corner in every Vt, then the SRAM.
+corner_libs = $(foreach vt,$(ASAP7_VTS), \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+
+views-slice: final-slice
+	$(MAKE) --no-print-directory $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/tlsu_slice_$(corner).lib) \
+	  $(SLICE_VIEWS)/tlsu_slice.gds
+
+# A clean checkout routes the slice first.
+$(BUILD)/tlsu_slice/final.odb $(BUILD)/tlsu_slice/final.gds:
+	$(MAKE) --no-print-directory final-slice
+
+$(SLICE_VIEWS)/views.sdc: $(SLICE_SDC)
+	mkdir -p $(@D)
+	grep -v -e 'set_driving_cell' -e 'set_case_analysis.*scan_en' $< > $@
+
+$(SLICE_VIEWS)/tlsu_slice_%.lib: $(BUILD)/tlsu_slice/final.odb $(SLICE_VIEWS)/views.sdc flow/write_views.tcl
+	VIEW_LIB_FILES="$(strip $(call corner_libs,$(view_library_corner_$*)))" \
+	VIEW_DB=$(abspath $(BUILD))/tlsu_slice/final.odb VIEW_SPEF=$(abspath $(BUILD))/tlsu_slice/final.spef \
+	VIEW_SDC=$(abspath $(SLICE_VIEWS))/views.sdc VIEW_CELL=tlsu_slice VIEW_LIB=$(abspath $@) \
+	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(SLICE_VIEWS))/tlsu_slice.lef) \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/write_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(SLICE_VIEWS)/tlsu_slice.gds: $(BUILD)/tlsu_slice/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# SIGN-OFF
+# The whole run of the slice takes many minutes and much memory, so only one
+# runs at a time on a machine.
+signoff-slice: final-slice
+	$(SIGNOFF) run signoff/tlsu_slice.toml -j 4 --out $(BUILD)/signoff/tlsu_slice

@@ -28,6 +28,7 @@ EDGE_MARGIN = 2.7             # west, east and north of the slices
 SLICE_CORE_MARGIN = 0.54
 SRAM_HEIGHT = 21.6
 SRAM_SOUTH_BAND = 4.32        # port registers south of the SRAM column, where it fits
+SRAM_GAP = 0.288              # six M4 tracks between stacked SRAMs, for the pins at their edges
 PLACE_DENSITY_MARGIN = 0.12   # over the slice's own utilization, for scan, taps, tree and repair
 TOP_PLACE_DENSITY = 0.60      # the strip's cells, which the pins and slice pins pull south
 
@@ -107,8 +108,8 @@ def size(slice_counts, top_counts):
     die_width = snap(2 * EDGE_MARGIN + 4 * slice_width + 3 * SLICE_CHANNEL + SITE_WIDTH / 2, SITE_WIDTH)
     die_height = snap(STRIP_HEIGHT + 2 * slice_height + ROW_CHANNEL + EDGE_MARGIN + ROW_HEIGHT / 2, ROW_HEIGHT)
 
-    south_band = snap(min(SRAM_SOUTH_BAND,
-                          slice_height - 2 * SLICE_CORE_MARGIN - SRAMS_PER_SLICE * SRAM_HEIGHT), ROW_HEIGHT)
+    column_height = SRAMS_PER_SLICE * SRAM_HEIGHT + (SRAMS_PER_SLICE - 1) * SRAM_GAP
+    south_band = snap(min(SRAM_SOUTH_BAND, slice_height - 2 * SLICE_CORE_MARGIN - column_height), ROW_HEIGHT)
     if south_band < 0:
         raise SystemExit("the slice is %.2f um tall, too short for its SRAM column" % slice_height)
 
@@ -120,6 +121,7 @@ def size(slice_counts, top_counts):
         "SLICE_CORE_MARGIN_X": SLICE_CORE_MARGIN,
         "SLICE_CORE_MARGIN_Y": SLICE_CORE_MARGIN,
         "SLICE_SRAM_SOUTH_BAND": south_band,
+        "SLICE_SRAM_GAP": SRAM_GAP,
         "SLICE_PLACE_DENSITY": round(min(0.9, slice_utilization + PLACE_DENSITY_MARGIN), 2),
         "TOP_WIDTH": die_width,
         "TOP_HEIGHT": die_height,

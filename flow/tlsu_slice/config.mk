@@ -15,7 +15,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # FLOORPLAN
 include $(FLOW_DIR)/floorplan.mk
-export SLICE_SRAM_SOUTH_BAND
+export SLICE_SRAM_SOUTH_BAND SLICE_SRAM_GAP
 
 # The core stays 0.54 um inside the die, so that the pins on the south edge have
 # room for their first via.
@@ -49,3 +49,32 @@ export PLACE_DENSITY                 = $(SLICE_PLACE_DENSITY)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 export POST_SYNTH_TCL                = $(FLOW_DIR)/check_constraints.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one. The SRAM has a
+# typical view only, which both corners read. Hold is repaired 10 ps past zero,
+# for the difference between the flow's parasitics and sign-off's extraction.
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export HOLD_SLACK_MARGIN     = 10
+export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# A tree of BUFx12f on M4 and M5. The skew bound keeps the port registers near
+# the mean arrival that the port budgets count from. Timing is repaired after
+# the tree by cts_repair.tcl, against the constraints read again.
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+                                -max_skew 40 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macro_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_global_route.tcl
+
+# FINISHING
+# The SRAM has no layout of its own, so the GDS holds it as an empty cell.
+export GDS_ALLOW_EMPTY       = fakeram7_128x64
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl

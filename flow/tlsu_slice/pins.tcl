@@ -2,7 +2,7 @@
 # West to east: store data, load beat and setup, then reset, clock and scan
 # near the middle, then blend write and blend read. This is the order of the
 # units in the top's strip (gather at the west, distribution next, the blend
-# router in the middle). The blend groups sit at the east end, under the SRAM
+# router in the middle). The blend groups sit at the east end, next to the SRAM
 # column, because their path to the macros has one cycle with no spare stage.
 set pin_groups {
   {st_*}
@@ -39,10 +39,13 @@ if { [llength $ordered_pins] != [llength [$block getBTerms]] } {
 }
 
 # Even pins on M3 and odd ones on M5, so that neighbours on one layer are two
-# pitches apart.
+# pitches apart. The pins stop west of the SRAM column: the band under it is
+# too low for the nets of pins there to turn west (the first routes overflowed
+# 272 tracks there).
 set edge_margin 1.0
+set sram_width [expr { [[[ord::get_db] findMaster fakeram7_128x64] getWidth] / double($dbu) }]
 set x_start [expr { [$die xMin] / double($dbu) + $edge_margin }]
-set x_end [expr { [$die xMax] / double($dbu) - $edge_margin }]
+set x_end [expr { [[$block getCoreArea] xMax] / double($dbu) - $sram_width - $edge_margin }]
 set pitch [expr { ($x_end - $x_start) / [llength $ordered_pins] }]
 set index 0
 foreach name $ordered_pins {

@@ -9,10 +9,11 @@ export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 
 # HARDENED SLICE
-# The slice's abstract and timing view, written by its own flow.
-SLICE_DIR              = $(dir $(LEVEL_DIR))tlsu_slice
-export ADDITIONAL_LEFS = $(SLICE_DIR)/tlsu_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_DIR)/tlsu_slice.lib
+# The routed slice's abstract, GDS and timing views, written by its own flow.
+SLICE_VIEWS            = $(dir $(LEVEL_DIR))tlsu_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tlsu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tlsu_slice_slow.lib
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/tlsu_slice.gds
 
 # FLOORPLAN
 include $(FLOW_DIR)/floorplan.mk
@@ -51,3 +52,29 @@ export PLACE_DENSITY                 = $(TOP_PLACE_DENSITY)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 export POST_SYNTH_TCL                = $(FLOW_DIR)/check_constraints.tcl
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, each against
+# the slice view of its corner.
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tlsu_slice_slow.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tlsu_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export HOLD_SLACK_MARGIN     = 10
+export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# The tree builder balances the top's registers against the slices' clock
+# latency, which their views give.
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L \
+                                -max_skew 40 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_global_route.tcl
+
+# FINISHING
+# The SRAMs inside the slice GDS have no layout of their own.
+export GDS_ALLOW_EMPTY       = fakeram7_128x64
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl

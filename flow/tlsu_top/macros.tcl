@@ -16,11 +16,17 @@ if { [llength $slice_names] != 8 } {
   error "macros.tcl: found [llength $slice_names] slices, expected 8"
 }
 
+# The slice's pins lie on its own M3 and M5 tracks, which meet the top's only
+# when the slice stands a whole number of both pitches (36 and 48 nm) from the
+# die's west edge. Each slice therefore moves west to a multiple of 144 nm.
+set track_step 0.144
+
 set index 0
 foreach name $slice_names {
   set column [expr { $index % 4 }]
   set row [expr { $index / 4 }]
   set x [expr { $::env(TOP_EDGE_MARGIN) + $column * ($::env(SLICE_WIDTH) + $::env(TOP_SLICE_CHANNEL)) }]
+  set x [expr { floor($x / $track_step + 1e-6) * $track_step }]
   set y [expr { $::env(TOP_STRIP_HEIGHT) + $row * ($::env(SLICE_HEIGHT) + $::env(TOP_ROW_CHANNEL)) }]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   puts "Placed $name at $x $y R0"
