@@ -15,4 +15,14 @@ exp-01,2026-12-23,uncommitted,tlsu_slice,global place,-10.5,-10.5,14.6,0.0993,,1
 exp-02,2026-12-23,uncommitted,tlsu_top,global place,-172.9,-6928.4,20.7,0.0998,,36755,60134.4,trial: top on the slice views of exp-01; TNS halves against flow-12 and blend-gather misses fall from 48 to 7 endpoints because the slice output buffers are sized for the real load; cells are placed standard cells without taps
 flow-13,2026-12-23,uncommitted,tlsu_slice,synth,,,,,,15493,2549.9,latest slice RTL with same-polarity registers; 4230 registers; estimate misses 943 ps by 14 ps on the bl_rd_data output ports (port budget of 40%)
 flow-14,2026-12-23,uncommitted,tlsu_top,synth,,,,,,17085,2787.1,latest top RTL; 5812 registers; used by flow-12
-lead-01,2026-12-24,29622c5,tlsu_top,global place,0.0,0.0,19.4,,,27014,62489.3,after the column copies, registered gathers, shifting write FIFO, split compares and registered AXI4-Lite inputs; setup slack +7.1 ps with no failing endpoint (worst u_r_buffer.out_data); 9815 flops in 40 chains of at most 246; starting utilization 55.8% on the old outline: the outline must be resized
+lead-01,2026-12-24,29622c5,tlsu_top,global place,0.0,0.0,19.4,,,27014,62489.3,"after the column copies, registered gathers, shifting write FIFO, split compares and registered AXI4-Lite inputs; setup slack +7.1 ps with no failing endpoint (worst u_r_buffer.out_data); 9815 flops in 40 chains of at most 246; starting utilization 55.8% on the old outline: the outline must be resized"
+flow-15,2026-12-23,uncommitted,tlsu_slice,clock tree,0.0,0.0,10.0,,,19970,4748.1,two corners and the BUFx12f tree with the SRAM clock pins hung on the register tree; setup +26.1 ps slow and hold +10.0 ps fast after the tree; global route stopped at pin access: all 552 SRAM pins off the M4 tracks (runs/15-slice-sram-pin-access.rst)
+flow-16,2026-12-23,uncommitted,tlsu_slice,global route,,,,272,,,,SRAMs on track; global route overflowed 272 tracks under the SRAM column where about 200 pins stood (runs/16-slice-pins-under-srams.rst)
+flow-17,2026-12-23,uncommitted,tlsu_slice,detailed route,-8.0,-8.0,10.2,0,5,20691,4810.0,pins west of the SRAM column; at global route one miss (bl_rd_data[126] output buffer on 40 fF); detailed route left 5 violations where SRAMs abut (runs/17-slice-sram-gap.rst)
+flow-18,2026-12-23,uncommitted,tlsu_slice,GDS,0.0,0.0,8.6,0,0,20393,4790.8,SRAMs six M4 tracks apart and south band 3.24 um; setup +12.2 ps at global route and +33.3 ps extracted (slow); hold +8.6 ps (fast)
+flow-19,2026-12-23,uncommitted,tlsu_slice,GDS,0.0,0.0,8.0,0,0,20375,4798.8,new store staging RTL (owed share); setup +31.1 ps slow and hold +8.0 ps fast; whole sign-off failed only on stale pending rows (runs/18-slice-signoff.rst)
+flow-20,2026-12-24,db39231,tlsu_slice,GDS,0.0,0.0,8.8,0,0,21824,5027.9,STAGE_ROWS 7 (16541 cells at synthesis); setup +12.7 ps at global route and +13.7 ps extracted (slow); hold +8.8 ps (fast); views written; whole sign-off with --record
+signoff-01,2026-12-24,db39231,tlsu_slice,sign-off,0.0,0.0,8.7,0,0,21824,3553.9,whole sign-off of flow-20 with --record: SIGNOFF PASS (27 passed); setup +45.8 ps (func SS) and hold +8.7 ps (func FF); clock latency 191 ps with 21 ps of skew and 10 ps of port skew; clock slew 35 ps; IR drop 0.33%; utilization 75.4% on the 74.574 x 91.8 um outline; area is signoff's cell area without fill and taps (runs/18-slice-signoff.rst)
+flow-21,2026-12-24,uncommitted,tlsu_slice,GDS,0.0,0.0,7.9,0,0,21838,5033.3,outline resized from the new synthesis (slice 77.868 x 96.12 um at 55.7% and die 333.072 x 221.94 um at 51.0% flat); south band back to 4.32 um; setup +19.4 ps at global route and +34.9 ps extracted (slow); hold +7.9 ps (fast); views written
+flow-22,2026-12-24,7e8e282,tlsu_top,global route,0.0,0.0,10.0,185835,,51346,67762.7,top on the flow-21 views (RTL as committed); slices moved onto the 144 nm track step; setup -68.1 ps at placement and +2.0 ps after the tree with hold met at both corners; global route failed: 185835 tracks over on 146438 gcell edges and 52% of the die over capacity (runs/19-top-global-route.rst)
+signoff-02,2026-12-24,uncommitted,tlsu_slice,sign-off,0.0,0.0,7.6,0,0,21838,3557.4,whole sign-off of flow-21 (resized outline) with --record: SIGNOFF PASS (27 passed); setup +43.5 ps and hold +7.6 ps; clock latency 189 ps with 19 ps of skew and 14 ps of port skew; clock slew 31 ps; IR drop 0.43%; utilization 69.0%; power 27.7 mW of which 24.0 mW is the SRAMs' estimate

@@ -1,0 +1,15 @@
+name,figure,value
+tlsu_slice,bench_blend_read_cycles,6
+tlsu_slice,bench_tile_cycles,130
+tlsu_slice,cell_area_um2,3557.43
+tlsu_slice,core_area_um2,7297.93
+tlsu_slice,die_area_um2,7484.67
+tlsu_slice,excepted_endpoints,0
+tlsu_slice,exceptions,2
+tlsu_slice,hold_slack_ns,0.007636
+tlsu_slice,period_ns,0.943
+tlsu_slice,power_mw,27.6833
+tlsu_slice,setup_slack_ns,0.043456
+tlsu_slice,synth_cells,16541
+tlsu_slice,timed_endpoints,19622
+tlsu_slice,wire_length_um,164785
