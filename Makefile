@@ -7,7 +7,7 @@ PYTHON  ?= python3
 include flow/flow.mk
 include scripts/sim.mk
 
-.PHONY: help cases check-model pins check-pins model function-slice function-top \
+.PHONY: help cases check-model pins check-pins model function-slice function-top signoff-top \
         early-slice early-top check-floorplan ci signoff
 
 help:
@@ -16,7 +16,9 @@ help:
 	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make model            the Murphi models (installs rumur; outside CI)"
-	@echo "make signoff          every level from RTL to GDS and the whole sign-off"
+	@echo "make final-slice      the slice to GDS (also cts-, grt-, route-; views-slice writes its views)"
+	@echo "make signoff-slice    the whole sign-off of the slice"
+	@echo "make xprop            four-state reset simulation; scan-sim-slice and scan-sim-top shift every chain"
 
 # MODEL, CASES AND PINS
 cases:
@@ -38,10 +40,10 @@ model:
 
 # FUNCTION
 function-slice:
-	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/function_slice
+	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_slice
 
 function-top:
-	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_top
 
 # EARLY CHECKS
 early-slice: place-slice
@@ -56,4 +58,16 @@ check-floorplan: place-slice place-top
 	  --slice-chains $(BUILD)/tlsu_slice/scan_chains.txt --top-chains $(BUILD)/tlsu_top/scan_chains.txt
 
 # CI
-ci: check-model check-pins function-slice function-top place-slice place-top equiv-slice equiv-top early-slice early-top check-floorplan
+ci: check-model check-pins function-slice function-top place-slice place-top equiv-slice equiv-top early-slice early-top \
+    check-floorplan xprop scan-sim-slice scan-sim-top
+
+# SIGN-OFF
+# Every level from RTL to GDS, the whole sign-off run of each, then the
+# project's own checks on the final databases.
+signoff-top: final-top
+	$(SIGNOFF) run signoff/tlsu_top.toml -j 4 --out $(BUILD)/signoff/tlsu_top
+
+signoff: signoff-slice signoff-top xprop
+	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
+	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb
+	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def
