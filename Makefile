@@ -71,3 +71,11 @@ signoff: signoff-slice signoff-top xprop
 	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
 	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def
+
+# ROUTED PICTURES
+.SECONDARY: $(BUILD)/tlsu_slice/final.def $(BUILD)/tlsu_top/final.def
+runs/img/%_route.png: $(BUILD)/%/final.def
+	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(BUILD))/$*/final_large.png IMAGE_WIDTH=1500 IMAGE_WIRES=1 \
+	IMAGE_EXTRA_LEFS="$(if $(filter tlsu_top,$*),$(abspath $(BUILD))/tlsu_slice/views/tlsu_slice.lef)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_VIEWER) -exit flow/save_image.tcl > $(BUILD)/$*/final_image.log 2>&1
+	$(PYTHON) scripts/floorplan_image.py $(BUILD)/$*/final_large.png $@ --factor 3

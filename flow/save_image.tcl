@@ -12,9 +12,12 @@ foreach lef $::env(IMAGE_EXTRA_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
+# Wiring is drawn only where IMAGE_WIRES is set, for a routed database.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  lappend hidden -display_option [list Layers/$layer false]
+if {![info exists ::env(IMAGE_WIRES)]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
 }
 save_image -width $::env(IMAGE_WIDTH) {*}$hidden -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(IMAGE_FILE)
