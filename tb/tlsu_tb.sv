@@ -343,6 +343,12 @@ module tlsu_tb;
   end
 
   // OUTPUTS AROUND A CORE RESET
+  // With first_access set, the bench presents a command, a blend read, a blend
+  // write and every L2 ready in cycle r, the first with rst_n high, and the
+  // command and the write must be taken at the end of cycle r+1.
+  bit     first_access = 0;
+  int     first_accesses = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_low_cycles++;
@@ -356,8 +362,22 @@ module tlsu_tb;
     end else begin
       reset_low_cycles = 0;
       reset_high_cycles++;
-      if (judging && reset_high_cycles == 2 && (cmd_ready !== 1'b1 || blend_wr_ready !== 1'b1)) begin
-        fail("cmd_ready or blend_wr_ready is not high in the second cycle after rst_n rose");
+      if (first_access && reset_high_cycles == 1 && !(cmd_valid && blend_rd_valid && blend_wr_valid && cpl_ready
+                                                        && m_axi_arready && m_axi_awready && m_axi_wready)) begin
+        fail("bench: not every core port was offered an access in the first cycle after rst_n rose");
+      end
+      if (first_access && reset_high_cycles == 2) begin
+        if (!(cmd_valid && cmd_ready && blend_wr_valid && blend_wr_ready)) begin
+          fail("a command or blend write presented in the first cycle after rst_n rose was not taken in the second");
+        end
+        first_accesses++;
+        first_access = 0;
+      end
+      if (judging && reset_high_cycles == 1 && {cmd_ready, blend_wr_ready, m_axi_rready, m_axi_bready} !== 4'b0000) begin
+        fail("a registered ready is high in the first cycle after rst_n rose");
+      end
+      if (judging && reset_high_cycles == 2 && {cmd_ready, blend_wr_ready, m_axi_rready, m_axi_bready} !== 4'b1111) begin
+        fail("cmd_ready, blend_wr_ready, m_axi_rready or m_axi_bready is not high in the second cycle after rst_n rose");
       end
       if (judging && clk_reg_phase === 1'bx) fail("clk_reg_phase unknown after reset");
     end
@@ -425,6 +445,11 @@ module tlsu_tb;
   task automatic core_reset(int length);
     rst_n_plan = 0;
     step();
+    core_reset_rest(length);
+  endtask
+
+  // The rest of a core reset, from its first cycle on.
+  task automatic core_reset_rest(int length);
     step();
     u_command.drop_unsent();
     u_command.clear_expected();
@@ -433,32 +458,46 @@ module tlsu_tb;
     u_blend.forget_recent();
     step(length - 2);
     rst_n_plan = 1;
+    if (first_access) u_command.push(command(0, 1, 3, 0, 0, 0, 64'h3000, 128, 16'h4F0 + first_accesses % 16));
   endtask
 
-  // s_axil_aresetn across the given register clock edges.
+  // s_axil_aresetn low at exactly the given number of register clock edges.
+  // The edge after the last low one is the first to sample it high.
   task automatic register_reset(int edges);
+    register_reset_hold(edges);
+    register_release();
+  endtask
+
+  // Returns before the last low edge, so that transfers queued now are
+  // presented together with the release.
+  task automatic register_reset_hold(int edges);
     u_regs.aresetn_plan = 0;
-    while (u_regs.aresetn || u_regs.aresetn_low_edges < edges) step();
+    while (u_regs.aresetn || u_regs.aresetn_low_edges < edges - 1) step();
+  endtask
+
+  task automatic register_release();
     u_regs.aresetn_plan = 1;
     while (!u_regs.aresetn) step();
   endtask
 
-  // Both resets at their minimum lengths, as at power-up.
+  // Both resets at their minimum lengths: rst_n for 8 cycles, and
+  // s_axil_aresetn for 3 register clock edges after rst_n rises. The hold
+  // returns before the last low edge, like register_reset_hold.
   task automatic both_resets();
+    both_resets_hold();
+    register_release();
+  endtask
+
+  task automatic both_resets_hold();
+    int low_edges;
     u_regs.aresetn_plan = 0;
     rst_n_plan = 0;
-    step(2);
+    step();
     judging = 1;
-    u_command.drop_unsent();
-    u_command.clear_expected();
-    u_command.clear_counts();
-    u_model.abandon_all();
-    u_blend.forget_recent();
-    step(6);
-    rst_n_plan = 1;
-    while (u_regs.aresetn || u_regs.aresetn_low_edges < 3) step();
-    u_regs.aresetn_plan = 1;
-    while (!u_regs.aresetn) step();
+    core_reset_rest(8);
+    step();
+    low_edges = u_regs.aresetn_low_edges;
+    while (u_regs.aresetn_low_edges < low_edges + 2) step();
   endtask
 
   // MEMORY AND BUFFER
@@ -560,8 +599,13 @@ module tlsu_tb;
       address = base + row * ($urandom % 8);
     end
     if (($urandom % 100) < error_percent) begin
+      // A compressed tile that runs past the memory keeps its header above it, where the
+      // model knows it, because an erroneous store may leave the memory below undefined.
       case ($urandom % 4)
-        0: address = 64'hFC000 + row * ($urandom % 4);
+        0: begin
+          address = 64'hFC000 + row * ($urandom % 4);
+          if (compressed) address = 64'hFF000;
+        end
         1: address = address + 16;
         2: plane = 3;
         default: address = 64'h100000 + 64'h1000 * ($urandom % 4);
@@ -784,10 +828,150 @@ module tlsu_tb;
     check_buffer();
   endtask
 
+  // FULL BLEND WRITE QUEUE
+  // Reads of two words of one bank, alternating in every cycle, keep four
+  // writes in its queue. Write k goes to the first word where pattern[k] is
+  // one, else to the other, and every read is stated to return the youngest
+  // write of its word from an earlier cycle.
+  task automatic full_queue(int word, int other, logic [3:0] pattern);
+    logic [127:0] current [0:1];
+    current[0] = u_model.buffer[word];
+    current[1] = u_model.buffer[other];
+    for (int k = 0; k < 10; k++) begin
+      int reader = k % 2;
+      int read_word = reader ? other : word;
+      if (k >= 2 && k < 6) begin
+        int writer = pattern[k - 2] ? 0 : 1;
+        logic [127:0] value = {$urandom, $urandom, $urandom, $urandom};
+        u_blend.push_expect(read_word, 1, writer ? other : word, value, current[reader]);
+        current[writer] = value;
+      end else begin
+        u_blend.push_expect(read_word, 0, 0, '0, current[reader]);
+      end
+    end
+    wait_until_blend_idle();
+    step(12);
+  endtask
+
+  // BANK COUNTEREXAMPLES
+  // The directed cases of the Murphi bank model, each on a quiet bank so that
+  // every request goes out in the cycle planned for it. The reads carry their
+  // stated results, which are compared besides the model's.
+  task automatic bank_counterexamples();
+    longint stalls = u_blend.directed_stalls;
+    longint stated = u_blend.stated_reads;
+    longint stop;
+    longint beats;
+    // Every bank four times. Each round writes its bank 21 times, so the
+    // queue's head meets each case at each of its four entries.
+    for (int i = 0; i < 4 * banks; i++) begin
+      int word = (($urandom % 128) << 4) | (i % banks);
+      logic [127:0] data [0:3];
+      data[0] = u_model.buffer[word];
+      for (int d = 1; d < 4; d++) data[d] = {$urandom, $urandom, $urandom, $urandom};
+      u_blend.push(0, 0, 1, word ^ 16'h010, {$urandom, $urandom, $urandom, $urandom});
+      wait_until_blend_idle();
+      step(12);
+
+      // forwarding from the queue: a write in t, reads in t+1 to t+3
+      u_blend.push(0, 0, 1, word, data[1]);
+      for (int r = 0; r < 3; r++) u_blend.push_expect(word, 0, 0, '0, data[1]);
+      wait_until_blend_idle();
+      step(12);
+
+      // youngest match: writes in t and t+1, reads in t+1 and t+2
+      u_blend.push(0, 0, 1, word, data[2]);
+      u_blend.push_expect(word, 1, word, data[3], data[2]);
+      u_blend.push_expect(word, 0, 0, '0, data[3]);
+      wait_until_blend_idle();
+      step(12);
+
+      // no match with the input register: a read and a write in t, a read in t+1
+      u_blend.push_expect(word, 1, word, data[1], data[3]);
+      u_blend.push_expect(word, 0, 0, '0, data[1]);
+      wait_until_blend_idle();
+      step(12);
+
+      // full queues, with the matching entries next to each other and apart
+      full_queue(word, word ^ 16'h010, 4'b1111);
+      full_queue(word, word ^ 16'h010, 4'b0101);
+      full_queue(word, word ^ 16'h010, 4'b1010);
+      full_queue(word, word ^ 16'h010, 4'b1001);
+    end
+    if (u_blend.directed_stalls != stalls) fail("blend_wr_ready held back a write of the bank cases");
+    if (u_blend.stated_reads != stated + 47 * 4 * banks) fail("not every read of the bank cases returned");
+
+    // copy bound: a load waits behind blend reads on one of its banks, and goes on once they stop
+    fill_memory_random();
+    u_blend.mode = u_blend.MODE_RANDOM;
+    u_blend.focus = 5;
+    u_blend.read_planes = 8'hF0;
+    u_blend.write_planes = 8'hF0;
+    u_blend.read_percent = 100;
+    u_blend.write_percent = 100;
+    step(20);
+    beats = u_l2.read_beats;
+    u_command.push(command(0, 0, 0, 0, 0, 0, 64'h6000, 128, 16'h1B0));
+    step(400);
+    if (u_command.in_flight(0) != 1) fail("a load completed while blend reads held one of its banks in every cycle");
+    u_blend.read_percent = 0;
+    u_blend.write_percent = 0;
+    while (blend_rd_valid || blend_wr_valid) step();
+    stop = cycle;
+    beats = 128 - (u_l2.read_beats - beats);
+    wait_until_copies_idle(1000);
+    $display("bank cases: load completed %0d cycles after the last blend request, with %0d beats left then", cycle - stop,
+             beats);
+    // One beat a cycle, plus the L2 latency and a margin for the pipeline and the queue drain.
+    if (cycle - stop > beats + u_l2.read_latency + 40) begin
+      fail("a load waiting behind blend reads was slow to go on after they stopped");
+    end
+    u_blend.focus = -1;
+    u_blend.read_planes = 8'hFF;
+    u_blend.write_planes = 8'hFF;
+    u_blend.mode = u_blend.MODE_DIRECTED;
+  endtask
+
+  // COPY ARBITRATION
+  // A load and a store share every bank of the slices while blend reads take
+  // one bank in three cycles of four. That bank grants a waiting load write
+  // and a waiting store read in turn, so neither copy may fall far behind the
+  // other before the first of them completes.
+  task automatic copy_alternation();
+    fill_memory_random();
+    u_blend.mode = u_blend.MODE_RANDOM;
+    u_blend.read_planes = 8'hC0;
+    u_blend.write_percent = 0;
+    for (int bank = 0; bank < banks; bank++) begin
+      longint reads = u_l2.read_beats;
+      longint writes = u_l2.write_beats;
+      int behind;
+      int sent = u_command.sent;
+      u_blend.focus = bank;
+      u_blend.read_percent = 75;
+      step(20);
+      u_command.push(command(0, 0, 0, 0, 0, 0, 64'h10000, 128, 16'h1C0 + bank));
+      u_command.push(command(1, 0, 1, 0, 0, 0, 64'h40000, 128, 16'h1E0 + bank));
+      while (u_command.sent < sent + 2 || u_command.in_flight(0) + u_command.in_flight(1) == 2) step();
+      behind = u_l2.read_beats - reads < u_l2.write_beats - writes ? u_l2.read_beats - reads : u_l2.write_beats - writes;
+      $display("copy alternation on bank %0d: %0d read and %0d write beats when the first copy completed", bank,
+               u_l2.read_beats - reads, u_l2.write_beats - writes);
+      // Taken in turn, the two copies stay within a quarter of a tile of each other.
+      if (behind < 96) fail($sformatf("one copy fell behind the other on bank %0d, which blend reads held", bank));
+      u_blend.read_percent = 0;
+      wait_until_copies_idle();
+    end
+    u_blend.focus = -1;
+    u_blend.read_planes = 8'hFF;
+    u_blend.mode = u_blend.MODE_DIRECTED;
+  endtask
+
   // RUN: BLEND
   task automatic run_blend();
     u_blend.mode = u_blend.MODE_DIRECTED;
     fill_buffer_random();
+    bank_counterexamples();
+    copy_alternation();
     // forwarding: a read with the write in one cycle, another in the next cycle
     for (int i = 0; i < 300; i++) begin
       int word = $urandom % 2048;
@@ -832,9 +1016,72 @@ module tlsu_tb;
              u_blend.next_cycle_pairs);
   endtask
 
+  // ORDERING COUNTEREXAMPLES
+  // The four directed pairs of the Murphi ordering model. Each runs alone, with
+  // L2 timing under which the second command would overtake the first if its
+  // rule were missing, and the memory and buffer are compared right after.
+  task automatic ordering_counterexamples();
+    longint a = 64'h0A000;
+    longint b = 64'h0C000;
+    longint beats;
+    u_l2.read_latency = 8;
+    u_l2.b_delay = 0;
+    fill_memory_random();
+    fill_buffer_random();
+
+    // rule 1: W held, so the store cannot read its last word and the load must not read memory
+    for (int wide = 0; wide < 2; wide++) begin
+      u_l2.aw_stall = 100;
+      u_l2.w_stall = 100;
+      u_command.push(command(1, 0, 0, wide ? 3 : 0, 0, 0, a, wide ? 256 : 128, 16'h1A0 + wide));
+      u_command.push(command(0, 0, wide, 0, 0, 0, b, 128, 16'h1A2 + wide));
+      for (int i = 0; i < 300; i++) begin
+        step();
+        if (m_axi_arvalid) begin
+          fail("rule 1: a load read its tile while the earlier store of its slot plane was held on the W channel");
+          break;
+        end
+      end
+      u_l2.aw_stall = 0;
+      u_l2.w_stall = 0;
+      wait_until_copies_idle();
+    end
+
+    // rule 2: a store behind a slow load of its slot plane
+    u_l2.read_latency = 64;
+    beats = u_l2.read_beats;
+    u_command.push(command(0, 0, 0, 0, 0, 0, a, 128, 16'h1A4));
+    u_command.push(command(1, 0, 0, 0, 0, 0, b, 128, 16'h1A5));
+    while (u_l2.read_beats < beats + 128) begin
+      step();
+      if (m_axi_awvalid) begin
+        fail("rule 2: a store sent its address before the earlier load of its slot plane had its last read beat");
+        break;
+      end
+    end
+    wait_until_copies_idle();
+
+    // rule 3: a load of the tile that a store with slow write responses has just written
+    u_l2.read_latency = 1;
+    u_l2.b_fixed = 100;
+    u_command.push(command(1, 0, 0, 0, 0, 0, a, 128, 16'h1A6));
+    u_command.push(command(0, 0, 1, 0, 0, 0, a, 128, 16'h1A7));
+    wait_until_copies_idle();
+    u_l2.b_fixed = 0;
+
+    // rule 4: a store to the tile that a slow load is still reading
+    u_l2.read_latency = 200;
+    u_command.push(command(0, 0, 0, 0, 0, 0, a, 128, 16'h1A8));
+    u_command.push(command(1, 0, 1, 0, 0, 0, a, 128, 16'h1A9));
+    wait_until_copies_idle();
+    check_memory();
+    check_buffer();
+  endtask
+
   // RUN: ORDERING
   task automatic run_ordering();
     string prefixes [$] = '{"order_", "mixed_"};
+    ordering_counterexamples();
     run_cases(prefixes);
     u_l2.read_latency = 40;
     u_l2.b_delay = 30;
@@ -961,6 +1208,124 @@ module tlsu_tb;
     check_buffer();
   endtask
 
+  // REGISTER EDGE IN THE FIRST CYCLE OF A CORE RESET
+  // rst_n falls in the cycle that announces the edge at which a transfer is
+  // offered on one AXI4-Lite channel (0 AW, 1 W, 2 B, 3 AR, 4 R). The bench
+  // counts the transfer at that edge, so the edge must occur: the write takes
+  // effect with one B after the reset, and the read returns once.
+  task automatic reset_on_register_edge(int channel);
+    logic [31:0] value = 32'h0041_2302 + 32'h0001_0010 * channel;
+    int writes = u_regs.writes_done;
+    int reads = u_regs.reads_done;
+    int waited = 0;
+    longint edge_number;
+    longint taken;
+    case (channel)
+      0: u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 0, 4);
+      1: u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 4, 0);
+      2: u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 0, 0);
+      default: u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
+    endcase
+    while (!(reset_high_cycles >= 4 && clk_reg_phase === 1'b0 && u_regs.offered(channel))) begin
+      step();
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("bench: AXI4-Lite channel %0d was never offered", channel));
+        return;
+      end
+    end
+    rst_n_plan = 0;
+    step();
+    if (!(rst_n === 1'b0 && clk_reg_phase === 1'b1 && u_regs.on_pins(channel))) begin
+      fail($sformatf("bench: channel %0d handshake and announced edge not in the first cycle of rst_n low", channel));
+    end
+    edge_number = u_regs.announced_edges + 1;
+    core_reset_rest(8);
+    wait_until_regs_idle();
+    case (channel)
+      0: taken = u_regs.aw_edge;
+      1: taken = u_regs.w_edge;
+      2: taken = u_regs.b_edge;
+      3: taken = u_regs.ar_edge;
+      default: taken = u_regs.r_edge;
+    endcase
+    if (taken != edge_number) fail($sformatf("bench: channel %0d transfer not counted at the announced edge", channel));
+    if (channel < 3) begin
+      if (u_regs.writes_done != writes + 1) begin
+        fail($sformatf("%0d register writes done, expected 1", u_regs.writes_done - writes));
+      end
+      reg_read(REG_CONFIG, value & 32'h00FF_77FF);
+    end else if (u_regs.reads_done != reads + 1) begin
+      fail($sformatf("%0d register reads done, expected 1", u_regs.reads_done - reads));
+    end
+    // a repeated B or R would show at one of these edges
+    reg_read(REG_ID, ID_VALUE);
+  endtask
+
+  // RESETS AT THEIR MINIMUM LENGTHS, WITH FIRST ACCESSES
+  // kind 0 rst_n alone, 1 s_axil_aresetn alone, 2 both, from a random point of
+  // traffic. Every port is offered an access in the first cycle after each
+  // reset: the core ports in cycle r, and a register write and read either
+  // offered across the core reset (the register domain goes on where it
+  // paused) or presented with the release of s_axil_aresetn (taken at the edge
+  // after the first one that samples it high).
+  task automatic resets_with_first_access(int kind);
+    logic [31:0] value = 32'h0000_3000 + 32'h0001_0101 * ($urandom % 16);
+    u_blend.mode = u_blend.MODE_RANDOM;
+    u_blend.read_percent = 50;
+    u_blend.write_percent = 50;
+    random_commands(6, 1, 0, 4);
+    step(50 + $urandom % 300);
+    wait_until_regs_idle();
+    u_blend.read_percent = 100;
+    u_blend.write_percent = 100;
+    case (kind)
+      0: begin
+        // The edge at the end of this cycle presents them, and the reset holds back the next.
+        while (!(rst_n && clk_reg_phase === 1'b1)) step();
+        u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 0, 0);
+        u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
+        first_access = 1;
+        core_reset(8);
+        step();
+        if (!(s_axil_awvalid && s_axil_wvalid && s_axil_arvalid)) begin
+          fail("bench: the register write and read were not offered in the first cycle after rst_n rose");
+        end
+        wait_until_regs_idle();
+      end
+      1: begin
+        register_reset_hold(3);
+        u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 0, 0);
+        u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
+        register_release();
+        wait_until_regs_idle();
+      end
+      default: begin
+        first_access = 1;
+        both_resets_hold();
+        u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, 0, 0);
+        u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
+        register_release();
+        wait_until_regs_idle();
+      end
+    endcase
+    if (kind > 0 && (u_regs.aw_edge != u_regs.release_edge + 1 || u_regs.w_edge != u_regs.release_edge + 1
+                     || u_regs.ar_edge != u_regs.release_edge + 1)) begin
+      fail("a register transfer presented with the release of s_axil_aresetn was not taken at the next edge");
+    end
+    if (first_access) fail("bench: the first-access check did not run");
+    u_blend.read_percent = 50;
+    u_blend.write_percent = 50;
+    reg_read(REG_CONFIG, value & 32'h00FF_77FF);
+    if (kind != 1) begin
+      reg_read(REG_LOAD_COUNT, 0);
+      reg_read(REG_STORE_COUNT, 0);
+      reg_read(REG_LAST_ERROR, 0);
+    end
+    wait_until_copies_idle();
+    check_counters();
+  endtask
+
   // RUN: RESETS
   task automatic run_resets();
     logic [31:0] value;
@@ -1001,6 +1366,7 @@ module tlsu_tb;
     reg_read(REG_CONFIG, 32'h0000_0033);
     wait_until_copies_idle();
     check_counters();
+    if (u_regs.dropped != 1) fail($sformatf("%0d register transfers dropped, expected 1", u_regs.dropped));
 
     // both resets at their minimum lengths in mid-traffic
     random_commands(8, 1, 0, 4);
@@ -1009,21 +1375,32 @@ module tlsu_tb;
     reg_read(REG_CONFIG, 32'h0000_0033);
     reg_read(REG_STATUS, 0);
     check_counters();
+
+    // each reset alone and both together, three times each, with an access on every port right after
+    for (int round = 0; round < 9; round++) resets_with_first_access(round % 3);
     u_blend.mode = u_blend.MODE_DIRECTED;
     wait_until_blend_idle();
 
-    // a core reset in each cycle of a register write and read
-    for (int offset = 0; offset < reset_offsets; offset++) begin
-      value = 32'h0000_0100 * offset + 32'h0011_0005;
-      u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, offset % 3, (offset + 1) % 3);
-      u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
-      while (!u_regs.write_open) step();
-      step(offset);
-      core_reset(8);
-      wait_until_regs_idle();
-      reg_read(REG_CONFIG, value & 32'h00FF_77FF);
+    // rst_n falling in the cycle that announces the edge of a transfer on each AXI4-Lite channel
+    for (int channel = 0; channel < 5; channel++) reset_on_register_edge(channel);
+
+    // each reset in each cycle of a register write and read
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < reset_offsets; offset++) begin
+        value = 32'h0000_0100 * offset + 32'h0011_0005 + 32'h0010_0000 * kind;
+        u_regs.push_write(REG_CONFIG, value, 4'hF, 2'b00, offset % 3, (offset + 1) % 3);
+        u_regs.push_read(REG_ID, ID_VALUE, '1, 2'b00);
+        while (!u_regs.write_open) step();
+        step(offset);
+        case (kind)
+          0: core_reset(8);
+          1: register_reset(3);
+          default: both_resets();
+        endcase
+        wait_until_regs_idle();
+        reg_read(REG_CONFIG, kind == 0 ? value & 32'h00FF_77FF : 32'h0000_0033);
+      end
     end
-    if (u_regs.dropped != 1) fail($sformatf("%0d register transfers dropped, expected 1", u_regs.dropped));
 
     // the state after all of it
     u_blend.mode = u_blend.MODE_RANDOM;

@@ -32,12 +32,14 @@ module tlsu_tb_blend (
   int write_percent = 0;
   logic [7:0] read_planes = 8'hFF;    // slot planes that random reads may use
   logic [7:0] write_planes = 8'hFF;
-  int aim_load_delay = 2;
-  int focus = -1;                     // bank {slice, qx[0]} that random requests keep to             // cycles from an R beat to the reads aimed at its slice
+  int aim_load_delay = 2;             // cycles from an R beat to the reads aimed at its slice
+  int focus = -1;                     // bank {slice, qx[0]} that random requests keep to
 
   // DIRECTED OPERATIONS
   bit           op_read [0:QUEUE-1];
   int           op_read_word [0:QUEUE-1];
+  bit           op_expect [0:QUEUE-1];       // the read has a stated result besides the model's
+  logic [127:0] op_expect_data [0:QUEUE-1];
   bit           op_write [0:QUEUE-1];
   int           op_write_word [0:QUEUE-1];
   logic [127:0] op_write_data [0:QUEUE-1];
@@ -49,6 +51,8 @@ module tlsu_tb_blend (
   int           read_word [0:63];
   logic [127:0] read_data [0:63];
   logic [3:0]   read_known [0:63];
+  bit           read_stated [0:63];
+  logic [127:0] read_stated_data [0:63];
   int           read_head;
   int           read_tail;
 
@@ -67,6 +71,8 @@ module tlsu_tb_blend (
   int     last_write_word;
   bit     zero_fault_seen;          // reported once a run
   longint last_write_cycle;
+  longint stated_reads;             // directed reads whose stated result was compared
+  longint directed_stalls;          // directed writes held back by blend_wr_ready
 
   initial begin
     wr_valid = 0;
@@ -88,6 +94,8 @@ module tlsu_tb_blend (
     last_write_word = -1;
     zero_fault_seen = 0;
     last_write_cycle = -10;
+    stated_reads = 0;
+    directed_stalls = 0;
   end
 
   task automatic push(bit read, int rword, bit write, int wword, logic [127:0] data);
@@ -96,7 +104,15 @@ module tlsu_tb_blend (
     op_write[op_tail % QUEUE] = write;
     op_write_word[op_tail % QUEUE] = wword;
     op_write_data[op_tail % QUEUE] = data;
+    op_expect[op_tail % QUEUE] = 0;
     op_tail++;
+  endtask
+
+  // A directed cycle whose read must return the given data, whatever the model says.
+  task automatic push_expect(int rword, bit write, int wword, logic [127:0] data, logic [127:0] expect_data);
+    push(1, rword, write, wword, data);
+    op_expect[(op_tail - 1) % QUEUE] = 1;
+    op_expect_data[(op_tail - 1) % QUEUE] = expect_data;
   endtask
 
   function automatic bit busy();
@@ -138,6 +154,10 @@ module tlsu_tb_blend (
   bit trace = 0;
   initial trace = $test$plusargs("trace_blend");
 
+  // stated result of the read on the pins, beside rd_valid
+  bit           rd_stated = 0;
+  logic [127:0] rd_stated_data = '0;
+
   always @(posedge clk) begin
     automatic longint now = tlsu_tb.cycle;
     automatic bit read_now = 0;
@@ -145,6 +165,8 @@ module tlsu_tb_blend (
     automatic bit write_next = 0;
     automatic int write_next_word = 0;
     automatic logic [127:0] write_next_data = '0;
+    automatic bit read_now_stated = 0;
+    automatic logic [127:0] read_now_stated_data = '0;
     if (trace) begin
       $display("blend %0d: rst_n %b wr %b%b %h %h rd %b %h rvalid %b %h", now, rst_n, wr_valid, wr_ready,
                {wr_slot, wr_plane, wr_quad}, wr_data, rd_valid, {rd_slot, rd_plane, rd_quad}, rd_rvalid, rd_rdata);
@@ -174,6 +196,13 @@ module tlsu_tb_blend (
           end
         end
         if (read_known[h] != 0) checked_reads++;
+        if (read_stated[h]) begin
+          stated_reads++;
+          if (rd_rdata !== read_stated_data[h]) begin
+            tlsu_tb.fail($sformatf("directed blend read of word %h returned %h, expected %h", read_word[h], rd_rdata,
+                                   read_stated_data[h]));
+          end
+        end
         if (read_word[h] == tlsu_tb.u_model.watch) begin
           $display("watch %0d: blend read %h expected %h known %h", now, rd_rdata, read_data[h], read_known[h]);
         end
@@ -197,6 +226,8 @@ module tlsu_tb_blend (
         read_word[read_tail % 64] = word;
         read_data[read_tail % 64] = data;
         read_known[read_tail % 64] = known;
+        read_stated[read_tail % 64] = rd_stated;
+        read_stated_data[read_tail % 64] = rd_stated_data;
         read_tail++;
         reads++;
         if (wr_valid && wr_ready && word == {wr_slot, wr_plane, wr_quad}) same_cycle_pairs++;
@@ -214,6 +245,7 @@ module tlsu_tb_blend (
         last_write_cycle = now;
       end else if (wr_valid) begin
         write_stall_cycles++;
+        if (mode == MODE_DIRECTED) directed_stalls++;
       end
     end
 
@@ -233,6 +265,8 @@ module tlsu_tb_blend (
             write_next = op_write[h];
             write_next_word = op_write_word[h];
             write_next_data = op_write_data[h];
+            read_now_stated = op_expect[h];
+            read_now_stated_data = op_expect_data[h];
             op_head++;
           end
         end
@@ -265,6 +299,8 @@ module tlsu_tb_blend (
     end
 
     rd_valid <= read_now;
+    rd_stated <= read_now && read_now_stated;
+    rd_stated_data <= read_now_stated_data;
     {rd_slot, rd_plane, rd_quad} <= 11'(read_now_word);
     wr_valid <= write_next;
     {wr_slot, wr_plane, wr_quad} <= 11'(write_next_word);

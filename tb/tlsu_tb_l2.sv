@@ -57,7 +57,8 @@ module tlsu_tb_l2 (
   int aw_stall = 0;
   int w_stall = 0;
   int b_stall = 0;
-  int b_delay = 0;        // most cycles from the last W beat to B
+  int b_delay = 0;        // most cycles from the last W beat to B, above b_fixed
+  int b_fixed = 0;        // least cycles from the last W beat to B
   bit interleave = 0;     // R beats of IDs 0 and 1 mix beat by beat
   longint slave_error_low = 1;    // bursts from here to slave_error_high answer SLVERR
   longint slave_error_high = 0;
@@ -102,6 +103,14 @@ module tlsu_tb_l2 (
   longint read_beats;
   longint write_beats;
   bit     error_seen;
+
+  // CYCLES IN WHICH THE BURSTS WERE FIRST PRESENTED, AND THEIR PREDECESSORS ACCEPTED
+  longint ar_presented = -10;
+  longint ar_prior_presented = -10;
+  longint ar_prior_accepted = -10;
+  longint aw_presented = -10;
+  longint aw_prior_presented = -10;
+  longint aw_prior_accepted = -10;
 
   // PREVIOUS CYCLE, FOR STABILITY CHECKS
   logic        ar_wait;
@@ -171,7 +180,8 @@ module tlsu_tb_l2 (
 
   // FIELD CHECKS SHARED BY AR AND AW
   task automatic check_fields(string channel, longint address, int len, logic [2:0] size, logic [1:0] burst,
-                              logic lock, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos, bit read);
+                              logic lock, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos, bit read,
+                              longint presented, longint prior_presented, longint prior_accepted);
     longint last = address + 32 * (len + 1) - 1;
     if (size != 3'd5) tlsu_tb.fail($sformatf("%s size %0d at %h", channel, size, address));
     if (burst != 2'b01) tlsu_tb.fail($sformatf("%s burst type %0d at %h", channel, burst, address));
@@ -179,8 +189,9 @@ module tlsu_tb_l2 (
     if (len > 7) tlsu_tb.fail($sformatf("%s of %0d beats at %h", channel, len + 1, address));
     if ((address & 31) != 0) tlsu_tb.fail($sformatf("%s address %h is not beat aligned", channel, address));
     if ((address >> 12) != (last >> 12)) tlsu_tb.fail($sformatf("%s at %h len %0d crosses 4 KB", channel, address, len));
-    if (!tlsu_tb.u_regs.config_allowed(read, cache, prot, qos)) begin
-      tlsu_tb.fail($sformatf("%s at %h carries cache %h prot %h qos %h against CONFIG", channel, address, cache, prot, qos));
+    if (!tlsu_tb.u_regs.config_allowed(read, cache, prot, qos, presented, prior_presented, prior_accepted)) begin
+      tlsu_tb.fail($sformatf("%s at %h presented in cycle %0d carries cache %h prot %h qos %h against CONFIG", channel,
+                             address, presented, cache, prot, qos));
     end
   endtask
 
@@ -199,17 +210,19 @@ module tlsu_tb_l2 (
     r_slice_history[0] = -1;
     w_slice_history[0] = -1;
 
+    // Readies may rise in the first cycle after a reset, since the unit has nothing to send yet.
     if (!rst_n) begin
       flush();
-      awready <= 0;
-      wready <= 0;
-      arready <= 0;
+      awready <= !chance(aw_stall);
+      wready <= !chance(w_stall);
+      arready <= !chance(ar_stall);
       bvalid <= 0;
       rvalid <= 0;
       rdata <= '0;
       rlast <= 0;
     end else begin
       // AR stability and transfer
+      if (arvalid && !ar_wait) ar_presented = now;
       if (ar_wait && (!arvalid || ar_payload != {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos})) begin
         tlsu_tb.fail($sformatf("AR changed while waiting for arready: valid %b, %h then %h", arvalid, ar_payload,
                                {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos}));
@@ -219,7 +232,10 @@ module tlsu_tb_l2 (
         automatic int command;
         automatic int slice;
         automatic int step;
-        check_fields("AR", longint'(araddr), int'(arlen), arsize, arburst, arlock, arcache, arprot, arqos, 1);
+        check_fields("AR", longint'(araddr), int'(arlen), arsize, arburst, arlock, arcache, arprot, arqos, 1, ar_presented,
+                     ar_prior_presented, ar_prior_accepted);
+        ar_prior_presented = ar_presented;
+        ar_prior_accepted = now;
         if (arid > 1) tlsu_tb.fail($sformatf("AR id %0d", arid));
         tlsu_tb.u_model.expect_ar(id, longint'(araddr), int'(arlen), command, slice, step);
         if (id <= 1) begin
@@ -238,6 +254,7 @@ module tlsu_tb_l2 (
       arready <= !chance(ar_stall);
 
       // AW stability and transfer
+      if (awvalid && !aw_wait) aw_presented = now;
       if (aw_wait && (!awvalid || aw_payload != {awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos})) begin
         tlsu_tb.fail($sformatf("AW changed while waiting for awready: valid %b, %h then %h", awvalid, aw_payload,
                                {awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos}));
@@ -246,7 +263,10 @@ module tlsu_tb_l2 (
         automatic int command;
         automatic int slice;
         automatic int step;
-        check_fields("AW", longint'(awaddr), int'(awlen), awsize, awburst, awlock, awcache, awprot, awqos, 0);
+        check_fields("AW", longint'(awaddr), int'(awlen), awsize, awburst, awlock, awcache, awprot, awqos, 0, aw_presented,
+                     aw_prior_presented, aw_prior_accepted);
+        aw_prior_presented = aw_presented;
+        aw_prior_accepted = now;
         if (awid != 0) tlsu_tb.fail($sformatf("AW id %0d", awid));
         tlsu_tb.u_model.expect_aw(longint'(awaddr), int'(awlen), command, slice, step);
         if (write_tail - write_head >= QUEUE) tlsu_tb.fail("L2 model write queue overflow");
@@ -291,7 +311,7 @@ module tlsu_tb_l2 (
         if (write_beat == len) begin
           b_resp[b_tail % QUEUE] = response(write_addr[write_head % QUEUE]);
           b_command[b_tail % QUEUE] = command;
-          b_ready[b_tail % QUEUE] = now + (b_delay > 0 ? $urandom % (b_delay + 1) : 0);
+          b_ready[b_tail % QUEUE] = now + b_fixed + (b_delay > 0 ? $urandom % (b_delay + 1) : 0);
           b_tail++;
           write_head++;
           write_beat = 0;

@@ -647,6 +647,12 @@ module tlsu_tb_model;
           && command_reads_done[m] < command_reads[m]) begin
         tlsu_tb.fail($sformatf("rule 4: store %0d wrote %h before load %0d had its last read beat", command, address, m));
       end
+      // A store is dispatched only once an earlier load of its slot plane has completed, which is after its last beat.
+      if (command_open[m] && !f_op(command_word[m]) && command_status[m] != 2'd1
+          && (command_planes[m] & command_planes[command]) != 0 && command_reads_done[m] < command_reads[m]) begin
+        tlsu_tb.fail($sformatf("rule 2: store %0d sent its address %h before load %0d had its last read beat", command,
+                               address, m));
+      end
     end
   endtask
 

@@ -65,10 +65,17 @@ module tlsu_tb_regs (
   int          reads_done;
   int          dropped;
 
-  // CONFIG AS THE L2 MAY SEE IT
+  // CONFIG AS THE L2 SEES IT
+  // A burst first presented in core cycle switch_cycle or later carries
+  // config_after, and an earlier one config_before. switch_cycle is b+1, with
+  // b the first cycle of s_axil_bvalid of a CONFIG write, or the cycle that
+  // starts at the second edge that samples s_axil_aresetn low.
   logic [31:0] config_value;    // after the last completed write
-  logic [31:0] config_old;      // either of these two may be on a burst
-  logic [31:0] config_new;
+  logic [31:0] config_new;      // after the open write
+  logic [31:0] config_before;
+  logic [31:0] config_after;
+  longint      switch_cycle;
+  bit          switch_found;    // the open write has set switch_cycle
 
   // PHASE TRACKING
   bit          trusted;         // rst_n has acted, so clk_reg_phase is defined
@@ -80,8 +87,15 @@ module tlsu_tb_regs (
   int          aresetn_low_edges;
   int          edges_since_release;
   longint      announced_edges;
-  bit          release_first_write; // present a write and a read at the first edge after a release
-  int          first_access_edge;
+  longint      release_edge;    // the first edge that sampled s_axil_aresetn high again
+  logic [2:0]  readies_before;  // awready, wready and arready at the edge before
+  bit          b_seen;          // bvalid has shown for the open write
+  bit          r_seen;
+  longint      aw_edge;         // edges of the latest transfer on each channel
+  longint      w_edge;
+  longint      b_edge;
+  longint      ar_edge;
+  longint      r_edge;
 
   initial begin
     aresetn = 0;
@@ -101,8 +115,11 @@ module tlsu_tb_regs (
     reads_done = 0;
     dropped = 0;
     config_value = CONFIG_RESET;
-    config_old = CONFIG_RESET;
     config_new = CONFIG_RESET;
+    config_before = CONFIG_RESET;
+    config_after = CONFIG_RESET;
+    switch_cycle = -1;
+    switch_found = 0;
     trusted = 0;
     reset_edges = 0;
     high_cycles = 0;
@@ -111,6 +128,15 @@ module tlsu_tb_regs (
     aresetn_low_edges = 0;
     edges_since_release = 0;
     announced_edges = 0;
+    release_edge = -1;
+    readies_before = '0;
+    b_seen = 0;
+    r_seen = 0;
+    aw_edge = -1;
+    w_edge = -1;
+    b_edge = -1;
+    ar_edge = -1;
+    r_edge = -1;
   end
 
   task automatic push_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, logic [1:0] resp,
@@ -136,16 +162,29 @@ module tlsu_tb_regs (
     return write_head == write_tail && read_head == read_tail && !write_open && !read_open;
   endfunction
 
-  function automatic bit config_allowed(bit read, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos);
-    logic [31:0] value [0:1];
-    value[0] = config_old;
-    value[1] = config_new;
-    for (int i = 0; i < 2; i++) begin
-      if (read && cache == value[i][3:0] && prot == value[i][10:8] && qos == value[i][19:16]) return 1;
-      if (!read && cache == value[i][7:4] && prot == value[i][14:12] && qos == value[i][23:20]) return 1;
-    end
-    return 0;
+  function automatic bit config_fields(bit read, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos,
+                                       logic [31:0] value);
+    if (read) return cache == value[3:0] && prot == value[10:8] && qos == value[19:16];
+    return cache == value[7:4] && prot == value[14:12] && qos == value[23:20];
   endfunction
+
+  // A burst presented in cycle presented, whose predecessor on its channel
+  // was presented in prior_presented and accepted at the end of
+  // prior_accepted. If the predecessor was still waiting in cycle b-1, this
+  // burst may carry either value.
+  function automatic bit config_allowed(bit read, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos,
+                                        longint presented, longint prior_presented, longint prior_accepted);
+    bit late = switch_cycle >= 0 && presented >= switch_cycle;
+    bit either = switch_cycle >= 0 && prior_presented <= switch_cycle - 2 && prior_accepted >= switch_cycle - 2;
+    if (config_fields(read, cache, prot, qos, late ? config_after : config_before)) return 1;
+    return either && config_fields(read, cache, prot, qos, late ? config_before : config_after);
+  endfunction
+
+  task automatic new_switch(logic [31:0] value, longint cycle);
+    if (switch_cycle >= 0) config_before = config_after;
+    config_after = value;
+    switch_cycle = cycle;
+  endtask
 
   function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
     logic [31:0] value = old;
@@ -203,10 +242,39 @@ module tlsu_tb_regs (
        arvalid_drive, araddr_drive, arprot_drive, rready_drive};
   end
 
+  // Handshakes by channel: 0 AW, 1 W, 2 B, 3 AR, 4 R.
+  function automatic bit on_pins(int channel);
+    case (channel)
+      0: return awvalid && awready;
+      1: return wvalid && wready;
+      2: return bvalid && bready;
+      3: return arvalid && arready;
+      default: return rvalid && rready;
+    endcase
+  endfunction
+
+  // The handshake that the pins will show from the next falling edge on, read
+  // between an announced edge and that falling edge.
+  function automatic bit offered(int channel);
+    case (channel)
+      0: return awvalid_drive && awready;
+      1: return wvalid_drive && wready;
+      2: return bready_drive && bvalid;
+      3: return arvalid_drive && arready;
+      default: return rready_drive && rvalid;
+    endcase
+  endfunction
+
   bit trace = 0;
   initial trace = $test$plusargs("trace_regs");
 
   always @(posedge clk) begin
+    // the first cycle of bvalid of a CONFIG write
+    if (write_open && !switch_found && aw_taken && w_taken && bvalid && write_addr[write_head % QUEUE][11:2] == 10'h001
+        && write_resp[write_head % QUEUE] == OKAY) begin
+      switch_found = 1;
+      new_switch(config_new, tlsu_tb.cycle + 1);
+    end
     if (trace) begin
       $display("regs %0d: rst_n %b phase %b aresetn %b aw %b%b w %b%b b %b%b %0d ar %b%b r %b%b %h %0d", tlsu_tb.cycle, rst_n,
                clk_reg_phase, aresetn, awvalid, awready, wvalid, wready, bvalid, bready, bresp, arvalid, arready, rvalid,
@@ -220,6 +288,7 @@ module tlsu_tb_regs (
       end
       if (!aresetn) begin
         aresetn_low_edges++;
+        if (aresetn_low_edges == 2) new_switch(CONFIG_RESET, tlsu_tb.cycle + 2);
         if (write_open || read_open) dropped++;
         if (write_open) begin
           write_open = 0;
@@ -233,11 +302,39 @@ module tlsu_tb_regs (
       end else begin
         aresetn_low_edges = 0;
         edges_since_release++;
+        if (edges_since_release == 1) release_edge = announced_edges;
         if (edges_since_release == 2 && tlsu_tb.judging && !(awready && wready && arready)) begin
           tlsu_tb.fail("AXI4-Lite readies not high in the register cycle after s_axil_aresetn rose");
         end
-        if (awvalid && awready) aw_taken = 1;
-        if (wvalid && wready) w_taken = 1;
+
+        // Each ready is high for one register cycle at most.
+        if (tlsu_tb.judging && ({awready, wready, arready} & readies_before) != 3'b000) begin
+          tlsu_tb.fail($sformatf("AXI4-Lite readies %b high for a second register cycle", {awready, wready, arready}));
+        end
+
+        // B and R rise at the second edge after the transfers they answer, so they show at the third.
+        if (write_open && aw_taken && w_taken && bvalid && !b_seen) begin
+          b_seen = 1;
+          if (announced_edges != (aw_edge > w_edge ? aw_edge : w_edge) + 3) begin
+            tlsu_tb.fail($sformatf("AXI4-Lite bvalid at edge %0d, AW at %0d and W at %0d", announced_edges, aw_edge, w_edge));
+          end
+        end
+        if (read_open && ar_taken && rvalid && !r_seen) begin
+          r_seen = 1;
+          if (announced_edges != ar_edge + 3) begin
+            tlsu_tb.fail($sformatf("AXI4-Lite rvalid at edge %0d, AR at %0d", announced_edges, ar_edge));
+          end
+        end
+        if (awvalid && awready) begin
+          aw_taken = 1;
+          aw_edge = announced_edges;
+        end
+        if (wvalid && wready) begin
+          w_taken = 1;
+          w_edge = announced_edges;
+        end
+        if (bvalid && bready) b_edge = announced_edges;
+        if (rvalid && rready) r_edge = announced_edges;
         if (bvalid && bready) begin
           automatic int h = write_head % QUEUE;
           if (!write_open || !aw_taken || !w_taken) begin
@@ -246,10 +343,7 @@ module tlsu_tb_regs (
             if (bresp !== write_resp[h]) begin
               tlsu_tb.fail($sformatf("write of %h answered %0d, expected %0d", write_addr[h], bresp, write_resp[h]));
             end
-            if (write_addr[h][11:2] == 10'h001 && write_resp[h] == OKAY) begin
-              config_value = config_new;
-              config_old = config_new;
-            end
+            if (write_addr[h][11:2] == 10'h001 && write_resp[h] == OKAY) config_value = config_new;
             write_open = 0;
             write_head++;
             writes_done++;
@@ -257,7 +351,10 @@ module tlsu_tb_regs (
         end else if (bvalid && !write_open) begin
           tlsu_tb.fail("AXI4-Lite bvalid with no write outstanding");
         end
-        if (arvalid && arready) ar_taken = 1;
+        if (arvalid && arready) begin
+          ar_taken = 1;
+          ar_edge = announced_edges;
+        end
         if (rvalid && rready) begin
           automatic int h = read_head % QUEUE;
           if (!read_open || !ar_taken) begin
@@ -280,6 +377,7 @@ module tlsu_tb_regs (
         end
       end
       aresetn_sampled = aresetn;
+      readies_before = aresetn ? {awready, wready, arready} : 3'b000;
 
       // next register cycle
       if (!aresetn_plan) begin
@@ -290,13 +388,12 @@ module tlsu_tb_regs (
         arvalid_drive <= 0;
         rready_drive <= 0;
       end else begin
-        if (!aresetn) begin
-          config_old = config_new;
-          config_value = config_new;
-        end
+        if (!aresetn) config_value = config_new;
         if (!write_open && write_head != write_tail) begin
           automatic int h = write_head % QUEUE;
           write_open = 1;
+          b_seen = 0;
+          switch_found = 0;
           aw_taken = 0;
           w_taken = 0;
           write_edges = 0;
@@ -319,6 +416,7 @@ module tlsu_tb_regs (
         end
         if (!read_open && read_head != read_tail) begin
           read_open = 1;
+          r_seen = 0;
           ar_taken = 0;
         end
         if (read_open) begin
