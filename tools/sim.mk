@@ -37,3 +37,9 @@ gate_sim = $(SIMULATOR) sim -f $(SIM_TOOLS)/scan_sim.f -f $(2) $(3) -nospecify -
 # $(call rtl_sim,FILE LIST,TOP,LOG,SEED): the RTL in four states from the unknown
 # start. The seed draws the bench's random numbers.
 rtl_sim = $(SIMULATOR) sim -f $(SIM_TOOLS)/$(1) --timescale 1ns/1ps --threads 4 --top $(2) --seed $(4) > $(3) 2>&1
+
+# One testbench run in four states: make bench-4state TEST=workload
+TEST ?= workload
+.PHONY: bench-4state
+bench-4state:
+	$(SIMULATOR) sim -f tb/bench.f --top tlsu_tb +test=$(TEST) +period_ns=0.943
