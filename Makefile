@@ -49,7 +49,7 @@ function-top:
 early-slice: place-slice
 	$(SIGNOFF) run signoff/tlsu_slice.toml --early $(BUILD)/tlsu_slice/3_place.def --out $(BUILD)/signoff/early_slice
 
-early-top: place-top
+early-top: place-top views-slice
 	$(SIGNOFF) run signoff/tlsu_top.toml --early $(BUILD)/tlsu_top/3_place.def --out $(BUILD)/signoff/early_top
 
 check-floorplan: place-slice place-top
