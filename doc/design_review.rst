@@ -213,3 +213,88 @@ drop: tile signature skip), to be built with it.
      - Late drop, not built yet. Rule c: the tile's signature is then
        saved as invalid.
      - none until the drop is built
+
+Review of the mirrored near row
+-------------------------------
+
+The first global route of the top overflowed, because every pin of the far
+row had to cross the near row on M7 (runs/19-top-global-route.rst). The
+floorplan was changed: the near row is mirrored about the x axis, so the pins
+of both rows face the channel between them, and the top's column logic stands
+in that channel (runs/20-top-mirrored-rows.rst). A reviewer with no part in
+the change read the requirements, the plan, the specification and both run
+records, and parsed the layout files of the first runs on the new floorplan.
+Nothing of it has been rerun since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The column copies of the blend input register were placed in the
+       middle channel, so the pin-to-register stage (535 ps after the
+       380 ps outside delay) carried the long trip: about 270 um from
+       ``blend_wr_data[0]`` to column 0, -57.6 ps at global route, while
+       the next stage is a hop of a few um.
+     - high
+     - Open. Hold the column input registers in the strip beside the blend
+       pins, so that the full cycle from t to t+1 carries the trip to the
+       slices.
+     - the top's timing at global route and sign-off
+   * - 2
+     - ``m_axi_rdata`` bits also feed the slices' ``scan_in`` pins, now on
+       the far side of the near row (up to about 258 um), which loads the
+       R input stage: -50.1 ps into the R skid buffer, -40.8 ps into
+       ``scan_in``.
+     - medium
+     - Open. Split the scan branch off the pin buffer and either cut the
+       functional check to ``scan_in``, with the equivalence proof at
+       ``scan_en`` 0 as its reason, or add a shift stage per chain in the
+       strip.
+     - the top's timing at global route and sign-off
+   * - 3
+     - The clock tree reaches every strip flop through the middle channel,
+       about 420 um of clock wire to a flop 52 um from the clock pin, and
+       11,868 hold buffers were added, 8,731 of them in the strip.
+     - medium
+     - Open. A subtree for the strip rooted at the pin, with tight balance
+       only among the column registers and the slices.
+     - the top's clock tree report and hold at sign-off
+   * - 4
+     - The strip rows were 91.5% full after global route, so the late
+       drop's 8% of top logic does not fit there.
+     - medium
+     - Open. Fix 3 frees most of the hold buffers; the drop's combine and
+       compare go into the middle channel or the channels of a row.
+     - strip utilization recorded at every stage
+   * - 5
+     - A third of the column cells stood outside the middle channel.
+     - low
+     - Open. Placement regions per column, held by
+       ``scripts/check_floorplan.py``.
+     - the floorplan check
+   * - 6
+     - Hold at global route was +2.4 ps, under the flow's own 10 ps
+       margin.
+     - low
+     - Open. Check after extraction at the fast corner.
+     - sign-off of the top
+   * - 7
+     - The specification still described the far row reached on M7 over the
+       near row and ``TOP_CHAINS`` of 24.
+     - low
+     - Fixed in the specification, sections Floorplan and Scan and clock
+       gating.
+     - this document
+
+The reviewer found no fault in the routing capacity across the near row
+(about 2,000 to 2,600 crossing nets against about 3,390 usable M7 tracks),
+in the middle channel's area (65% after repair), in the load credit loop and
+the write FIFO reservation loop, which keep a full cycle for every long trip,
+in the power grid of the mirrored slices, in the channel widths (10.8 um
+between the rows, 5.4 um within them) or in the scan chain lengths.

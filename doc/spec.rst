@@ -81,10 +81,10 @@ The package ``tlsu_pkg`` holds the sizes and codes that every module uses.
      - 20
      - scan chains per slice
    * - ``TOP_CHAINS``
-     - 24
+     - 40
      - scan chains of the top's own flops
    * - ``SCAN_CHAINS``
-     - 184
+     - 200
      - ``SLICES * SLICE_CHAINS + TOP_CHAINS``
 
 Clocks and resets
@@ -729,8 +729,12 @@ has no back-pressure.
      - top output register beside the pins, the OR of the four column
        gather registers that hold a read
 
-Both long trips, from the strip to the far slice and back, get one full
-cycle each, and no stage is spare. A column gather register keeps its last
+Both long trips, from the strip to the slices and back, must get one full
+cycle each, and no stage is spare. With the mirrored near row the slices'
+pins face the channel between the rows, so the column input registers must
+stay in the strip beside the blend pins; on the first routes of that
+floorplan they were placed in the channel instead, which moved the trip into
+the pin stage (design review, mirrored near row, finding 1). A column gather register keeps its last
 read until its column is read again, so the output register takes only the
 columns whose valid is set. It also loads zero in the cycle after a read,
 so ``blend_rd_rdata`` is zero while ``blend_rd_rvalid`` is low.
@@ -885,19 +889,21 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. Chains hold at most 300 flops and never leave
-their partition. There are ``SCAN_CHAINS`` = 184 chains.
+their partition. There are ``SCAN_CHAINS`` = 200 chains.
 
 * Slice s brings its ``SLICE_CHAINS`` chains to its own ``scan_in`` and
   ``scan_out`` pins. Its chain c is top chain ``s * SLICE_CHAINS + c``
   (chains 0 to 159).
 * The top's own chains are ``8 * SLICE_CHAINS + j`` for j below
-  ``TOP_CHAINS`` (chains 160 to 183). In the RTL their outputs are the wire
+  ``TOP_CHAINS`` (chains 160 to 199). In the RTL their outputs are the wire
   ``top_scan_out[j]``, tied 0 until the stitcher rewires it.
 * Top chain k enters on ``m_axi_rdata[k]`` and leaves on ``m_axi_wdata[k]``
   while ``test_mode`` is high, through a mux after the W output register.
   Scan thus costs two pins (``test_mode``, ``scan_en``), and up to 256
-  chains fit, 72 of them spare for the late drop.
-* The chains hold up to 6,000 flops per slice and 7,200 at the top.
+  chains fit, 56 of them spare for the late drop.
+* The chains hold up to 6,000 flops per slice and 12,000 at the top. The
+  base has 4,533 flops in a slice (chains of at most 227) and 9,815 at the
+  top (chains of at most 246).
 * Scan shifts at 100 MHz.
 
 Clock gates are ICG cells behind ``tlsu_clock_gate``, with their test enable
@@ -906,35 +912,38 @@ on ``scan_en``.
 Floorplan
 ---------
 
-Every area figure here is an estimate from the trial sizes until the first
-placement replaces it, and the outline is fixed at RTL freeze.
+The outline was sized from the synthesis of the base at ``STAGE_ROWS`` = 7
+(scripts/floorplan.py, flow/floorplan.mk), and is fixed at RTL freeze.
 
-* The die is a 1.5:1 rectangle with its long edge south, about 336 x 224 um
-  (75,264 um2).
-* Utilization starts at 51% with the base netlist, counted flat as all
-  standard cells of both levels plus the 32 SRAMs over the core. That is
-  about 38,400 um2, of which the macros take 32 x 16.72 x 21.6 um =
-  11,560 um2, leaving about 26,800 um2 for 208,000 cells.
-* A strip about 16 um tall along the south edge holds the top logic, each
-  unit behind its pin group: the AXI write channel and the gather at the
-  west, the read channel and the distribution next, the blend router in the
-  middle, and the sequencer, queue and register file at the east.
-* The slices stand in two rows of four above the strip, the near row
-  ``u_slice_0`` to ``u_slice_3`` and the far row ``u_slice_4`` to
-  ``u_slice_7``, west to east. A slice is about 77 x 97 um. Four slices take
-  308 of the 336 um, which leaves 28 um for three channels and the edges,
-  and 16 + 2 x 97 = 210 of the 224 um leaves 14 um for the channel between
-  the rows and the north edge. Channels are at most 12 um wide.
-* In each slice the four SRAMs stand in one column on the east side
-  (16.72 x 86.4 um), pins facing the logic, bank 0 below bank 1. The input
-  and output registers sit along the slice's south edge, where its pins
-  are.
-* Slices route on M1 to M5. The top routes on M1 to M7, reaches the far row
-  on M7 over the near row, and drops to the far row's pins in the channel
-  between the rows.
-* All signal pins are on the south edge, in the order of the interface
-  document, section Ports. 1,208 pins along 336 um come to an average
-  pitch of 0.28 um.
+* The die is 333.072 x 221.94 um (1.501:1, long edge south). The plan's
+  estimate was about 336 x 224 um.
+* Utilization starts at 51.0% of the die (51.5% of the core) with the base
+  netlist, counted flat as all standard cells of both levels as synthesized
+  plus the 32 SRAMs. The macros take 32 x 16.72 x 21.6 um = 11,557 um2.
+* A strip 16.2 um tall along the south edge holds the top logic behind its
+  pin groups: the AXI write channel and the gather at the west, the read
+  channel and the distribution next, the blend router in the middle, and
+  the sequencer, queue and register file at the east.
+* The slices, 77.868 x 96.12 um each, stand in two rows of four above the
+  strip, the near row ``u_slice_0`` to ``u_slice_3`` and the far row
+  ``u_slice_4`` to ``u_slice_7``, west to east, on a 144 nm step so their
+  pins meet the top's tracks. Channels are about 5.4 um inside a row and
+  10.8 um between the rows, within the 12 um limit.
+* The near row is mirrored about the x axis, so the pins of both rows face
+  the channel between the rows. The top's column logic (column copies of
+  the load beat and the blend requests, column gather registers) stands in
+  that channel beside the two slices of its column, and only the central
+  traffic crosses the near row on M7. With the plan's south-facing near row
+  every slice pin had to cross, and global routing failed
+  (runs/19-top-global-route.rst, runs/20-top-mirrored-rows.rst).
+* In each slice the four SRAMs stand in one column on the east side, pins
+  facing the logic, bank 0 below bank 1, on the M4 track grid and 0.288 um
+  apart. The slice's pins are on its own south edge and stop west of the
+  SRAM column.
+* Slices route on M1 to M5, the top on M1 to M7.
+* All signal pins of the top are on the south edge, in the order of the
+  interface document, section Ports. 1,208 pins along 333 um come to an
+  average pitch of 0.28 um.
 
 The hot spots are the strip behind the pins, where the 256-bit broadcast,
 the blend fanout and the gather OR trees meet, and each bank's grant and
@@ -950,7 +959,8 @@ Clock tree and power
   slice views give.
 * ``clk_reg`` is balanced with ``clk``, because the register file and the
   core-domain state exchange data in both directions.
-* Slice grid: M1 and M2 rails, M4 and M5 straps, supply pins on M5.
+* Slice grid: M1 and M2 rails and M5 straps, supply pins on M5. M4 runs
+  east to west like the rails, and straps there blocked the rail vias.
 * Top grid: rails in the strip and the channels, M6 and M7 straps over the
   whole die, supply pins on M7.
 * Static IR drop is at most 3% per rail (18.9 mV at 0.63 V), shared out as
