@@ -51,10 +51,12 @@ floorplan-size: $(BUILD)/tlsu_slice/synth.v $(BUILD)/tlsu_top/synth.v
 STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorplan \
   flow/LEVEL/pin_order.csv:2_1_floorplan flow/wire_rc.tcl:2_1_floorplan \
   flow/scan_swap.tcl:2_1_floorplan flow/check_constraints.tcl:1_synth \
-  flow/checks.tcl:2_4_floorplan_pdn flow/check_floorplan.tcl:2_4_floorplan_pdn \
+  flow/LEVEL/macros.tcl:2_2_floorplan_macro flow/checks.tcl:2_4_floorplan_pdn \
+  flow/check_floorplan.tcl:2_4_floorplan_pdn \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
   flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts \
-  flow/report_global_route.tcl:5_1_grt flow/report_final.tcl:6_1_fill
+  flow/report_global_route.tcl:5_1_grt flow/LEVEL/grt_timing.tcl:5_1_grt \
+  flow/LEVEL/route_again.tcl:5_2_route flow/report_final.tcl:6_1_fill
 
 # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
 # The netlist and constraints are copied in by hand and given to make with -o,

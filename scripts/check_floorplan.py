@@ -544,11 +544,34 @@ def check(arguments):
     slice_off = sorted(name for name, pin in slice_signals.items()
                        if not pin["ports"] or not all(on_south(box, slice_die, tolerance) for _, box in pin["ports"]))
     results.item(bool(slice_signals) and not slice_off, "slice pins on the south edge",
-                 f"{len(slice_signals) - len(slice_off)} of {len(slice_signals)} signal pins"
+                 f"{len(slice_signals) - len(slice_off)} of {len(slice_signals)} signal pins, in the slice's own frame"
                  + (f"; off the edge: {', '.join(slice_off[:5])}" if slice_off else ""))
+
+    # The near row is mirrored about the x axis (FS) and the far row is not (N),
+    # so that the pin edges of both rows border the channel between the rows.
+    row_bottoms = sorted({box[1] for box in boxes})
+    facing = []
+    if len(row_bottoms) == 2:
+        near_top = max(box[3] for box in boxes if box[1] == row_bottoms[0])
+        far_bottom = row_bottoms[1]
+        for name, component in sorted(slices.items()):
+            box = footprint(component, slice_size, top)
+            if box is None:
+                continue
+            pin_edge = {"N": box[1], "FS": box[3]}.get(component["orient"])
+            wanted = near_top if box[1] == row_bottoms[0] else far_bottom
+            if pin_edge is None or abs(pin_edge - wanted) > tolerance:
+                facing.append(f"{name} {component['orient']}")
+    results.item(len(row_bottoms) == 2 and len(boxes) == len(slices) and not facing,
+                 "slice pins facing the row channel",
+                 f"{len(slices) - len(facing)} of {len(slices)} slices in {len(row_bottoms)} rows"
+                 " (near row FS with pins north, far row N with pins south)"
+                 + (f"; wrong: {', '.join(facing)}" if facing else ""))
 
     # SRAM PLACEMENT
     # The macro's pins lie on its west edge in orientation N, and stay there in FS.
+    # This holds in the slice's own frame, so a slice mirrored about the x axis
+    # at the top keeps its SRAM pins facing its logic.
     wrong = sorted(f"{name} {component['orient']}" for name, component in srams.items()
                    if component["orient"] not in ("N", "FS"))
     results.item(bool(srams) and not wrong, "SRAM orientation",

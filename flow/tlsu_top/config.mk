@@ -72,7 +72,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
 
 # ROUTING
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_global_route.tcl
+# The stock repair after global routing buffered every long wire over the
+# slices (44,413 buffers in 37,598 nets), and the rerouting after it overflowed.
+# Only timing is repaired there instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/tlsu_top/grt_timing.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/tlsu_top/route_again.tcl
 
 # FINISHING
 # The SRAMs inside the slice GDS have no layout of their own.
