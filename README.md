@@ -8,25 +8,25 @@ The picture is the routed slice of run flow-21 (runs/runs.csv), the layout that 
 
 ## Status
 
-The slice `tlsu_slice` is **signed off**: its whole sign-off run ends in SIGNOFF PASS (run signoff-02, on the layout of run flow-21, built from the slice RTL as it stands at the head, unchanged since commit 29622c5). The top `tlsu_top`, and so the design, is **not signed off**. The top reaches its clock tree with timing met, but its global route overflows (run flow-22, runs/19-top-global-route.rst): the slices' pins all face south, and the nets to the far row do not fit over the near row. A floorplan with the near row mirrored, so that both rows face a channel that holds the top's column logic, is the next step. The RTL is not frozen yet. Open items stand in `signoff/pending`.
+The slice `tlsu_slice` is **signed off**: its whole sign-off run ends in SIGNOFF PASS (run signoff-02, on the layout of run flow-21, built from the slice RTL as it stands at the head, unchanged since commit 29622c5). The top `tlsu_top`, and so the design, is **not signed off**. With the plan's floorplan, where every slice pin faces south, the top's global route overflowed by 185,835 tracks (run flow-22, runs/19-top-global-route.rst). The near row is now mirrored, so both rows' pins face the channel between the rows, which holds the top's column logic; the first global route then overflows by 10,915 tracks, detailed routing ends with 47 violations above slice 2, and setup misses by 57.6 ps at global route on input paths (run flow-25, runs/20-top-mirrored-rows.rst). A review of that change lists what is left (doc/design_review.rst). The RTL is not frozen yet. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps after extraction | signoff-02 |
-| core clock, top | 943 ps | setup +2.0 ps after the clock tree, hold met; not routed | flow-22 |
+| core clock, top | 943 ps | setup -0.1 ps after the clock tree, -57.6 ps at global route; not routed clean | flow-23, flow-25 |
 | register clock | 1,886 ps, divided from `clk` | timed in the top's early checks; not routed | CI early run |
 | tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-02 |
 | blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | same |
 | SLVT share | at most 32% of cells | 0.5% whole, 1.8% top, 0.0% slice (placed) | CI floorplan check |
 | outline | 1.5:1, long edge south | 333.072 x 221.94 um | flow-21 |
 | starting utilization | 51% with the base netlist | 51.0% | flow-21 sizing |
-| channels between slices | at most 12 um | 5.4 um in a row, 10.8 um between rows | flow-22 |
+| channels between slices | at most 12 um | 5.36 to 5.51 um in a row, 10.8 um between rows | flow-25 |
 | scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 246 | CI floorplan check |
 | static IR drop, slice | 1.0% of the 3% | 0.43% | signoff-02 |
 | static IR drop, top | 2.0% of the 3% | not run | |
 | coverage and mutants, slice | 90% lines and branches; 85% and 70% of mutants | 100%, 100%, 100% | signoff-02 |
 | cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | flow-21 |
-| cells, top | about 15,700 as placed (plan) | 27,014 synthesized | flow-22 |
+| cells, top | about 15,700 as placed (plan) | 27,014 synthesized, 54,931 at global route | flow-25 |
 
 The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst); the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst).
 
