@@ -29,3 +29,4 @@ signoff-02,2026-12-24,uncommitted,tlsu_slice,sign-off,0.0,0.0,7.6,0,0,21838,3557
 flow-23,2026-12-24,uncommitted,tlsu_top,global route,-0.1,-0.1,10.0,10915,,47634,67267.0,"near row mirrored (MX) so that both rows' pins face the 10.8 um channel between the rows, which holds the column logic; setup -92.8 ps at placement and -0.1 ps after the tree; first global route 10915 tracks over on 8731 gcell edges with 1 edge short of free tracks; the stock repair after it added 44413 buffers and the reroute stopped with GRT-0232 (runs/20-top-mirrored-rows.rst)"
 flow-24,2026-12-24,uncommitted,tlsu_top,global route,-111.6,-494.7,1.3,10915,,54620,67946.2,"stock repair after global routing skipped; setup and hold repaired on the global routes in one call, whose setup part was taken back; 3 gcell edges short of free tracks after it"
 flow-25,2026-12-24,uncommitted,tlsu_top,detailed route,-57.6,-1293.1,2.4,10915,47,54931,68008.4,"setup and hold repaired on the global routes in calls of their own (setup -57.6 ps, hold +2.4 ps fast, 4781 hold buffers); 1 gcell edge short of free tracks after the repair; the detailed router stopped at 71 violations and a second call at 47, all on M6 and M7 over slice 2 where it meets the middle channel; extraction refused the layout (RCX-0577), so no GDS (runs/20-top-mirrored-rows.rst)"
+ci-01,2026-12-24,ed091c4,tlsu_top,global place,-92.8,-481.3,1.9,,,,,"CI run from a clean clone on the mirrored floorplan, before any repair: 30 failing endpoints, 3 beyond -47 ps (store gather_data[209] from column 3, bl_wr_valid to u_slice_4, gather_data[205]); the rest are slice scan inputs fed from m_axi_rdata (design review of the mirrored near row, finding 2); slice placed +69.1 ps; CI took 639 s"
