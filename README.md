@@ -14,14 +14,14 @@ The slice `tlsu_slice` is **signed off**: its whole sign-off run ends in SIGNOFF
 |---|---|---|---|
 | core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps after extraction | signoff-02 |
 | core clock, top | 943 ps | setup -0.1 ps after the clock tree, -57.6 ps at global route; not routed clean | flow-23, flow-25 |
-| register clock | 1,886 ps, divided from `clk` | timed in the top's early checks; not routed | CI early run |
+| register clock | 1,886 ps, divided from `clk` | 164 flops timed in the top's early run (sdc, constrained, exceptions pass); not routed | ci-01 (ed091c4) |
 | tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-02 |
 | blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | same |
-| SLVT share | at most 32% of cells | 0.5% whole, 1.8% top, 0.0% slice (placed) | CI floorplan check |
+| SLVT share | at most 32% of cells | 2.9% whole, 2.7% top, 3.0% slice (placed) | ci-01 (ed091c4) |
 | outline | 1.5:1, long edge south | 333.072 x 221.94 um | flow-21 |
-| starting utilization | 51% with the base netlist | 51.0% | flow-21 sizing |
+| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | flow-21 sizing, ci-01 |
 | channels between slices | at most 12 um | 5.36 to 5.51 um in a row, 10.8 um between rows | flow-25 |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 246 | CI floorplan check |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 246; all 200 shift | ci-01 (ed091c4) |
 | static IR drop, slice | 1.0% of the 3% | 0.43% | signoff-02 |
 | static IR drop, top | 2.0% of the 3% | not run | |
 | coverage and mutants, slice | 90% lines and branches; 85% and 70% of mutants | 100%, 100%, 100% | signoff-02 |
