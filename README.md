@@ -14,7 +14,7 @@ The slice `tlsu_slice` is **signed off**: its whole sign-off run ends in SIGNOFF
 |---|---|---|---|
 | core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps after extraction | signoff-02 |
 | core clock, top | 943 ps | setup -0.1 ps after the clock tree, -57.6 ps at global route; not routed clean | flow-23, flow-25 |
-| register clock | 1,886 ps, divided from `clk` | 164 flops timed in the top's early run (sdc, constrained, exceptions pass); not routed | ci-01 (ed091c4) |
+| register clock | 1,886 ps, divided from `clk` | timed in the top's early run (sdc, constrained, exceptions pass); not routed | ci-01 (ed091c4) |
 | tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-02 |
 | blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | same |
 | SLVT share | at most 32% of cells | 2.9% whole, 2.7% top, 3.0% slice (placed) | ci-01 (ed091c4) |
