@@ -61,6 +61,15 @@ set_input_delay {*}$core_clock -min 0 $control_inputs
 set_output_delay {*}$core_clock -max 470 [get_ports clk_reg_phase]
 set_output_delay {*}$core_clock -min 0 [get_ports clk_reg_phase]
 
+# SCAN INPUTS OF THE SLICES
+# The slices' scan inputs share the m_axi_rdata pins with the R channel. With
+# scan_en held at 0 every scan flop takes its data input, so scan_in reaches no
+# register in this mode. The slice's equivalence proof at scan_en 0 (make
+# equiv-slice) shows its netlist with the chains equal to the RTL without them.
+# Setup is cut for this mode only; hold stays timed, and the shift mode times
+# both.
+set_false_path -setup -from [get_ports m_axi_rdata*] -to [get_pins u_slice_*/scan_in*]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
