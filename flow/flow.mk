@@ -54,6 +54,7 @@ STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorpl
   flow/LEVEL/macros.tcl:2_2_floorplan_macro flow/checks.tcl:2_4_floorplan_pdn \
   flow/check_floorplan.tcl:2_4_floorplan_pdn \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
+  flow/LEVEL/fastroute.tcl:3_3_place_gp \
   flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts \
   flow/report_global_route.tcl:5_1_grt flow/LEVEL/grt_timing.tcl:5_1_grt \
   flow/LEVEL/route_again.tcl:5_2_route flow/report_final.tcl:6_1_fill
@@ -166,6 +167,7 @@ final-top: route-top
 	cp $(call layout_results,tlsu_top)/6_final.def $(BUILD)/tlsu_top/final.def
 	cp $(call layout_results,tlsu_top)/6_final.gds $(BUILD)/tlsu_top/final.gds
 	cp $(call layout_results,tlsu_top)/6_final.v $(BUILD)/tlsu_top/final.v
+	cp $(call layout_results,tlsu_top)/6_final.spef $(BUILD)/tlsu_top/final.spef
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display

@@ -22,6 +22,7 @@ export DIE_AREA  = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0.54 0.54 $(shell echo "$(TOP_WIDTH) - 0.54" | bc) $(shell echo "$(TOP_HEIGHT) - 0.54" | bc)
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(FLOW_DIR)/tlsu_top/fastroute.tcl
 export TOP_PIN_ORDER      ?= $(FLOW_DIR)/tlsu_top/pin_order.csv
 export FOOTPRINT_TCL       = $(FLOW_DIR)/tlsu_top/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
