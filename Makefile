@@ -6,6 +6,7 @@ PYTHON  ?= python3
 
 include flow/flow.mk
 include scripts/sim.mk
+include scripts/flat_timing.mk
 
 .PHONY: help cases check-model pins check-pins model function-slice function-top signoff-top \
         early-slice early-top check-floorplan ci signoff
