@@ -79,6 +79,7 @@ module tlsu_tb_regs (
 
   // PHASE TRACKING
   bit          trusted;         // rst_n has acted, so clk_reg_phase is defined
+  bit          trusted_before;  // and had already at the previous core edge
   int          reset_edges;
   longint      high_cycles;     // cycles since rst_n rose, this one included
   logic [40:0] outputs_before;
@@ -121,6 +122,7 @@ module tlsu_tb_regs (
     switch_cycle = -1;
     switch_found = 0;
     trusted = 0;
+    trusted_before = 0;
     reset_edges = 0;
     high_cycles = 0;
     announced_before = 0;
@@ -212,11 +214,15 @@ module tlsu_tb_regs (
         end
       end
     end
-    if (trusted && outputs_now !== outputs_before && !announced_before && tlsu_tb.judging) begin
+    // An announcement counts only from an edge at which the phase was already
+    // defined. From a random power-up state the divider can tick once more
+    // before rst_n acts, unannounced.
+    if (trusted_before && outputs_now !== outputs_before && !announced_before && tlsu_tb.judging) begin
       tlsu_tb.fail("AXI4-Lite output changed after a core edge that clk_reg_phase did not announce");
     end
     outputs_before = outputs_now;
     announced_before = trusted && clk_reg_phase === 1'b1;
+    trusted_before = trusted;
   end
 
   // TRANSFERS AT ANNOUNCED EDGES
