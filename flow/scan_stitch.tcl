@@ -33,22 +33,65 @@ if { $chain_count != [llength $chain_outputs] || $chain_count == 0 } {
   error "scan_stitch.tcl: $chain_count inputs against [llength $chain_outputs] outputs"
 }
 
+# CLOCK DOMAINS
+# A flop's clock is traced back through clock gates to the net that feeds them.
+# Registers of a second clock (the register clock behind its test mux) get
+# chains of their own, so that no chain steps between two clock trees, whose
+# latencies differ between the modes and cost shift-mode hold.
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver == "" || ![string match ICG* [[$driver getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+
 # FLOPS BY LOCATION
-# The flops are cut into as many stripes, west to east, as there are chains.
-# Each chain runs north through the west half of its stripe and back south
-# through the east half, so it starts and ends near the south edge.
-set flops {}
+# The flops of the main clock are cut into stripes, west to east, one for each
+# of its chains. Each chain runs north through the west half of its stripe and
+# back south through the east half, so it starts and ends near the south edge.
+set domains {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
-    lappend flops [list [$inst getName] [expr { ([$box xMin] + [$box xMax]) / 2 }] \
-      [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    dict lappend domains [clock_root [$inst findITerm CLK]] [list [$inst getName] \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
 }
-set flop_count [llength $flops]
+set flop_count 0
+set main_domain ""
+dict for { root members } $domains {
+  incr flop_count [llength $members]
+  if { $main_domain == "" || [llength $members] > [llength [dict get $domains $main_domain]] } {
+    set main_domain $root
+  }
+}
 set chain_length [expr { ($flop_count + $chain_count - 1) / $chain_count }]
-if { $chain_length > $::env(SCAN_MAX_CHAIN_LENGTH) } {
-  error "scan_stitch.tcl: $flop_count flops need chains of $chain_length, over $::env(SCAN_MAX_CHAIN_LENGTH)"
+
+# Each other clock gets as many chains as that length asks, the main one the rest.
+set domain_chains {}
+dict for { root members } $domains {
+  if { $root != $main_domain } {
+    dict set domain_chains $root [expr { ([llength $members] + $chain_length - 1) / $chain_length }]
+  }
+}
+set main_chains [expr { $chain_count - [tcl::mathop::+ 0 {*}[dict values $domain_chains]] }]
+dict set domain_chains $main_domain $main_chains
+dict for { root chains } $domain_chains {
+  set length [expr { ([llength [dict get $domains $root]] + $chains - 1) / $chains }]
+  if { $chains < 1 || $length > $::env(SCAN_MAX_CHAIN_LENGTH) } {
+    error "scan_stitch.tcl: [llength [dict get $domains $root]] flops on $root need chains of $length, over $::env(SCAN_MAX_CHAIN_LENGTH)"
+  }
+  puts "Clock $root: [llength [dict get $domains $root]] flops in $chains chains"
 }
 
 proc chain_order { stripe } {
@@ -77,14 +120,25 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 set chain_indexes [lsort -integer -index 1 $chain_indexes]
 
-set flops [lsort -integer -index 1 $flops]
+# The main clock takes the western chain inputs, the other clocks the eastern
+# ones, since the register file stands at the east end of the strip.
+set stripes {}
+set index 0
+foreach root [concat [list $main_domain] [lsort [lsearch -all -inline -not -exact [dict keys $domains] $main_domain]]] {
+  set flops [lsort -integer -index 1 [dict get $domains $root]]
+  set chains [dict get $domain_chains $root]
+  for { set stripe 0 } { $stripe < $chains } { incr stripe } {
+    set first [expr { ($stripe * [llength $flops]) / $chains }]
+    set last [expr { (($stripe + 1) * [llength $flops]) / $chains - 1 }]
+    lappend stripes [list [lindex $chain_indexes $index 0] [chain_order [lrange $flops $first $last]]]
+    incr index
+  }
+}
+
 set chains_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set buffer_master [$db findMaster $::env(SCAN_OUTPUT_BUFFER)]
-for { set stripe 0 } { $stripe < $chain_count } { incr stripe } {
-  set chain [lindex $chain_indexes $stripe 0]
-  set first [expr { ($stripe * $flop_count) / $chain_count }]
-  set last [expr { (($stripe + 1) * $flop_count) / $chain_count - 1 }]
-  set members [chain_order [lrange $flops $first $last]]
+foreach stripe $stripes {
+  lassign $stripe chain members
 
   # SCAN INPUTS
   set previous [lindex $chain_inputs $chain]
