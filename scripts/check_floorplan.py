@@ -20,6 +20,7 @@ STARTING_UTILIZATION_PCT = (50.0, 52.0)   # base netlist as synthesized, 51% pla
 MAX_PLACED_UTILIZATION_PCT = 70.0        # after scan, taps and repair, so detailed routing keeps room
 MAX_SLVT_PCT = 32.0
 MAX_CHANNEL_UM = 12.0
+DROP_ROOM = 0.08                         # the late drop's share of logic
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
 MAX_CHAIN_FLOPS = 300
@@ -507,6 +508,41 @@ def check(arguments):
     narrowest = min(gaps, default=0.0)
     results.item(bool(gaps) and narrowest >= 0 and widest <= MAX_CHANNEL_UM, "slice channels",
                  f"{len(gaps)} channels from {narrowest:.2f} to {widest:.2f} um (0 to {MAX_CHANNEL_UM:g} um)")
+
+    # ROOM FOR THE LATE DROP
+    # The drop adds about 8% of logic inside this outline, so each level keeps
+    # free row area for 8% more of its placed cells. The strip below the near
+    # row is reported on its own, since the top's pins crowd it.
+    def row_use(design, skip, rows):
+        row_area = sum(area_um2(box, design) for box in rows)
+        cell_area = 0.0
+        for component in design["components"].values():
+            master = component["master"]
+            if master in skip or master not in masters or master.startswith(("FILLER", "DECAP")):
+                continue
+            kind = masters[master]["class"]
+            if not kind.startswith("CORE") or "SPACER" in kind:
+                continue
+            box = footprint(component, masters[master]["size"], design)
+            if box is None:
+                continue
+            center_y = (box[1] + box[3]) / 2
+            if any(row[1] <= center_y <= row[3] and row[0] <= box[0] < row[2] for row in rows):
+                cell_area += area_um2(box, design)
+        return row_area, cell_area
+
+    near_row = min((box[1] for box in boxes), default=0)
+    top_rows = row_boxes(top, sites)
+    strip_rows = [box for box in top_rows if box[3] <= near_row]
+    top_row_area, top_cells = row_use(top, (SLICE_MASTER,), top_rows)
+    strip_area, strip_cells = row_use(top, (SLICE_MASTER,), strip_rows)
+    slice_row_area, slice_cells = row_use(slice_, (SRAM_MASTER,), row_boxes(slice_, sites))
+    for level, row_area, cells in (("tlsu_slice", slice_row_area, slice_cells), ("tlsu_top", top_row_area, top_cells)):
+        free = row_area - cells
+        results.item(cells > 0 and free >= DROP_ROOM * cells, f"room for the late drop {level}",
+                     f"{free:.0f} um2 free of {row_area:.0f} um2 of rows ({100.0 * cells / row_area:.1f}% used),"
+                     f" {100.0 * free / cells:.0f}% of its cells (at least {100 * DROP_ROOM:.0f}%)"
+                     + (f"; the strip is {100.0 * strip_cells / strip_area:.1f}% used" if level == "tlsu_top" and strip_area else ""))
 
     # TOP PINS
     order = read_pin_order(Path(arguments.pin_order))
