@@ -158,10 +158,21 @@ not show.
 Exceptions
 ----------
 
-The SDCs hold no false path, multicycle path or clock group. The exceptions
-are the case analysis of ``test_mode`` and ``scan_en``, the generated clock on
-the test mux and, in ``func``, the disabled ``clk`` inputs of that mux. Each has
-its reason beside it.
+The SDCs hold no multicycle path or clock group, and one false path. The
+other exceptions are the case analysis of ``test_mode`` and ``scan_en``, the
+generated clock on the test mux and, in ``func``, the disabled ``clk`` inputs
+of that mux. Each has its reason beside it.
+
+The false path cuts setup, in ``func`` only, from the ``m_axi_rdata`` pins to
+the slices' ``scan_in`` pins. The slices' scan inputs share these pins with
+the R channel, and the check loaded the R input stage with a wire across the
+near row (-40.8 ps into ``scan_in`` at global route of flow-25). With
+``scan_en`` held at 0, every scan flop takes its data input, so ``scan_in``
+reaches no register in this mode. The slice's equivalence proof
+(``make equiv-slice``), which holds ``scan_en`` at 0, shows the slice netlist
+with its chains equal to the RTL without them. Hold stays timed, the shift
+mode times both, and the top's sign-off configuration lists the path as a
+static crossing of the functional mode.
 
 Slice views for the top
 -----------------------
