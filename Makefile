@@ -17,7 +17,7 @@ help:
 	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make model            the Murphi models (installs rumur; outside CI)"
-	@echo "make final-slice      the slice to GDS (also cts-, grt-, route-; views-slice writes its views)"
+	@echo "make final-slice      the slice to GDS (also cts-, grt-, route-; views-slice and views-top write the hand-off views)"
 	@echo "make signoff-slice    the whole sign-off of the slice"
 	@echo "make xprop            four-state reset simulation; scan-sim-slice and scan-sim-top shift every chain"
 
@@ -41,10 +41,10 @@ model:
 
 # FUNCTION
 function-slice:
-	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_slice
+	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice
 
 function-top:
-	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_top
+	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
 
 # EARLY CHECKS
 early-slice: place-slice
@@ -68,10 +68,11 @@ ci: check-model check-pins function-slice function-top place-slice place-top equ
 signoff-top: final-top
 	$(SIGNOFF) run signoff/tlsu_top.toml -j 4 --out $(BUILD)/signoff/tlsu_top
 
-signoff: signoff-slice signoff-top xprop
+signoff: signoff-slice signoff-top views-top xprop
 	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
-	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb
+	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def
+	$(MAKE) flat-timing-sessions
 
 # ROUTED PICTURES
 .SECONDARY: $(BUILD)/tlsu_slice/final.def $(BUILD)/tlsu_top/final.def

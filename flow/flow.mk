@@ -230,3 +230,27 @@ $(SLICE_VIEWS)/tlsu_slice.gds: $(BUILD)/tlsu_slice/final.gds
 # runs at a time on a machine.
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/tlsu_slice.toml -j 4 --out $(BUILD)/signoff/tlsu_slice
+
+# HAND-OFF VIEWS OF THE TOP
+# The block as chip integration takes it: GDS, abstract, netlist, parasitics,
+# constraints of both modes and one timing view a corner, written like the
+# slice's.
+TOP_VIEWS := $(BUILD)/tlsu_top/views
+
+.PHONY: views-top
+views-top: final-top views-slice
+	$(MAKE) --no-print-directory $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/tlsu_top_$(corner).lib)
+	cp $(BUILD)/tlsu_top/final.gds $(BUILD)/tlsu_top/final.v $(BUILD)/tlsu_top/final.spef $(TOP_VIEWS)/
+	cp $(TOP_SDC) $(TOP_VIEWS)/tlsu_top.func.sdc
+	cp constraints/tlsu_top.shift.sdc $(TOP_VIEWS)/tlsu_top.shift.sdc
+
+$(TOP_VIEWS)/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v -e 'set_driving_cell' -e 'set_case_analysis.*scan_en' $< > $@
+
+$(TOP_VIEWS)/tlsu_top_%.lib: $(BUILD)/tlsu_top/final.odb $(TOP_VIEWS)/views.sdc flow/write_views.tcl
+	VIEW_LIB_FILES="$(strip $(call corner_libs,$(view_library_corner_$*)) $(abspath $(SLICE_VIEWS))/tlsu_slice_$*.lib)" \
+	VIEW_DB=$(abspath $(BUILD))/tlsu_top/final.odb VIEW_SPEF=$(abspath $(BUILD))/tlsu_top/final.spef \
+	VIEW_SDC=$(abspath $(TOP_VIEWS))/views.sdc VIEW_CELL=tlsu_top VIEW_LIB=$(abspath $@) \
+	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(TOP_VIEWS))/tlsu_top.lef) \
+	  $(PNR_EXE) -exit $(FLOW_DIR)/write_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
