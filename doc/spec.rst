@@ -903,7 +903,10 @@ their partition. There are ``SCAN_CHAINS`` = 200 chains.
   chains fit, 56 of them spare for the late drop.
 * The chains hold up to 6,000 flops per slice and 12,000 at the top. The
   base has 4,533 flops in a slice (chains of at most 227) and 9,815 at the
-  top (chains of at most 246).
+  top (chains of at most 248).
+* A chain holds the flops of one clock. The register clock's 164 flops form
+  a top chain of their own, because in shift mode that clock comes through
+  the test mux with a latency of its own.
 * Scan shifts at 100 MHz.
 
 Clock gates are ICG cells behind ``tlsu_clock_gate``, with their test enable
@@ -949,6 +952,68 @@ The hot spots are the strip behind the pins, where the 256-bit broadcast,
 the blend fanout and the gather OR trees meet, and each bank's grant and
 address mux. We read the congestion map of the strip at global routing
 before each change.
+
+RTL freeze
+----------
+
+The RTL is frozen, with the outline below, from the commit that adds this
+section. From then on an RTL change needs a reason from a report, a review or
+a failing test, and the commit that makes it gives that reason. The late drop
+goes into this outline and these placements, with the block pins unchanged.
+
+* Die 333.072 x 221.94 um, core inset 0.54 um on every side, so the base
+  starts at 51.0% of the die (51.5% of the core).
+* Slice 77.868 x 96.12 um, placed as follows (lower left corner in um, DEF
+  orientation):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Instance
+       - x
+       - y
+       - Orientation
+     * - ``u_slice_0``
+       - 2.592
+       - 16.2
+       - FS
+     * - ``u_slice_1``
+       - 85.968
+       - 16.2
+       - FS
+     * - ``u_slice_2``
+       - 169.2
+       - 16.2
+       - FS
+     * - ``u_slice_3``
+       - 252.432
+       - 16.2
+       - FS
+     * - ``u_slice_4``
+       - 2.592
+       - 123.12
+       - N
+     * - ``u_slice_5``
+       - 85.968
+       - 123.12
+       - N
+     * - ``u_slice_6``
+       - 169.2
+       - 123.12
+       - N
+     * - ``u_slice_7``
+       - 252.432
+       - 123.12
+       - N
+
+* The pins of the top stay in the order of flow/tlsu_top/pin_order.csv.
+
+Room for the drop was measured on the routed top of flow-31
+(runs/21-top-routed.rst). The slice's rows are 63.1% used after routing and
+the top's 65.7%, and the floorplan check holds each level to free row area
+for 8% more of its cells. The strip along the south edge is 88.5% used, 637
+um2 of it hold buffers, so the top's share of the drop goes into the channel
+between the rows, which is 61.8% used, and the channels inside the rows.
 
 Clock tree and power
 --------------------
