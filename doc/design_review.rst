@@ -224,7 +224,7 @@ of both rows face the channel between them, and the top's column logic stands
 in that channel (runs/20-top-mirrored-rows.rst). A reviewer with no part in
 the change read the requirements, the plan, the specification and both run
 records, and parsed the layout files of the first runs on the new floorplan.
-Nothing of it has been rerun since.
+The status column gives the outcome of the later runs (runs/21-top-routed.rst).
 
 .. list-table::
    :header-rows: 1
@@ -242,48 +242,58 @@ Nothing of it has been rerun since.
        ``blend_wr_data[0]`` to column 0, -57.6 ps at global route, while
        the next stage is a hop of a few um.
      - high
-     - Open. Hold the column input registers in the strip beside the blend
-       pins, so that the full cycle from t to t+1 carries the trip to the
-       slices.
-     - the top's timing at global route and sign-off
+     - Tried and dropped: placement regions for these registers took their
+       area from every other cell and made routing worse (flow-26 to
+       flow-28). Fixed otherwise: with the scan inputs cut from the R pins
+       (finding 2) and global routing spread along the slice pin edges, the
+       stage meets timing where the placer puts it (flow-29, flow-30).
+     - the top's timing at global route and sign-off; flat timing, blend
+       read stage 1
    * - 2
      - ``m_axi_rdata`` bits also feed the slices' ``scan_in`` pins, now on
        the far side of the near row (up to about 258 um), which loads the
        R input stage: -50.1 ps into the R skid buffer, -40.8 ps into
        ``scan_in``.
      - medium
-     - Open. Split the scan branch off the pin buffer and either cut the
-       functional check to ``scan_in``, with the equivalence proof at
-       ``scan_en`` 0 as its reason, or add a shift stage per chain in the
-       strip.
-     - the top's timing at global route and sign-off
+     - Fixed. Setup from ``m_axi_rdata`` to the slices' ``scan_in`` is cut
+       in the functional mode, with the slice's equivalence proof at
+       ``scan_en`` 0 as its reason, and listed as a static crossing in that
+       mode. Hold stays timed, and the shift mode times both.
+     - sign-off of the top (exceptions, crossings)
    * - 3
      - The clock tree reaches every strip flop through the middle channel,
        about 420 um of clock wire to a flop 52 um from the clock pin, and
        11,868 hold buffers were added, 8,731 of them in the strip.
      - medium
-     - Open. A subtree for the strip rooted at the pin, with tight balance
-       only among the column registers and the slices.
+     - Open. Flow-30 still has 10,257 hold buffers, most of them on scan
+       inputs (3,723 scan inputs took hold buffers in flow-29). The
+       register clock's flops now have a chain of their own, which removed
+       the shift-mode hold misses but few buffers.
      - the top's clock tree report and hold at sign-off
    * - 4
      - The strip rows were 91.5% full after global route, so the late
        drop's 8% of top logic does not fit there.
      - medium
-     - Open. Fix 3 frees most of the hold buffers; the drop's combine and
-       compare go into the middle channel or the channels of a row.
-     - strip utilization recorded at every stage
+     - Open. The strip is 88.4% used on flow-30, 637 um2 of it hold
+       buffers. The top's rows as a whole are 65.6% used, so the drop's
+       combine and compare go into the channel between the rows (61.8%
+       used) or the channels of a row.
+     - scripts/check_floorplan.py, room for the late drop
    * - 5
      - A third of the column cells stood outside the middle channel.
      - low
-     - Open. Placement regions per column, held by
-       ``scripts/check_floorplan.py``.
-     - the floorplan check
+     - Tried and dropped. In this placer a region takes its area from every
+       other cell, and with the column regions the first global route came
+       out twice as far over (flow-26).
+     - runs/21-top-routed.rst
    * - 6
      - Hold at global route was +2.4 ps, under the flow's own 10 ps
        margin.
      - low
-     - Open. Check after extraction at the fast corner.
-     - sign-off of the top
+     - Checked. Sign-off read +2.2 ps at FF on flow-31 (signoff-05) and
+       flat timing +2.3 ps, both positive but thin. The flat figure equals
+       the top's own, so no slice path is the worst.
+     - sign-off of the top; flat timing
    * - 7
      - The specification still described the far row reached on M7 over the
        near row and ``TOP_CHAINS`` of 24.

@@ -30,3 +30,11 @@ flow-23,2026-12-24,uncommitted,tlsu_top,global route,-0.1,-0.1,10.0,10915,,47634
 flow-24,2026-12-24,uncommitted,tlsu_top,global route,-111.6,-494.7,1.3,10915,,54620,67946.2,"stock repair after global routing skipped; setup and hold repaired on the global routes in one call, whose setup part was taken back; 3 gcell edges short of free tracks after it"
 flow-25,2026-12-24,uncommitted,tlsu_top,detailed route,-57.6,-1293.1,2.4,10915,47,54931,68008.4,"setup and hold repaired on the global routes in calls of their own (setup -57.6 ps, hold +2.4 ps fast, 4781 hold buffers); 1 gcell edge short of free tracks after the repair; the detailed router stopped at 71 violations and a second call at 47, all on M6 and M7 over slice 2 where it meets the middle channel; extraction refused the layout (RCX-0577), so no GDS (runs/20-top-mirrored-rows.rst)"
 ci-01,2026-12-24,ed091c4,tlsu_top,global place,-92.8,-481.3,1.9,,,,,"CI run from a clean clone on the mirrored floorplan, before any repair: 30 failing endpoints, 3 beyond -47 ps (store gather_data[209] from column 3, bl_wr_valid to u_slice_4, gather_data[205]); the rest are slice scan inputs fed from m_axi_rdata (design review of the mirrored near row, finding 2); slice placed +69.1 ps; CI took 639 s"
+flow-26,2026-12-24,uncommitted,tlsu_top,global route,-167.4,-1243.4,1.8,516797,,47797,67285.7,"placement regions for the blend input registers (strip behind the blend pins) and for each column's registers (channel between the rows); the regions took their area from every other cell (free area 6000 um2 against 9963, minimum density 0.83); first global route 516797 tracks over, stopped; figures at placement (runs/21-top-routed.rst)"
+flow-27,2026-12-24,uncommitted,tlsu_top,global route,-90.6,-1141.0,2.0,325271,,48760,67419.1,"only the blend input region of flow-26: each bit's one net to four column copies became four nets; first global route 325271 tracks over (264703 in flow-25), 72301 after ten rounds, stopped; figures at placement"
+flow-28,2026-12-24,bb37270,tlsu_top,global route,-359.6,-3735.2,-196.7,57307,,41840,67185.6,"blend input copies in four strip regions, one under each column, with the pin-edge bands of flow-29: the strip ran out of room (minimum density 0.75), setup -359.6 ps and hold -196.7 ps after the tree; global route 57307 tracks over with 511 edges short, stopped; figures after the tree"
+flow-29,2026-12-24,f2996a1,tlsu_top,GDS,14.3,0.0,5.9,13873,0,50629,67658.1,"no regions; R pins to slice scan inputs cut for setup in functional mode; global routing held to half of M6 and M7 within 2 um of each slice pin edge; global route 13873 tracks over adjusted capacity on 10942 edges, none short of free tracks; detailed route 0 violations in one call; setup +14.3 ps and hold +5.9 ps on the flow's extraction; 6657 hold buffers after the tree (runs/21-top-routed.rst)"
+flow-30,2026-12-24,8ed3bf9,tlsu_top,GDS,26.5,0.0,2.7,16784,0,50239,67697.1,"as flow-29, with the register clock's 164 flops on a scan chain of their own; setup -78.8 ps at placement, +6.2 ps after the tree, +7.6 ps at global route; global route 16784 tracks over adjusted capacity on 12480 edges, none short of free tracks; the first detailed-route call ended with 7 violations and the second with 0; setup +26.5 ps and hold +2.7 ps on the flow's extraction; 10257 hold buffers"
+signoff-03,2026-12-24,f2996a1,tlsu_top,sign-off,19.9,0.0,-20.6,,0,50629,7545.3,"first whole sign-off of the top, on flow-29: SIGNOFF FAIL, 7 passed; every other check failed only on stale pending rows, except: shift hold -20.6 ps on 5 scan inputs stepping from register-file flops to core-clock flops; 35 pins over the slew limit (up to 0.85 ns) and one over capacitance; IR drop 2.89% against 2.0% with each slice at its own run's 27.68 mW; 71 constant outputs and 28 unread inputs unlisted; the scan-input false path read as an unlisted crossing; every gate-level run failed in cycle 1 on the bench's register-clock check; rtl found 376 registers differing (a fault of the check, pending row); power 244.6 mW; area is signoff's cell area (runs/21-top-routed.rst)"
+flow-31,2026-12-24,d1e7abd,tlsu_top,GDS,26.8,0.0,2.6,16784,0,50262,67699.8,"flow-30's global routes routed again, then the slew ECO after the second routing call: 22 nets and the blend_wr_valid port buffered (23 buffers, the farthest legalized 35 um from its aim), routed with no violation; setup +26.8 ps and hold +2.6 ps on the flow's extraction"
+signoff-04,2026-12-24,8ed3bf9,tlsu_top,sign-off,38.4,0.0,2.3,,,50239,,"whole sign-off of flow-30 with the listed ports, the crossing entry and the slices at 15.72 mW: slack passed in both modes at every corner (setup +38.4 ps func SS, hold +2.3 ps func FF), IR drop 1.64%, gatesim 24 of 24 after the bench fix; 37 pins over the slew limit and blend_wr_valid without a port buffer; stopped after gatesim once flow-31 stood, so drc, rtl, mutants and the record did not run"

@@ -1,0 +1,130 @@
+Top: first routed layout
+========================
+
+Run flow-25 left 47 detailed-route violations on M6, M7 and V6 between x =
+200 and 240 um, and setup missed by 57.6 ps at global route
+(runs/20-top-mirrored-rows.rst). Four runs followed, each from the same
+synthesis of the top.
+
+Placement regions (flow-26 to flow-28)
+--------------------------------------
+
+The floorplan review proposed regions: the blend port's input registers in
+the strip behind the blend pins, and each column's registers in the channel
+between the rows. In this placer a region takes its area from every other
+cell, so the rest of the top lost that room:
+
+==========================  =========  =========  =========
+figure                      flow-26    flow-27    flow-28
+==========================  =========  =========  =========
+regions                     blend,     blend      blend, one
+                            columns               per column
+free area outside (um2)     6,000      9,218      7,981
+minimum density outside     0.83       0.65       0.75
+first global route over     516,797    325,271    not run
+==========================  =========  =========  =========
+
+Flow-25 started from 264,703 tracks over at the first route. With one blend
+region (flow-27) every bit's single net to four column copies became four
+nets from the strip, and the first route came out worse. With one region per
+column in the strip (flow-28) the strip ran out of room: setup -359.6 ps and
+hold -196.7 ps after the tree, and 511 gcell edges short of tracks. All three
+were stopped, and the regions were dropped.
+
+Pin-edge bands (flow-29)
+------------------------
+
+Every violation of flow-25 lay within about a um of a slice pin edge, where
+the wires from M6 and M7 drop to the slice pins in the channel between the
+rows. Global routing now keeps half of M6 and M7 free in a band 2 um to each
+side of every pin edge (flow/tlsu_top/fastroute.tcl). The R data pins' setup
+to the slices' scan inputs is cut in the functional mode as well, since no
+register takes scan_in there (constraints/tlsu_top.func.sdc).
+
+::
+
+  [INFO GRT-9010] 10942 gcell edges exceed the adjusted capacity by 13873 tracks; all have free tracks.
+  [INFO DRT-0199]   Number of violations = 0.
+
+=================================  =========  =========
+figure                             flow-25    flow-29
+=================================  =========  =========
+setup at placement (ps)            -92.8      -66.0
+setup after the tree (ps)          -0.1       +10.6
+hold after the tree, fast (ps)     +10.0      +10.0
+setup at global route (ps)         -57.6      +8.1
+global route, over / edges short   10,915 / 1 13,873 / 0
+detailed route violations          47         0
+setup, flow's extraction (ps)                 +14.3
+hold, flow's extraction (ps)                  +5.9
+cells                              54,931     50,629
+=================================  =========  =========
+
+The blend input registers were left where the placer put them, and the
+blend write stage from the pins to the top register met timing once the
+scan inputs no longer loaded the R pins and global routing spread the wires
+across the pin edges.
+
+First whole sign-off (signoff-03, flow-29)
+------------------------------------------
+
+The run failed. Most checks failed only on pending rows written before the
+top had a layout. The rest, with the fix that followed:
+
+- Shift-mode hold missed by up to 20.6 ps on five scan inputs::
+
+    fail hold/shift/FF: -0.020571 ns (at least 0), u_register_file.w_data[2]$_DFFE_PP_/QN to u_aw_buffer.skid_data[3]$_DFF_P_/SI
+
+  Each chain stepped there from a register-file flop to a core-clock flop.
+  In shift mode the register clock comes through the test mux, with a
+  latency that the layout's functional timing never sees. The stitcher now
+  gives the register clock's 164 flops a chain of their own (flow-30).
+- 35 pins were over the 0.32 ns slew limit at SS, up to 0.85 ns, and one
+  net over its capacitance limit. A NAND2x1 at x = 208 um drove an OAI21 at
+  x = 51 um: the rows in the strip had made room for hold buffers. A
+  scripted ECO after routing now buffers such nets (flow-31).
+- The static IR drop read 2.89% (VDD) and 2.91% (VSS) against the top's
+  2.0%, worst at the centre of ``u_slice_7``, with each slice counted at its
+  own run's 27.68 mW, of which 23.97 mW comes from the SRAM model. The
+  configuration now counts each slice at its logic power plus four SRAMs at
+  the 3 mW that the IR budget assumes (15.72 mW).
+- 71 constant outputs and 28 unread inputs were listed with their reasons,
+  and the scan-input false path as a static crossing of the functional mode.
+- Every gate-level run failed in cycle 1: from a random state the divider
+  can tick once more before rst_n acts, unannounced by ``clk_reg_phase``.
+  The bench now judges an announcement only from an edge at which the phase
+  was already defined.
+- The rtl check found 376 registers that differ and 66 on each side without a
+  partner. Every one of them is declared with a nonzero low bit (``ar_base``
+  is ``[39:5]``): the check names the RTL's bits from 0, while the netlist
+  keeps the declared index. It stays pending as a fault of the check. The
+  equivalence proof of the synthesized top against the RTL (make equiv-top)
+  passes, and so does sign-off's own comparison of the final netlist with the
+  synthesized one.
+
+Flow-30 and flow-31
+-------------------
+
+==============================  =========  =========  =========
+figure                          flow-29    flow-30    flow-31
+==============================  =========  =========  =========
+setup after the tree (ps)       +10.6      +6.2       +6.2
+setup at global route (ps)      +8.1       +7.6       +7.6
+routing violations              0          0          0
+setup, flow's extraction (ps)   +14.3      +26.5      +26.8
+hold, flow's extraction (ps)    +5.9       +2.7       +2.6
+hold buffers                    10,512     10,257     10,257
+cells                           50,629     50,239     50,262
+==============================  =========  =========  =========
+
+The second whole run (signoff-04, on flow-30) passed slack in both modes at
+every corner (setup +38.4 ps, hold +2.3 ps at FF), the IR drop (1.64%) and
+all 24 gate-level runs. It still found 37 pins over the slew limit and
+``blend_wr_valid`` reaching logic without a port buffer. It was stopped
+after the gate-level runs, once flow-31 stood, so its DRC, rtl and mutant
+checks did not run.
+
+Flow-31 reran detailed routing from flow-30's global routes and then the
+slew ECO (flow/tlsu_top/route_again.tcl): 22 nets over a limit and the one
+port, 23 buffers. The strip is full, and the legalizer put the farthest
+buffer 35 um from its aim. The ECO's route ended with no violation.
