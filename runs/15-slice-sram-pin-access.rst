@@ -2,10 +2,8 @@ Slice: SRAM pins off the routing tracks
 =======================================
 
 The first global route of the slice (run flow-15) stopped before it routed
-anything. Pin access found no access point on any SRAM pin::
-
-  [ERROR DRT-0073] No access point for g_bank\[0\].u_bank.g_macro\[0\].u_sram.u_macro/rd_out[0]
-  (fakeram7_128x64). 552 pins have none
+anything. Pin access found no access point on any of the 552 SRAM pins
+(tools/log_excerpts.rst, section 15-slice-sram-pin-access.rst).
 
 All 552 pins of the four macros failed, so the cause was the macro placement
 and not a single pin. The macro's pins are M4 stubs on its west edge, 24 nm

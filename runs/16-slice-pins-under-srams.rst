@@ -2,12 +2,9 @@ Slice: pins under the SRAM column
 =================================
 
 With the SRAM pins on track, global routing of the slice (run flow-16) ended
-with congestion::
-
-  [INFO GRT-9038] Overflow: 272 tracks on 187 gcell edges
-  [INFO GRT-9011] Tightest area (57.0, 4.6) (59.3, 6.8) um: 130% of what detailed routing can fill
-  [WARNING GRT-1285] 198 nets must cross the edge of the area from (0.0, 0.0) to (57.6, 91.8) um,
-  but at these settings the router counts 160 tracks across it
+with congestion: 272 tracks over on 187 gcell edges, 130% of what detailed
+routing can fill at the tightest spot, and 198 nets to cross an edge with
+160 tracks (tools/log_excerpts.rst, section 16-slice-pins-under-srams.rst).
 
 88 of the 111 overflowing gcells lay between x = 50 and 60 um and below
 y = 10 um, at the south-west corner of the SRAM column. The pins were spread

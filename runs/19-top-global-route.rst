@@ -7,7 +7,7 @@ views of flow-21 (run flow-22).
 
 Two faults showed on the way, and both were mended in the flow:
 
-- Pin access failed on 1,724 slice pins (``DRT-0073``), every one on M3. The
+- Pin access failed on 1,724 slice pins, every one on M3. The
   slices stood at x = 82.674 um and similar, which is no multiple of the M3
   pitch, so the slice's pins lay between the top's tracks. The slices now move
   west to a multiple of 144 nm, the common step of the M3 and M5 pitches.
@@ -18,12 +18,10 @@ Two faults showed on the way, and both were mended in the flow:
   and its hold stays timed. Setup after the tree then read +2.0 ps, and hold
   was met at both corners.
 
-Global routing then failed::
-
-  [INFO GRT-9038] Overflow: 185835 tracks on 146438 gcell edges, 22771 edges short of tracks.
-  [INFO GRT-9011] Tightest area (185.8, 16.0) (188.1, 18.2) um: 321% of what detailed routing can fill
-  [WARNING GRT-1285] 5396 nets must cross the edge of the area from (0.0, 0.0) to (333.1, 16.5) um,
-  but at these settings the router counts 3754 tracks across it
+Global routing then failed: 185,835 tracks over on 146,438 gcell edges, 321%
+of what detailed routing can fill at the tightest spot, and 5,396 nets to
+cross the strip's north edge with 3,754 tracks (tools/log_excerpts.rst,
+section 19-top-global-route.rst).
 
 =======  ==========  ========  =========  =====================
 layer    capacity    demand    usage      overflowing gcells

@@ -52,11 +52,10 @@ with one SRAM turned to ``FN``.
 Global route
 ------------
 
-The first route of flow-23 (the same placement in flow-24 and flow-25) gave::
-
-  [INFO GRT-9038] Overflow: 10915 tracks on 8731 gcell edges, 71 edges short of tracks.
-  [WARNING GRT-9014] 1 gcell edges have more wires than free tracks. Detailed routing has to find their way.
-  [INFO GRT-9011] Tightest area (218.9, 108.3) (221.2, 110.6) um: 140% of what detailed routing can fill; 7.0% of the die is above 100%.
+The first route of flow-23 (the same placement in flow-24 and flow-25) ended
+10,915 tracks over on 8,731 gcell edges, one edge with more wires than free
+tracks, and 140% of what detailed routing can fill at the tightest spot
+(tools/log_excerpts.rst, section 20-top-mirrored-rows.rst).
 
 =======  ============  ============  =============  =============
 layer    flow-22 use   flow-23 use   flow-22 over   flow-23 over
@@ -78,10 +77,9 @@ Timing repair after global routing
 ----------------------------------
 
 In flow-23 the stock repair after global routing buffered every long wire
-over the slices::
-
-  [INFO RSZ-0038] Inserted 44413 buffers in 37598 nets.
-  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+over the slices, 44,413 buffers in 37,598 nets, and the route after it
+stopped on congestion (tools/log_excerpts.rst, section
+20-top-mirrored-rows.rst).
 
 The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``) and repairs only
 timing on the global routes (flow/tlsu_top/grt_timing.tcl). In one call
@@ -114,20 +112,17 @@ Detailed route
 
 Run flow-25 went on to the detailed router, although global routing still
 left one gcell edge short of tracks and setup 57.6 ps short, to learn whether
-the new floorplan routes at all. It nearly does::
-
-  [WARNING DRT-9910] 71 violations are left after 8 rounds; this call does not close the route.
-  [INFO DRT-9984] Why: the count no longer falls. Cure: fewer wires over blocks (most over u_slice_2) ...
+the new floorplan routes at all. It nearly does: the first call stopped with
+71 violations after eight rounds, once the count no longer fell
+(tools/log_excerpts.rst, section 20-top-mirrored-rows.rst).
 
 A second call from the same wires (flow/tlsu_top/route_again.tcl) brought the
 count to 47 (30 shorts, 6 end-of-line keep-outs, 5 cut spacings, 3 end-of-line
 spacings and 3 metal spacings). Every one is on M6, M7 or V6 between x = 200
 and 240 um, from the top of slice 2 across the middle channel to the foot of
-slice 6. Extraction then refused the layout::
-
-  [ERROR RCX-0577] 59 faults of the layout; no parasitics are kept.
-
-so the top has no GDS, no extracted timing and no layout picture yet.
+slice 6. Extraction then refused the layout for its 59 faults and kept no
+parasitics (tools/log_excerpts.rst, section 20-top-mirrored-rows.rst), so
+the top has no GDS, no extracted timing and no layout picture yet.
 
 What remains
 ------------

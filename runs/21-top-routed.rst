@@ -41,10 +41,9 @@ side of every pin edge (flow/tlsu_top/fastroute.tcl). The R data pins' setup
 to the slices' scan inputs is cut in the functional mode as well, since no
 register takes scan_in there (constraints/tlsu_top.func.sdc).
 
-::
-
-  [INFO GRT-9010] 10942 gcell edges exceed the adjusted capacity by 13873 tracks; all have free tracks.
-  [INFO DRT-0199]   Number of violations = 0.
+Global routing ended 13,873 tracks over the adjusted capacity on 10,942
+gcell edges, all of them with free tracks left, and detailed routing with no
+violation (tools/log_excerpts.rst, section 21-top-routed.rst).
 
 =================================  =========  =========
 figure                             flow-25    flow-29

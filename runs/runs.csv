@@ -26,9 +26,9 @@ signoff-01,2026-12-24,db39231,tlsu_slice,sign-off,0.0,0.0,8.7,0,0,21824,3553.9,w
 flow-21,2026-12-24,uncommitted,tlsu_slice,GDS,0.0,0.0,7.9,0,0,21838,5033.3,outline resized from the new synthesis (slice 77.868 x 96.12 um at 55.7% and die 333.072 x 221.94 um at 51.0% flat); south band back to 4.32 um; setup +19.4 ps at global route and +34.9 ps extracted (slow); hold +7.9 ps (fast); views written
 flow-22,2026-12-24,7e8e282,tlsu_top,global route,0.0,0.0,10.0,185835,,51346,67762.7,top on the flow-21 views (RTL as committed); slices moved onto the 144 nm track step; setup -68.1 ps at placement and +2.0 ps after the tree with hold met at both corners; global route failed: 185835 tracks over on 146438 gcell edges and 52% of the die over capacity (runs/19-top-global-route.rst)
 signoff-02,2026-12-24,uncommitted,tlsu_slice,sign-off,0.0,0.0,7.6,0,0,21838,3557.4,whole sign-off of flow-21 (resized outline) with --record: SIGNOFF PASS (27 passed); setup +43.5 ps and hold +7.6 ps; clock latency 189 ps with 19 ps of skew and 14 ps of port skew; clock slew 31 ps; IR drop 0.43%; utilization 69.0%; power 27.7 mW of which 24.0 mW is the SRAMs' estimate
-flow-23,2026-12-24,uncommitted,tlsu_top,global route,-0.1,-0.1,10.0,10915,,47634,67267.0,"near row mirrored (MX) so that both rows' pins face the 10.8 um channel between the rows, which holds the column logic; setup -92.8 ps at placement and -0.1 ps after the tree; first global route 10915 tracks over on 8731 gcell edges with 1 edge short of free tracks; the stock repair after it added 44413 buffers and the reroute stopped with GRT-0232 (runs/20-top-mirrored-rows.rst)"
+flow-23,2026-12-24,uncommitted,tlsu_top,global route,-0.1,-0.1,10.0,10915,,47634,67267.0,"near row mirrored (MX) so that both rows' pins face the 10.8 um channel between the rows, which holds the column logic; setup -92.8 ps at placement and -0.1 ps after the tree; first global route 10915 tracks over on 8731 gcell edges with 1 edge short of free tracks; the stock repair after it added 44413 buffers and the reroute stopped on congestion (runs/20-top-mirrored-rows.rst)"
 flow-24,2026-12-24,uncommitted,tlsu_top,global route,-111.6,-494.7,1.3,10915,,54620,67946.2,"stock repair after global routing skipped; setup and hold repaired on the global routes in one call, whose setup part was taken back; 3 gcell edges short of free tracks after it"
-flow-25,2026-12-24,uncommitted,tlsu_top,detailed route,-57.6,-1293.1,2.4,10915,47,54931,68008.4,"setup and hold repaired on the global routes in calls of their own (setup -57.6 ps, hold +2.4 ps fast, 4781 hold buffers); 1 gcell edge short of free tracks after the repair; the detailed router stopped at 71 violations and a second call at 47, all on M6 and M7 over slice 2 where it meets the middle channel; extraction refused the layout (RCX-0577), so no GDS (runs/20-top-mirrored-rows.rst)"
+flow-25,2026-12-24,uncommitted,tlsu_top,detailed route,-57.6,-1293.1,2.4,10915,47,54931,68008.4,"setup and hold repaired on the global routes in calls of their own (setup -57.6 ps, hold +2.4 ps fast, 4781 hold buffers); 1 gcell edge short of free tracks after the repair; the detailed router stopped at 71 violations and a second call at 47, all on M6 and M7 over slice 2 where it meets the middle channel; extraction refused the layout for its faults, so no GDS (runs/20-top-mirrored-rows.rst)"
 ci-01,2026-12-24,ed091c4,tlsu_top,global place,-92.8,-481.3,1.9,,,,,"CI run from a clean clone on the mirrored floorplan, before any repair: 30 failing endpoints, 3 beyond -47 ps (store gather_data[209] from column 3, bl_wr_valid to u_slice_4, gather_data[205]); the rest are slice scan inputs fed from m_axi_rdata (design review of the mirrored near row, finding 2); slice placed +69.1 ps; CI took 639 s"
 flow-26,2026-12-24,uncommitted,tlsu_top,global route,-167.4,-1243.4,1.8,516797,,47797,67285.7,"placement regions for the blend input registers (strip behind the blend pins) and for each column's registers (channel between the rows); the regions took their area from every other cell (free area 6000 um2 against 9963, minimum density 0.83); first global route 516797 tracks over, stopped; figures at placement (runs/21-top-routed.rst)"
 flow-27,2026-12-24,uncommitted,tlsu_top,global route,-90.6,-1141.0,2.0,325271,,48760,67419.1,"only the blend input region of flow-26: each bit's one net to four column copies became four nets; first global route 325271 tracks over (264703 in flow-25), 72301 after ten rounds, stopped; figures at placement"
