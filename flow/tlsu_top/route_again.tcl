@@ -10,8 +10,16 @@ detailed_route {*}$::all_args
 # corner against 0.32 in flow-29). Each such net gets one buffer on its way
 # from the driver to its loads. Only the new buffers move in legalization, and
 # only the nets they split are routed again.
-estimate_parasitics -global_routing
+# The routed wires are extracted, and the kit's slew limit of 320 ps is held
+# 10% lower while the nets are picked. With the global routes' estimates the
+# first pass missed nets that sign-off then found at up to 0.73 ns.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+set_max_transition 288 [current_design]
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set_max_transition 320 [current_design]
 set repair_nets {}
 foreach line [split $violators "\n"] {
   if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
