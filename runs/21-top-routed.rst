@@ -45,19 +45,19 @@ Global routing ended 13,873 tracks over the adjusted capacity on 10,942
 gcell edges, all of them with free tracks left, and detailed routing with no
 violation (tools/log_excerpts.rst, section 21-top-routed.rst).
 
-=================================  =========  =========
-figure                             flow-25    flow-29
-=================================  =========  =========
-setup at placement (ps)            -92.8      -66.0
-setup after the tree (ps)          -0.1       +10.6
-hold after the tree, fast (ps)     +10.0      +10.0
-setup at global route (ps)         -57.6      +8.1
-global route, over / edges short   10,915 / 1 13,873 / 0
-detailed route violations          47         0
-setup, flow's extraction (ps)                 +14.3
-hold, flow's extraction (ps)                  +5.9
-cells                              54,931     50,629
-=================================  =========  =========
+=================================  ===========  ===========
+figure                             flow-25      flow-29
+=================================  ===========  ===========
+setup at placement (ps)            -92.8        -66.0
+setup after the tree (ps)          -0.1         +10.6
+hold after the tree, fast (ps)     +10.0        +10.0
+setup at global route (ps)         -57.6        +8.1
+global route, over / edges short   10,915 / 1   13,873 / 0
+detailed route violations          47           0
+setup, flow's extraction (ps)                   +14.3
+hold, flow's extraction (ps)                    +5.9
+cells                              54,931       50,629
+=================================  ===========  ===========
 
 The blend input registers were left where the placer put them, and the
 blend write stage from the pins to the top register met timing once the
@@ -127,3 +127,60 @@ Flow-31 reran detailed routing from flow-30's global routes and then the
 slew ECO (flow/tlsu_top/route_again.tcl): 22 nets over a limit and the one
 port, 23 buffers. The strip is full, and the legalizer put the farthest
 buffer 35 um from its aim. The ECO's route ended with no violation.
+
+Third whole run (signoff-05, flow-31)
+-------------------------------------
+
+The run ended in SIGNOFF FAIL with 27 checks passed, one failed and one
+open::
+
+  SIGNOFF FAIL tlsu_top (not signed off): 27 passed; failed: electrical; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack passed in both modes at every corner (setup +37.0 ps at SS, hold
++2.2 ps at FF), and so did the IR drop (1.65%), DRC, LVS, the gate-level
+runs, coverage, mutants and levels. The electrical check still found 17
+pins over the slew limit::
+
+  fail slew/func/SS: 17 pins over; worst rebuffer1196/A 0.7343 ns (at most 0.32), _30185_/B 0.6328 ns (at most 0.32)
+
+``rebuffer1196`` is one of 13 loads of a buffer at x = 64 um, spread from
+x = 83 to 239 um. The ECO had picked its nets by the global routes'
+estimates, which passed this one. It now extracts the routed wires, reads
+them back, and picks every net over 288 ps, 10% under the kit's limit
+(flow-32: 27 nets and one port, 28 buffers, routed with no violation).
+
+Flat timing on this run's netlists and parasitics passed: func setup
++15.1 ps and hold +2.3 ps, shift hold +2.3 ps, and every stage of the blend
+read round trip to each slice met its cycle by at least 109.9 ps of setup.
+
+Fourth whole run (signoff-06, flow-32)
+--------------------------------------
+
+The run ended like signoff-05, with 27 checks passed::
+
+  SIGNOFF FAIL tlsu_top (not signed off): 27 passed; failed: electrical; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================================  =============  =============
+figure                                  signoff-05     signoff-06
+======================================  =============  =============
+layout                                  flow-31        flow-32
+setup, func SS (ps)                     +37.0          +38.7
+hold, func FF (ps)                      +2.2           +2.5
+pins over the slew limit at SS          17             1
+worst slew at SS (ns)                   0.73           0.40
+IR drop                                 1.65%          1.65%
+flat timing, func setup / hold (ps)     +15.1 / +2.3   +15.8 / +2.5
+mutants, all / control                  28/30, 20/20   28/30, 20/20
+======================================  =============  =============
+
+One pin stays over the slew limit::
+
+  fail slew/func/SS: 1 pins over; worst rebuffer1196/A 0.4026 ns (at most 0.32)
+
+It is the far load of the 13-load net of signoff-05, now behind the ECO's
+buffer, which drives the rest of the net over about 135 um. The flow's own
+extraction reads every net under 288 ps, so a second round of the ECO (tried
+as flow-33) picked nothing. The extraction in the flow and in sign-off
+disagree on this net by more than the 10% margin. The next step is to pick
+the nets from sign-off's own slew report, or to split such a net by its
+loads' spread, not by its driver alone.

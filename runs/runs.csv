@@ -38,3 +38,7 @@ flow-30,2026-12-24,8ed3bf9,tlsu_top,GDS,26.5,0.0,2.7,16784,0,50239,67697.1,"as f
 signoff-03,2026-12-24,f2996a1,tlsu_top,sign-off,19.9,0.0,-20.6,,0,50629,7545.3,"first whole sign-off of the top, on flow-29: SIGNOFF FAIL, 7 passed; every other check failed only on stale pending rows, except: shift hold -20.6 ps on 5 scan inputs stepping from register-file flops to core-clock flops; 35 pins over the slew limit (up to 0.85 ns) and one over capacitance; IR drop 2.89% against 2.0% with each slice at its own run's 27.68 mW; 71 constant outputs and 28 unread inputs unlisted; the scan-input false path read as an unlisted crossing; every gate-level run failed in cycle 1 on the bench's register-clock check; rtl found 376 registers differing (a fault of the check, pending row); power 244.6 mW; area is signoff's cell area (runs/21-top-routed.rst)"
 flow-31,2026-12-24,d1e7abd,tlsu_top,GDS,26.8,0.0,2.6,16784,0,50262,67699.8,"flow-30's global routes routed again, then the slew ECO after the second routing call: 22 nets and the blend_wr_valid port buffered (23 buffers, the farthest legalized 35 um from its aim), routed with no violation; setup +26.8 ps and hold +2.6 ps on the flow's extraction"
 signoff-04,2026-12-24,8ed3bf9,tlsu_top,sign-off,38.4,0.0,2.3,,,50239,,"whole sign-off of flow-30 with the listed ports, the crossing entry and the slices at 15.72 mW: slack passed in both modes at every corner (setup +38.4 ps func SS, hold +2.3 ps func FF), IR drop 1.64%, gatesim 24 of 24 after the bench fix; 37 pins over the slew limit and blend_wr_valid without a port buffer; stopped after gatesim once flow-31 stood, so drc, rtl, mutants and the record did not run"
+flow-32,2026-12-24,07401a1,tlsu_top,GDS,26.8,0.0,2.9,16784,0,50267,67700.4,"flow-30's global routes routed again, then the slew ECO with nets picked from extracted wires at 288 ps: 27 nets and the blend_wr_valid port buffered (28 buffers), routed with no violation; setup +26.8 ps and hold +2.9 ps on the flow's extraction"
+signoff-05,2026-12-24,d1e7abd,tlsu_top,sign-off,37.0,0.0,2.2,,0,50262,7587.0,"whole sign-off of flow-31 with --record: SIGNOFF FAIL, 27 passed, failed electrical (17 pins over the slew limit at SS, up to 0.73 ns, on nets that the ECO's estimates had passed), open rtl (fault of the check, pending row); slack passed in both modes at every corner (setup +37.0 ps func SS, hold +2.2 ps func FF), IR drop 1.65%, DRC, LVS, gatesim 24 of 24, coverage, mutants (two survivors) and levels passed; power 149.0 mW; flat timing on its outputs passed (func setup +15.1 ps, hold +2.3 ps)"
+flow-33,2026-12-24,uncommitted,tlsu_top,detailed route,,,,16784,0,,,"flow-32's slew ECO repeated for up to three rounds: the second round found no net over 288 ps by the flow's extraction, while sign-off (signoff-06) reads rebuffer1196/A at 402 ps on flow-32, so the rounds changed nothing and were not kept"
+signoff-06,2026-12-24,07401a1,tlsu_top,sign-off,38.7,0.0,2.5,,0,50267,7587.6,"whole sign-off of flow-32 with --record: SIGNOFF FAIL, 27 passed, failed electrical (one pin, rebuffer1196/A 0.40 ns at SS against 0.32), open rtl (fault of the check, pending row); slack passed in both modes at every corner (setup +38.7 ps func SS, hold +2.5 ps func FF); IR drop 1.65%; DRC, LVS, gatesim 24 of 24, coverage 100%, mutants 28 of 30 and 20 of 20, levels passed; clock 342 ps mean at SS, 54 ps skew, 31 ps port skew; power 149.0 mW; flat timing on its outputs passed (func setup +15.8 ps, hold +2.5 ps)"

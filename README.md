@@ -2,33 +2,44 @@
 
 Promontory-TLSU is the tile-memory load/store unit of a mobile GPU shader core, in ASAP7 at 1.06 GHz (943 ps). It copies 32x32 tiles between system memory, over a 256-bit AXI4 master to the core's L2, and the core's 32 KB tile buffer. On the way it converts RGBA8, RGB10A2, RGB565 and RGBA16F surfaces in row-linear or Morton order, and it decodes lossless compressed tiles on load. It also serves the blend unit's quad reads, with a fixed latency of six cycles, and its quad writes. The buffer is eight hardened slices (`tlsu_slice`) of four 128x64 SRAMs each, placed in two rows above a strip of shared logic (`tlsu_top`) that holds every pin on the south edge.
 
-![The routed slice](runs/img/tlsu_slice_route.png)
+![The routed top](runs/img/tlsu_top_route.png)
 
-The picture is the routed slice of run flow-21 (runs/runs.csv), the layout that passed sign-off in run signoff-02: logic on the west, the column of four SRAMs on the east with their pins facing the logic, and the slice's pins on its south edge.
+The picture is the routed top of run flow-32 (runs/runs.csv): the near row of slices (`u_slice_0` to `u_slice_3`, mirrored so that their pins face north) above the strip of top logic along the south edge, the far row above the channel between the rows, and the top's M6 and M7 wires over both rows. The routed slice alone is in runs/img/tlsu_slice_route.png.
 
 ## Status
 
-The slice `tlsu_slice` is **signed off**: its whole sign-off run ends in SIGNOFF PASS (run signoff-02, on the layout of run flow-21, built from the slice RTL as it stands at the head, unchanged since commit 29622c5). The top `tlsu_top`, and so the design, is **not signed off**. With the plan's floorplan, where every slice pin faces south, the top's global route overflowed by 185,835 tracks (run flow-22, runs/19-top-global-route.rst). The near row is now mirrored, so both rows' pins face the channel between the rows, which holds the top's column logic; the first global route then overflows by 10,915 tracks, detailed routing ends with 47 violations above slice 2, and setup misses by 57.6 ps at global route on input paths (run flow-25, runs/20-top-mirrored-rows.rst). A review of that change lists what is left (doc/design_review.rst). The RTL is not frozen yet. Open items stand in `signoff/pending`.
+The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The figures below come from the layout of flow-32, built by the flow as committed at 07401a1, and from the whole sign-off runs named in the table.
+
+The slice `tlsu_slice` is **signed off**: its whole sign-off run in both modes ends in SIGNOFF PASS (run signoff-02, on the layout of run flow-21, built from the slice RTL as it stands at the head).
+
+The top `tlsu_top`, and so the design, is **not signed off**. It is routed to GDS with no routing violation (flow-32), and its whole sign-off run in both modes (signoff-06) passes every check but two: one pin over the slew limit (0.40 ns against 0.32 at SS, on a net that the scripted ECO after routing buffered once), and the RTL comparison, which pairs the wrong bits of every bus declared with a nonzero low bit and stands in `signoff/pending` as a fault of the check (a `tool:` row). In its place, the equivalence proof of the synthesized top against the RTL (`make equiv-top`, in CI) and sign-off's own comparison of the final netlist with the synthesized one both pass. Slack passes in both modes at every corner, and so do flat timing across both levels, DRC, LVS, IR drop and the gate-level runs. The top's runs, what they found and what was changed are in runs/21-top-routed.rst. `make signoff` has not yet been run end to end from a clean checkout; each of its steps was run on its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps after extraction | signoff-02 |
-| core clock, top | 943 ps | setup -0.1 ps after the clock tree, -57.6 ps at global route; not routed clean | flow-23, flow-25 |
-| register clock | 1,886 ps, divided from `clk` | timed in the top's early run (sdc, constrained, exceptions pass); not routed | ci-01 (ed091c4) |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-02 |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | same |
-| SLVT share | at most 32% of cells | 2.9% whole, 2.7% top, 3.0% slice (placed) | ci-01 (ed091c4) |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um | flow-21 |
-| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | flow-21 sizing, ci-01 |
-| channels between slices | at most 12 um | 5.36 to 5.51 um in a row, 10.8 um between rows | flow-25 |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 246; all 200 shift | ci-01 (ed091c4) |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps | signoff-02 |
+| core clock, top | 943 ps | setup +38.7 ps (func SS), hold +2.5 ps (FF); shift setup +3.8 ns | signoff-06 |
+| register clock | 1,886 ps, divided from `clk` | included in the slack above; latency 467 to 551 ps (SS) against 295 to 403 ps for `clk`, flat | signoff-06, flat timing |
+| flat timing across both levels | no miss | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps | flat timing on signoff-06 |
+| clock tree, top | balanced to the slices' latency | 342 ps mean arrival at SS, 54 ps of skew, 31 ps of port skew, 35 ps of clock slew | signoff-06 |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-06 |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles; every stage of the round trip to each slice meets its cycle flat, by at least 113.4 ps of setup and 21.3 ps of hold | signoff-06, flat timing |
+| SLVT share | at most 32% of cells | 3.0% whole, 4.2% top, 2.7% slice | check_floorplan on flow-32 |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um | flow-32 |
+| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | check_floorplan on flow-32 |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | check_floorplan on flow-32 |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | scan shift on flow-32 |
 | static IR drop, slice | 1.0% of the 3% | 0.43% | signoff-02 |
-| static IR drop, top | 2.0% of the 3% | not run | |
-| coverage and mutants, slice | 90% lines and branches; 85% and 70% of mutants | 100%, 100%, 100% | signoff-02 |
+| static IR drop, top | 2.0% of the 3% | 1.65%, with each slice at its logic power plus 3 mW an SRAM | signoff-06 |
+| slew and capacitance | the kit's limits | slice met; top one pin over, 0.40 ns at SS | signoff-02, signoff-06 |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (the two survivors change nothing at the ports, tb/README.rst) and 20 of 20 | signoff-02, signoff-06 |
+| room for the late drop | about 8% more logic in this outline | slice rows 63.1% used, top rows 65.7%, the strip 88.5% | check_floorplan on flow-32 |
 | cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | flow-21 |
-| cells, top | about 15,700 as placed (plan) | 27,014 synthesized, 54,931 at global route | flow-25 |
+| cells, top | about 15,700 as placed (plan) | 26,762 synthesized, 50,267 placed and routed | flow-32 |
+| cells, whole | about 208,000 (plan) | 224,971 | check_floorplan on flow-32 |
 
-The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst); the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst).
+The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst), and because 10,257 of its cells are hold buffers, most of them on scan inputs; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
+
+Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it.
 
 ## Layout of the repository
 
@@ -50,8 +61,10 @@ The top is larger than planned because its long trips are registered per column 
 The project needs `signoff` (the sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst.
 
     make ci              # what CI runs (.ci/run)
-    make final-slice     # the slice from RTL to GDS; views-slice writes its views
-    make signoff-slice   # the slice's whole sign-off run
+    make final-slice     # the slice from RTL to GDS (final-top for the top)
+    make views-top       # the hand-off views: GDS, abstract, netlist, SPEF, SDC, Liberty per corner
+    make signoff-slice   # the slice's whole sign-off run (signoff-top for the top)
+    make flat-timing     # flat timing of both levels from their sign-off runs
     make signoff         # every level to GDS, the whole sign-off of each, and the project's own checks
     make cases           # regenerate tests/cases from the reference model
     make model           # the Murphi models (installs rumur; outside CI)
