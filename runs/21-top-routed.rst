@@ -173,6 +173,43 @@ flat timing, func setup / hold (ps)     +15.1 / +2.3   +15.8 / +2.5
 mutants, all / control                  28/30, 20/20   28/30, 20/20
 ======================================  =============  =============
 
+The check list of signoff-06, as the run printed it::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 29 s
+  PASS  size         2 of 2 items passed, 36 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  grid         7 of 7 items passed, 49 s
+  PASS  design       14 of 14 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 78 s
+  PASS  macros       7 of 7 items passed, 86 s
+  PASS  crossings    3 of 3 items passed, 269 s
+  PASS  parasitics   3 of 3 items passed, 420 s
+  FAIL  electrical   7 of 13 items passed, 420 s
+  PASS  slack        36 of 36 items passed, 423 s
+  PASS  corners      11 of 11 items passed, 424 s
+  PASS  lvs          7 of 7 items passed, 454 s
+  PASS  coverage     3 of 3 items passed, 501 s
+  PASS  power        3 of 3 items passed, 610 s
+  PASS  routing      6 of 6 items passed, 659 s
+  PASS  bench        15 of 15 items passed, 938 s
+  PASS  exceptions   3 of 3 items passed, 995 s
+  PASS  clocks       13 of 13 items passed, 995 s
+  PASS  constrained  19 of 19 items passed, 995 s
+  PASS  sdc          20 of 20 items passed, 996 s
+  PASS  ir           2 of 2 items passed, 999 s
+  PASS  gatesim      24 of 24 items passed, 1442 s
+  OPEN  rtl          5 of 6 items passed, 2492 s
+  PASS  drc          3 of 3 items passed, 3312 s
+  PASS  mutants      2 of 2 items passed, 3396 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not co
+
 One pin stays over the slew limit::
 
   fail slew/func/SS: 1 pins over; worst rebuffer1196/A 0.4026 ns (at most 0.32)
@@ -184,3 +221,22 @@ as flow-33) picked nothing. The extraction in the flow and in sign-off
 disagree on this net by more than the 10% margin. The next step is to pick
 the nets from sign-off's own slew report, or to split such a net by its
 loads' spread, not by its driver alone.
+
+Own checks on flow-32 (checks-01)
+---------------------------------
+
+On the netlists and parasitics that signoff-06 exported, flat timing across
+both levels passed in both modes (make flat-timing-sessions)::
+
+  PASS func/slow setup: 15.75 ps, tns 0.00 ps, 0 violating endpoints, worst at u_r_buffer.out_data[131]$_DFF_P_/D
+  PASS func/fast hold: 2.53 ps, tns 0.00 ps, 0 violating endpoints, worst at u_w_buffer.out_data[66]$_DFF_P_/SI
+  PASS shift/fast hold: 2.53 ps, tns 0.00 ps, 0 violating endpoints, worst at u_w_buffer.out_data[66]$_DFF_P_/SI
+  FLAT TIMING PASS
+
+Every stage of the blend read round trip to each slice met its cycle, by at
+least 113.4 ps of setup and 21.3 ps of hold. All 200 scan chains shifted on
+the final databases (SCAN PASS: 200 chains), and the floorplan check passed
+with the top's rows 65.7% used and the strip 88.5%. The check of the room for
+the late drop failed as it should with its bar raised to 55%. The flat check
+had failed on flow-29 with the shift hold miss, on a missing slice SPEF and
+on swapped SPEF files.

@@ -42,3 +42,6 @@ flow-32,2026-12-24,07401a1,tlsu_top,GDS,26.8,0.0,2.9,16784,0,50267,67700.4,"flow
 signoff-05,2026-12-24,d1e7abd,tlsu_top,sign-off,37.0,0.0,2.2,,0,50262,7587.0,"whole sign-off of flow-31 with --record: SIGNOFF FAIL, 27 passed, failed electrical (17 pins over the slew limit at SS, up to 0.73 ns, on nets that the ECO's estimates had passed), open rtl (fault of the check, pending row); slack passed in both modes at every corner (setup +37.0 ps func SS, hold +2.2 ps func FF), IR drop 1.65%, DRC, LVS, gatesim 24 of 24, coverage, mutants (two survivors) and levels passed; power 149.0 mW; flat timing on its outputs passed (func setup +15.1 ps, hold +2.3 ps)"
 flow-33,2026-12-24,uncommitted,tlsu_top,detailed route,,,,16784,0,,,"flow-32's slew ECO repeated for up to three rounds: the second round found no net over 288 ps by the flow's extraction, while sign-off (signoff-06) reads rebuffer1196/A at 402 ps on flow-32, so the rounds changed nothing and were not kept"
 signoff-06,2026-12-24,07401a1,tlsu_top,sign-off,38.7,0.0,2.5,,0,50267,7587.6,"whole sign-off of flow-32 with --record: SIGNOFF FAIL, 27 passed, failed electrical (one pin, rebuffer1196/A 0.40 ns at SS against 0.32), open rtl (fault of the check, pending row); slack passed in both modes at every corner (setup +38.7 ps func SS, hold +2.5 ps func FF); IR drop 1.65%; DRC, LVS, gatesim 24 of 24, coverage 100%, mutants 28 of 30 and 20 of 20, levels passed; clock 342 ps mean at SS, 54 ps skew, 31 ps port skew; power 149.0 mW; flat timing on its outputs passed (func setup +15.8 ps, hold +2.5 ps)"
+ci-02,2026-12-24,ae29249,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 953 s; coverage joined the function runs; the room-for-the-drop item passed on the placed levels (top rows 51.9% used, strip 73.2%)"
+checks-01,2026-12-24,07401a1,both,own checks,15.8,0.0,2.5,,,224971,,"the project's own checks on flow-32 and signoff-06: flat timing PASS (func setup +15.8 ps, hold +2.5 ps, shift hold +2.5 ps; blend read stages at least +113.4 ps setup and +21.3 ps hold); scan shift of all 200 chains PASS on the final databases; floorplan check PASS (SLVT 3.0% whole, channels 5.36 to 10.8 um, top rows 65.7% used, strip 88.5%, chains of at most 248); views-top wrote the three timing views and the abstract"
+ci-03,2026-12-24,ac203a2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 689 s; equiv-top EQUIVALENT"

@@ -14,28 +14,29 @@ The slice `tlsu_slice` is **signed off**: its whole sign-off run in both modes e
 
 The top `tlsu_top`, and so the design, is **not signed off**. It is routed to GDS with no routing violation (flow-32), and its whole sign-off run in both modes (signoff-06) passes every check but two: one pin over the slew limit (0.40 ns against 0.32 at SS, on a net that the scripted ECO after routing buffered once), and the RTL comparison, which pairs the wrong bits of every bus declared with a nonzero low bit and stands in `signoff/pending` as a fault of the check (a `tool:` row). In its place, the equivalence proof of the synthesized top against the RTL (`make equiv-top`, in CI) and sign-off's own comparison of the final netlist with the synthesized one both pass. Slack passes in both modes at every corner, and so do flat timing across both levels, DRC, LVS, IR drop and the gate-level runs. The top's runs, what they found and what was changed are in runs/21-top-routed.rst. `make signoff` has not yet been run end to end from a clean checkout; each of its steps was run on its own.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps | signoff-02 |
-| core clock, top | 943 ps | setup +38.7 ps (func SS), hold +2.5 ps (FF); shift setup +3.8 ns | signoff-06 |
-| register clock | 1,886 ps, divided from `clk` | included in the slack above; latency 467 to 551 ps (SS) against 295 to 403 ps for `clk`, flat | signoff-06, flat timing |
-| flat timing across both levels | no miss | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps | flat timing on signoff-06 |
-| clock tree, top | balanced to the slices' latency | 342 ps mean arrival at SS, 54 ps of skew, 31 ps of port skew, 35 ps of clock slew | signoff-06 |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | bench `+test=workload` in signoff-06 |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles; every stage of the round trip to each slice meets its cycle flat, by at least 113.4 ps of setup and 21.3 ps of hold | signoff-06, flat timing |
-| SLVT share | at most 32% of cells | 3.0% whole, 4.2% top, 2.7% slice | check_floorplan on flow-32 |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um | flow-32 |
-| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | check_floorplan on flow-32 |
-| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | check_floorplan on flow-32 |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | scan shift on flow-32 |
-| static IR drop, slice | 1.0% of the 3% | 0.43% | signoff-02 |
-| static IR drop, top | 2.0% of the 3% | 1.65%, with each slice at its logic power plus 3 mW an SRAM | signoff-06 |
-| slew and capacitance | the kit's limits | slice met; top one pin over, 0.40 ns at SS | signoff-02, signoff-06 |
-| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (the two survivors change nothing at the ports, tb/README.rst) and 20 of 20 | signoff-02, signoff-06 |
-| room for the late drop | about 8% more logic in this outline | slice rows 63.1% used, top rows 65.7%, the strip 88.5% | check_floorplan on flow-32 |
-| cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | flow-21 |
-| cells, top | about 15,700 as placed (plan) | 26,762 synthesized, 50,267 placed and routed | flow-32 |
-| cells, whole | about 208,000 (plan) | 224,971 | check_floorplan on flow-32 |
+| target | specification | measured | status | run |
+|---|---|---|---|---|
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps | met | signoff-02 |
+| core clock, top | 943 ps | setup +38.7 ps (func SS), hold +2.5 ps (FF); shift setup +3.8 ns | met | signoff-06 |
+| register clock | 1,886 ps, divided from `clk` | included in the slack above; latency 467 to 551 ps (SS) against 295 to 403 ps for `clk`, flat | met | signoff-06, flat timing checks-01 |
+| flat timing across both levels | no miss | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps | met | flat timing checks-01 on signoff-06 |
+| clock tree, top | balanced to the slices' latency | 342 ps mean arrival at SS, 54 ps of skew, 31 ps of port skew, 35 ps of clock slew | met | signoff-06 |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-06 |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles; every stage of the round trip to each slice meets its cycle flat, by at least 113.4 ps of setup and 21.3 ps of hold | met | signoff-06, flat timing checks-01 |
+| SLVT share | at most 32% of cells | 3.0% whole, 4.2% top, 2.7% slice | met | floorplan check checks-01 on flow-32 |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um | met, frozen | flow-32 |
+| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | met | floorplan check checks-01 on flow-32 |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | floorplan check checks-01 on flow-32 |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | scan shift checks-01 on flow-32 |
+| static IR drop, slice | 1.0% of the 3% | 0.43% | met | signoff-02 |
+| static IR drop, top | 2.0% of the 3% | 1.65%, with each slice at its logic power plus 3 mW an SRAM | met (estimate) | signoff-06 |
+| slew and capacitance | the kit's limits | slice met; top one pin over, 0.40 ns at SS | open: one pin (signoff/pending) | signoff-02, signoff-06 |
+| equivalence of the final top with its RTL | proved | sign-off's rtl check fails on its own bit naming; make equiv-top (RTL against synthesis) and sign-off's equiv (final against synthesis) pass | open: tool row (signoff/pending) | signoff-06, ci-03 |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (the two survivors change nothing at the ports, tb/README.rst) and 20 of 20 | met | signoff-02, signoff-06 |
+| room for the late drop | about 8% more logic in this outline | slice rows 63.1% used, top rows 65.7%, the strip 88.5% | met | floorplan check checks-01 on flow-32 |
+| cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | estimate corrected | flow-21 |
+| cells, top | about 15,700 as placed (plan) | 26,762 synthesized, 50,267 placed and routed | estimate corrected | flow-32 |
+| cells, whole | about 208,000 (plan) | 224,971 | close to plan | floorplan check checks-01 on flow-32 |
 
 The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst), and because 10,257 of its cells are hold buffers, most of them on scan inputs; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
