@@ -90,3 +90,7 @@ max = 160
 [[goal]]
 figure = "bench_blend_read_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 73922
