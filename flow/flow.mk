@@ -54,9 +54,9 @@ STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorpl
   flow/LEVEL/macros.tcl:2_2_floorplan_macro flow/checks.tcl:2_4_floorplan_pdn \
   flow/check_floorplan.tcl:2_4_floorplan_pdn \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
-  flow/LEVEL/fastroute.tcl:3_3_place_gp \
-  flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts \
-  flow/report_global_route.tcl:5_1_grt flow/LEVEL/grt_timing.tcl:5_1_grt \
+  flow/LEVEL/fastroute.tcl:2_1_floorplan \
+  flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts flow/scan_restitch.tcl:4_1_cts flow/LEVEL/clock_taps.tcl:4_1_cts \
+  flow/report_global_route.tcl:5_1_grt flow/LEVEL/grt_timing.tcl:5_1_grt flow/LEVEL/split_spread_nets.tcl:5_1_grt \
   flow/LEVEL/route_again.tcl:5_2_route flow/report_final.tcl:6_1_fill
 
 # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
@@ -111,6 +111,7 @@ place-slice: floorplan-slice
 cts-slice: place-slice
 	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),4_cts.odb)
 	$(call save_stage,tlsu_slice,4_cts.odb,4_cts)
+	cp $(call layout_results,tlsu_slice)/scan_chains_cts.txt $(BUILD)/tlsu_slice/scan_chains_cts.txt
 
 grt-slice: cts-slice
 	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),5_1_grt.odb)
@@ -152,6 +153,7 @@ place-top: floorplan-top
 cts-top: place-top
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),4_cts.odb)
 	$(call save_stage,tlsu_top,4_cts.odb,4_cts)
+	cp $(call layout_results,tlsu_top)/scan_chains_cts.txt $(BUILD)/tlsu_top/scan_chains_cts.txt
 
 grt-top: cts-top
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_1_grt.odb)
@@ -161,7 +163,7 @@ route-top: grt-top
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_route.odb)
 	$(call save_stage,tlsu_top,5_route.odb,5_route)
 
-final-top: route-top
+final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds)
 	cp $(call layout_results,tlsu_top)/6_final.odb $(BUILD)/tlsu_top/final.odb
 	cp $(call layout_results,tlsu_top)/6_final.def $(BUILD)/tlsu_top/final.def

@@ -71,6 +71,7 @@ export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_
                                 -max_skew 40 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
+export CLOCK_TAPS_TCL         = $(FLOW_DIR)/tlsu_top/clock_taps.tcl
 
 # ROUTING
 # The stock repair after global routing buffered every long wire over the
