@@ -17,9 +17,16 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+
+# The timer reads the nets that case analysis holds constant with a quiet slew,
+# up to 250 ps under sign-off, which checks them (the test_mode tree held every
+# pin that signoff-06 found over the limit). The test port is set free while
+# nets are picked.
+unset_case_analysis [get_ports test_mode]
 set_max_transition 288 [current_design]
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 set_max_transition 320 [current_design]
+set_case_analysis 0 [get_ports test_mode]
 set repair_nets {}
 foreach line [split $violators "\n"] {
   if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name] } {
