@@ -1,27 +1,10 @@
 # ROUTING LAYERS
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Over the slices M6 and M7 carry only straight wires and the drops to the
+# slice pins, so they keep back 10% of their tracks instead of the stock 25%.
+# With 25% on every layer, global routing of flow-32 ended 14,264 tracks over,
+# most of them on M7 where the near row's north edge meets the middle channel.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# SLICE PIN EDGES
-# Every slice pin lies on the edge that faces the channel between the rows, and
-# the detailed router left its last shorts within about a um of those edges,
-# where the wires from M6 and M7 drop to the pins. Global routing keeps half of
-# the M6 and M7 tracks free in a band along each pin edge. The floorplan step
-# reads this file before the slices are placed, and skips the bands.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set band [expr { round(2.0 * $dbu) }]
-set die [$block getDieArea]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "tlsu_slice" || ![$inst isPlaced] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set edge [expr { [$inst getOrient] == "MX" ? [$box yMax] : [$box yMin] }]
-  set area [list [expr { [$box xMin] / double($dbu) }] [expr { ($edge - $band) / double($dbu) }] \
-    [expr { [$box xMax] / double($dbu) }] [expr { ($edge + $band) / double($dbu) }]]
-  foreach layer {M6 M7} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 0.5
-  }
-}
