@@ -268,78 +268,129 @@ foreach { check side } {setup max hold min} {
   close $file
 }
 
-# CLOCK LATENCY AND SKEW
-# Latency is taken at the rising edge of every register and SRAM clock pin,
-# early and late. Skew is the spread of the pins' mean of the two, as for the
-# port budgets. Clock gates are nodes of the tree and are left out, and so
-# are the core clock's registers on the register clock, which it reaches
-# only as its master.
-
-# The groups of a clock pin: all, its level and kind, and the kind over all slices.
-proc clock_groups { pin } {
-  set cell [get_cells -of_objects $pin]
-  set kind register
-  if { [get_property $cell ref_name] eq "fakeram7_128x64" } {
-    set kind sram
+# CLOCK INSERTION AND SKEW
+# Every sink of each clock is measured, the clock gates' clock pins included.
+# A sink's insertion is the mean of its early and late arrival from the clk
+# port, so the 5% derates cancel. That of clk_reg includes the divider.
+set sink_pins [all_registers -clock_pins]
+set endpoints [all_registers -data_pins]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -of_objects $gate] {
+    switch [get_name $pin] {
+      CLK { lappend sink_pins $pin }
+      ENA - SE { lappend endpoints $pin }
+    }
   }
-  if { [regexp {^(u_slice_[^/]+)/} [get_full_name $cell] -> slice] } {
-    return [list all slices/$kind $slice/$kind]
-  }
-  list all top/$kind
 }
 
-set report [open $report_dir/clocks.rpt w]
-puts $report "clock latency and skew, $mode mode, $corner corner (ps)\n"
-puts $report [format "%-8s %-20s %6s %8s %8s %8s %8s" clock group pins early late mean skew]
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  array unset early
-  array unset late
-  array unset middle
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if { $clock_name ni [lmap arriving [get_property $pin clocks] { get_name $arriving }] } {
-      continue
-    }
-    set gate 0
-    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-      if { [sta::is_clock $output] } {
-        set gate 1
-      }
-    }
-    if { $gate } {
-      continue
-    }
-    set minimum [get_property $pin arrival_min_rise]
-    set maximum [get_property $pin arrival_max_rise]
-    foreach group [clock_groups $pin] {
-      lappend early($group) $minimum
-      lappend late($group) $maximum
-      lappend middle($group) [expr { ($minimum + $maximum) / 2 }]
-    }
-  }
-  if { [array size early] == 0 } {
-    puts $summary "latency clock=$clock_name group=all pins=0"
+set clockless {}
+foreach pin $sink_pins {
+  set cell [get_cells -of_objects $pin]
+  set clock_names [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if { [llength $clock_names] != 1 } {
+    lappend clockless [get_full_name $pin]
     continue
   }
-  foreach group [lsort -dictionary [array names early]] {
-    set count [llength $early($group)]
-    set least [tcl::mathfunc::min {*}$early($group)]
-    set most [tcl::mathfunc::max {*}$late($group)]
-    set mean [expr { [tcl::mathop::+ {*}$middle($group)] / $count }]
-    set skew [expr { [tcl::mathfunc::max {*}$middle($group)] - [tcl::mathfunc::min {*}$middle($group)] }]
-    puts $report [format "%-8s %-20s %6d %8.2f %8.2f %8.2f %8.2f" $clock_name $group $count $least $most $mean $skew]
-    if { ![string match u_slice_* $group] } {
-      puts $summary [format "latency clock=%s group=%s pins=%d early=%.2f late=%.2f mean=%.2f skew=%.2f" \
-        $clock_name $group $count $least $most $mean $skew]
+  set clock [lindex $clock_names 0]
+  set ref [get_property $cell ref_name]
+  set slice ""
+  regexp {^(u_slice_[^/]+)/} [get_full_name $cell] -> slice
+  if { [string match ICG* $ref] } {
+    set group gates
+  } elseif { $ref eq "fakeram7_128x64" } {
+    set group srams
+  } elseif { $slice ne "" } {
+    set group slice_flops
+  } else {
+    set group top_flops
+  }
+  set insertion [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 }]
+  set sink($cell) [list $clock $group $slice $insertion $pin]
+
+  # groups, flops and SRAMs together as registers
+  set keys [list $clock/all $clock/$group]
+  if { $group ne "gates" } {
+    lappend keys $clock/registers
+  }
+  if { $slice ne "" } {
+    lappend keys $clock/$slice/$group
+  }
+  foreach key $keys {
+    lappend insertions($key) [list $insertion $pin]
+  }
+}
+puts $summary "sinks pins=[llength $sink_pins] clockless=[llength $clockless] first=[lindex $clockless 0]"
+
+set report [open $report_dir/clocks.rpt w]
+puts $report "clock insertion and skew, $mode mode, $corner corner (ps)\n"
+puts $report [format "%-8s %-26s %6s %8s %8s %8s %8s  %s" clock group sinks min mean max skew "earliest and latest sink"]
+foreach key [lsort -dictionary [array names insertions]] {
+  set sorted [lsort -real -index 0 $insertions($key)]
+  set count [llength $sorted]
+  lassign [lindex $sorted 0] least first
+  lassign [lindex $sorted end] most last
+  set mean [expr { [tcl::mathop::+ {*}[lmap item $sorted { lindex $item 0 }]] / $count }]
+  set skew [expr { $most - $least }]
+  lassign [split $key /] clock group
+  puts $report [format "%-8s %-26s %6d %8.2f %8.2f %8.2f %8.2f  %s %s" $clock [join [lrange [split $key /] 1 end] /] \
+    $count $least $mean $most $skew [get_full_name $first] [get_full_name $last]]
+  if { [llength [split $key /]] == 2 } {
+    puts $summary [format "insertion clock=%s group=%s sinks=%d min=%.2f mean=%.2f max=%.2f skew=%.2f earliest=%s latest=%s" \
+      $clock $group $count $least $mean $most $skew [get_full_name $first] [get_full_name $last]]
+  }
+}
+
+# Path skew is the capture sink's insertion less the launch sink's, for every
+# register and SRAM in the fan-in of each data pin that hold checks. Its
+# largest value costs hold, its smallest costs setup.
+set checked 0
+set pairs 0
+foreach pin $endpoints {
+  set slack [get_property $pin slack_min]
+  if { $slack eq "INF" || $slack > 1e20 } {
+    continue
+  }
+  set capture [get_cells -of_objects $pin]
+  if { ![info exists sink($capture)] } {
+    continue
+  }
+  incr checked
+  lassign $sink($capture) clock group slice capture_insertion
+  foreach launch [get_fanin -to $pin -startpoints_only -only_cells -trace_arcs enabled] {
+    if { ![info exists sink($launch)] } {
+      continue
+    }
+    incr pairs
+    set skew [expr { $capture_insertion - [lindex $sink($launch) 3] }]
+    foreach key [list $clock/all $clock/$group] {
+      if { ![info exists path_skew($key)] } {
+        set path_skew($key) [list 0 $skew $launch $pin $skew $launch $pin]
+      }
+      lassign $path_skew($key) count hold hold_launch hold_capture setup setup_launch setup_capture
+      if { $skew > $hold } {
+        lassign [list $skew $launch $pin] hold hold_launch hold_capture
+      }
+      if { $skew < $setup } {
+        lassign [list $skew $launch $pin] setup setup_launch setup_capture
+      }
+      set path_skew($key) [list [incr count] $hold $hold_launch $hold_capture $setup $setup_launch $setup_capture]
     }
   }
 }
-with_output_to_variable text {
-  report_clock_latency -digits 2
-  report_clock_skew -setup -digits 2
-  report_clock_skew -hold -digits 2
+puts $summary "checked endpoints=$checked paths=$pairs"
+
+puts $report "\nlaunch and capture skew of checked paths, by capture clock and sink (ps)\n"
+puts $report [format "%-8s %-12s %8s %8s  %-60s %8s  %s" clock group paths hold "hold launch -> capture" setup "setup launch -> capture"]
+foreach key [lsort -dictionary [array names path_skew]] {
+  lassign $path_skew($key) count hold hold_launch hold_capture setup setup_launch setup_capture
+  lassign [split $key /] clock group
+  set hold_launch [get_full_name [lindex $sink($hold_launch) 4]]
+  set setup_launch [get_full_name [lindex $sink($setup_launch) 4]]
+  puts $report [format "%-8s %-12s %8d %8.2f  %-60s %8.2f  %s" $clock $group $count \
+    $hold "$hold_launch -> [get_full_name $hold_capture]" $setup "$setup_launch -> [get_full_name $setup_capture]"]
+  puts $summary [format "path_skew clock=%s group=%s paths=%d hold=%.2f hold_launch=%s hold_capture=%s setup=%.2f setup_launch=%s setup_capture=%s" \
+    $clock $group $count $hold $hold_launch [get_full_name $hold_capture] $setup $setup_launch [get_full_name $setup_capture]]
 }
-puts $report "\n$text"
 close $report
 
 # BLEND READ ROUND TRIP

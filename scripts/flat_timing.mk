@@ -2,10 +2,12 @@
 # Sign-off times each level alone, the top through the slice's timing views.
 # Here both levels' netlists and parasitics, as sign-off exported and extracted
 # them, are timed together, with each slice instance annotated from the slice's
-# own parasitics, once for each mode and corner.
+# own parasitics, once for each mode and corner. Each session also measures
+# the clock insertion at every sink and the skew of every checked path, and
+# the check holds them to the clock plan's limits.
 # Every session runs again on each call (under a minute each). A session that
 # fails leaves its summary without its last line, which the check then fails.
-FLAT_DIR           := $(BUILD)/flat_timing
+FLAT_DIR           ?= $(BUILD)/flat_timing
 FLAT_SIGNOFF       ?= $(BUILD)/signoff
 FLAT_TOP_NETLIST   ?= $(FLAT_SIGNOFF)/tlsu_top/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/tlsu_slice/layout/final.v

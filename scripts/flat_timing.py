@@ -12,6 +12,17 @@ CLOCKS = {"func": ("clk", "clk_reg"), "shift": ("clk",)}
 TRIP_STAGES = 7           # pins, top input, slice input, SRAM, slice output, gather, top output, pins
 NO_PATH_SLACK = 1e20      # the timer's slack where nothing is constrained
 
+# CLOCK PLAN LIMITS
+# Every register and SRAM clock pin of both clocks lies within the
+# port-register window of the core clock's mean arrival at the top's flops,
+# which the port budgets follow. Shift keeps the functional limits: the tree is
+# the same, and hold does not follow the period.
+PORT_WINDOW = 47.0                             # ps, 5% of 943 ps
+GLOBAL_SKEW = 2 * PORT_WINDOW                  # registers and SRAMs of one clock
+PATH_SKEW = PORT_WINDOW                        # capture later than launch, any checked path
+SINK_GROUPS = {"clk": ("top_flops", "slice_flops", "srams", "gates"), "clk_reg": ("top_flops",)}
+WINDOW_GROUPS = ("top_flops", "slice_flops", "srams")
+
 
 def package_value(name):
     text = (ROOT / "rtl" / "tlsu_pkg.sv").read_text()
@@ -61,7 +72,76 @@ class Check:
             self.item(value >= 0, name, f"{value:.2f} ps{text}")
 
 
-def check_session(check, folder, mode, corner, slices):
+def check_clocks(check, records, session, mode, corner):
+    """Judges insertion and skew of every clock, and returns the rows of the table."""
+    rows = []
+    sinks = [fields for kind, fields in records if kind == "sinks"]
+    if len(sinks) != 1:
+        check.item(False, f"{session} clock sinks", f"{len(sinks)} 'sinks' lines in the summary")
+    else:
+        clockless = number(sinks[0], "clockless")
+        check.item(clockless == 0, f"{session} clock sinks",
+                   f"{sinks[0].get('pins')} sinks, {sinks[0].get('clockless')} without exactly one clock"
+                   + (f", first {sinks[0].get('first')}" if clockless else ""))
+
+    insertion = {(fields.get("clock"), fields.get("group")): fields for kind, fields in records if kind == "insertion"}
+    path_skew = {(fields.get("clock"), fields.get("group")): fields for kind, fields in records if kind == "path_skew"}
+    reference = number(insertion[("clk", "top_flops")], "mean") if ("clk", "top_flops") in insertion else None
+    if reference is None:
+        check.item(False, f"{session} clk top_flops mean", "missing from the summary")
+        return rows
+    low = reference - PORT_WINDOW
+    high = reference + PORT_WINDOW
+    for clock in CLOCKS[mode]:
+        for group in ("all", "registers") + SINK_GROUPS[clock]:
+            name = f"{session} {clock} {group}"
+            fields = insertion.get((clock, group))
+            values = [number(fields, key) for key in ("sinks", "min", "mean", "max", "skew")] if fields else [None]
+            if None in values or values[0] == 0:
+                check.item(False, f"{name} insertion", "missing from the summary or no sinks")
+                continue
+            count, least, mean, most, skew = values
+            text = f"{count:.0f} sinks, {least:.2f} to {most:.2f} ps, mean {mean:.2f}, skew {skew:.2f}"
+            limits = []
+            if group in WINDOW_GROUPS:
+                limits.append(f"{low:.0f}..{high:.0f}")
+                check.item(least >= low and most <= high, f"{name} insertion", f"{text}; limit {low:.0f} to {high:.0f} ps")
+            elif group == "registers":
+                limits.append(f"skew {GLOBAL_SKEW:.0f}")
+                check.item(skew <= GLOBAL_SKEW, f"{name} skew", f"{text}; limit {GLOBAL_SKEW:.0f} ps")
+            else:
+                check.item(True, f"{name} insertion", f"{text}; not limited")
+
+            paths = path_skew.get((clock, group))
+            hold = number(paths, "hold") if paths else None
+            if group == "all":
+                limits.append(f"path {PATH_SKEW:.0f}")
+                if hold is None or not number(paths, "paths"):
+                    check.item(False, f"{name} path skew", "no checked path in the summary")
+                else:
+                    check.item(hold <= PATH_SKEW, f"{name} path skew",
+                               f"{hold:.2f} ps over {paths.get('paths')} paths, {paths.get('hold_launch')} to "
+                               f"{paths.get('hold_capture')}; limit {PATH_SKEW:.0f} ps")
+            rows.append((clock, mode, corner, group, count, least, mean, most, skew, hold, ", ".join(limits)))
+    return rows
+
+
+def write_table(path, rows):
+    header = ("clock", "mode", "corner", "group", "sinks", "min", "mean", "max", "skew", "path skew", "limits")
+    lines = ["clock insertion and skew (ps): insertion from the clk port at every sink, skew max less min,",
+             "path skew the capture sink less the launch sink on the worst checked path",
+             f"limits: registers and SRAMs within {PORT_WINDOW:.0f} ps of the mean arrival of clk at the top's flops "
+             f"in the same session, global skew {GLOBAL_SKEW:.0f}, path skew {PATH_SKEW:.0f}", ""]
+    lines.append("%-8s %-6s %-6s %-12s %6s %8s %8s %8s %8s %10s  %s" % header)
+    for clock, mode, corner, group, count, least, mean, most, skew, hold, limits in rows:
+        hold_text = "" if hold is None else f"{hold:.2f}"
+        lines.append(f"{clock:<8} {mode:<6} {corner:<6} {group:<12} {count:6.0f} {least:8.2f} {mean:8.2f} "
+                     f"{most:8.2f} {skew:8.2f} {hold_text:>10}  {limits}")
+    path.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+def check_session(check, folder, mode, corner, slices, clock_rows):
     session = f"{mode}/{corner}"
     summary = folder / f"{mode}_{corner}" / "summary.txt"
     if not summary.is_file():
@@ -114,18 +194,7 @@ def check_session(check, folder, mode, corner, slices):
                         f", tns {fields.get('tns')} ps, {fields.get('violators')} violating endpoints,"
                         f" worst at {fields.get('endpoint')}")
 
-    latency = {(fields.get("clock"), fields.get("group")): fields for kind, fields in records if kind == "latency"}
-    for clock in CLOCKS[mode]:
-        groups = ["all", "top/register"] + (["slices/register", "slices/sram"] if clock == "clk" else [])
-        for group in groups:
-            fields = latency.get((clock, group))
-            name = f"{session} latency {clock} {group}"
-            values = [number(fields, key) for key in ("pins", "early", "late", "mean", "skew")] if fields else [None]
-            if None in values or values[0] == 0:
-                check.item(False, name, "missing from the summary or no clock pins")
-                continue
-            pins, early, late, mean, skew = values
-            check.item(True, name, f"{pins:.0f} pins, {early:.1f} to {late:.1f} ps, mean {mean:.1f}, skew {skew:.1f}")
+    clock_rows.extend(check_clocks(check, records, session, mode, corner))
 
     trips = {(fields.get("slice"), fields.get("stage")): fields for kind, fields in records if kind == "trip"}
     if mode != "func":
@@ -154,9 +223,11 @@ def main():
 
     check = Check()
     slices = package_value("SLICES")
+    clock_rows = []
     for mode in MODES:
         for corner in CORNERS:
-            check_session(check, arguments.folder, mode, corner, slices)
+            check_session(check, arguments.folder, mode, corner, slices, clock_rows)
+    write_table(arguments.folder / "clock_skew.rpt", clock_rows)
 
     print(f"FLAT TIMING {'FAIL' if check.failed else 'PASS'}" + (f" ({check.failed} items)" if check.failed else ""))
     return 1 if check.failed else 0
