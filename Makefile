@@ -7,9 +7,10 @@ PYTHON  ?= python3
 include flow/flow.mk
 include scripts/sim.mk
 include scripts/flat_timing.mk
+include tools/mutant_proofs.mk
 
 .PHONY: help cases check-model pins check-pins model function-slice function-top signoff-top \
-        early-slice early-top check-floorplan ci signoff
+        early-slice early-top check-floorplan ci signoff final-tree
 
 help:
 	@echo "make ci               what CI runs: function, slice flow to global placement, equivalence, early checks"
@@ -69,10 +70,29 @@ signoff-top: final-top
 	$(SIGNOFF) run signoff/tlsu_top.toml -j 4 --out $(BUILD)/signoff/tlsu_top
 
 signoff: signoff-slice signoff-top views-top xprop
-	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
-	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb
+	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
+	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb \
+	  SCAN_TOP_CHAINS=$(BUILD)/tlsu_top/scan_chains_cts.txt SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def
 	$(MAKE) flat-timing-sessions
+
+# FINAL DROP
+# The late drop's RTL, model and bench changes are patches in eco/, applied in
+# name order to a copy of this tree, so that the base builds from its own files.
+# The copy keeps its build folder between runs.
+FINAL_TREE ?= $(BUILD)/final/src
+final-tree:
+	mkdir -p $(FINAL_TREE)/build
+	find $(FINAL_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(FINAL_TREE)
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(FINAL_TREE) < $$patch || exit 1; done
+
+# CONGESTION PICTURE
+# M6 and M7 use of the top's global routes, with overflow in red.
+runs/img/tlsu_top_congestion.png: $(BUILD)/tlsu_top/5_grt.odb flow/congestion_grid.tcl scripts/congestion_image.py
+	GRID_DB=$(abspath $<) GRID_OUT=$(abspath $(BUILD))/tlsu_top/congestion_grid.txt \
+	  $(PNR_EXE) -exit flow/congestion_grid.tcl > $(BUILD)/tlsu_top/congestion_grid.log 2>&1 || { tail -5 $(BUILD)/tlsu_top/congestion_grid.log; exit 1; }
+	$(PYTHON) scripts/congestion_image.py $(BUILD)/tlsu_top/congestion_grid.txt $@
 
 # ROUTED PICTURES
 .SECONDARY: $(BUILD)/tlsu_slice/final.def $(BUILD)/tlsu_top/final.def

@@ -177,8 +177,10 @@ drop: tile signature skip), to be built with it.
        before the first had written its own, compared against a stale
        signature and skipped wrongly.
      - Late drop, not built yet. Rule a: a store reads its signature only
-       after every earlier store to the same memory tile or signature entry
-       has its data and signature write responses.
+       after every earlier store with the same signature entry has its last
+       write response, has matched or has completed. The memory-tile clause
+       was dropped later (review of the signature skip specification,
+       finding 2).
      - none until the drop is built
    * - 3
      - A store cut by a core reset or a write error left a signature that
@@ -213,6 +215,173 @@ drop: tile signature skip), to be built with it.
      - Late drop, not built yet. Rule c: the tile's signature is then
        saved as invalid.
      - none until the drop is built
+
+Review of the signature skip specification
+------------------------------------------
+
+The late drop's section of the specification and the interface document's
+section Signature skip were reviewed independently, from the requirements
+and the specification alone. The Murphi model of the
+drop (Murphi models of ordering and the bank pipeline, section Signature
+skip model) added its own items, which the specification carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bank budget had no spare grant (80 + 32 + 16 + 32 = 160). In
+       the CRC window blend took half the grants and tile n's store and
+       the concurrent load the rest, so under plain turns the CRC got
+       about 10 of 30, ``crc_done`` came near d + 98, and 160 held only
+       for a write response delay of 12 or less.
+     - high
+     - The store pass reads whole words (16 grants a bank per plane) and
+       the CRC read goes first among copies, 144 of 160 grants
+       (specification, section Throughput with skip). If the drop's RTL
+       keeps half-word store reads, this stays open at the cost stated
+       there.
+     - ``tile_cycles`` of ``+test=workload +skip``
+   * - 2
+     - Rule a compared memory ranges. At a pitch of 4096 the tiles at A
+       and A + 128 overlap, so each store of a tile row held the next
+       one's signature read until its final B, about 241 + 3D cycles a
+       tile.
+     - high
+     - Rule a compares the entry address alone. The interface document
+       requires a memory tile to be written under one tile ID.
+     - ``+test=signature`` (rule a cases) and the Murphi variant Rule a
+       off. A workload stream over a real row-linear surface: not yet
+       covered
+   * - 3
+     - In-order dispatch: in a stream S0, L1, S2, L3 through both slots,
+       L1 waits for S0's write pass, which now follows the CRC, the
+       signature read and the invalid value's response, and S2 waits
+       behind L1. About 220 + D cycles a store against about 140 in the
+       base.
+     - high
+     - Open. In-order dispatch stays in this drop, and the specification
+       states the cost (section Throughput with skip).
+     - the alternating stream of ``+test=workload +skip``, not yet
+       covered
+   * - 4
+     - Two store-engine tiles cover three serial write round trips only
+       for a write response delay D of 24 or less. At D = 40 tile n+1's
+       first data beat comes at 208.
+     - high
+     - Kept. The slice setup stays after the invalid value's OKAY
+       response, and D of 24 or less is stated as a requirement on the L2
+       for the 160-cycle target (interface document, section Requirements
+       on the L2 and its relay).
+     - ``+test=workload +skip`` at D = 24, not yet covered
+   * - 5
+     - The budget relied on an unstated AW rule. With data AWs issued as
+       early as allowed, at D = 1 the next tile's 32 AWs went out ahead
+       of tile n's final entry, whose beat then waited behind 128 data
+       beats, about 235 + 2D cycles a tile.
+     - medium
+     - In the final drop a data AW is presented at the pull of its
+       burst's first beat, and a signature write takes a pull slot at the
+       next burst boundary (the base presents AWs early). At the ports at
+       most seven earlier W beats are owed when an AW is first presented.
+     - ``tile_cycles`` of ``+test=workload +skip``. A bench check of the
+       seven-beat bound: not yet covered
+   * - 6
+     - The rule c window opened at an internal cycle with no margin.
+       Opened at d + 2, a blend write at the pins in d + 1 reached bank
+       0's queue after the first CRC grant in d + 3 read the word, the
+       entry took the signature without it, and the next frame skipped
+       wrongly.
+     - medium
+     - The window opens at dispatch d, two cycles before the earliest CRC
+       grant (d + 3 gives one cycle of margin), and closes at the
+       compare, an error on the invalid value or the last pull. The
+       router records a hit within two cycles. Two RTL assertions hold
+       the first grant.
+     - the directed case of the Murphi variant
+       ``CRC_AFTER_EARLIER_BLEND`` in ``+test=signature``, and the drop's
+       RTL assertions
+   * - 7
+     - The interface said that a skipped store leaves memory equal to the
+       buffer before a rule c write. A store held 300 cycles by rule 2
+       with a blend write in the wait covers that write, so memory equals
+       the buffer after it.
+     - medium
+     - Restated: memory equals the buffer of some cycle between the
+       command transfer and the signature AR. The invariant that a valid
+       entry holds the signature of its memory tile is stated.
+     - random blend writes beside stores in ``+test=signature``, with the
+       entry checked after every completion and reset. The Murphi
+       signature model's Signature check
+   * - 8
+     - Rules 1 and 3 released a load only when the store had matched,
+       read its last word or had its data B. A store whose invalid value
+       got SLVERR did neither, so the load waited forever.
+     - medium
+     - Rules 1, 3 and a also release at the store's completion. Rule 1
+       counts the write pass's last read, not the CRC pass's.
+     - the directed case of the Murphi variant
+       ``LAST_READ_AFTER_WRITE_PASS`` with SLVERR on the invalid value,
+       in ``+test=signature``
+   * - 9
+     - The combine's width and register points were not given. Eight
+       cycles from the last ``crc_done`` to the compare did not fit a
+       4-byte combine, and the top's drop would pass its 1,300-cell
+       estimate.
+     - low
+     - Captures one cycle from the slice pins, five registered 8-byte
+       steps, a held entry and a registered compare. The top's share is
+       recounted at about 2,300 cells.
+     - the two worked examples in the model's tests, and the final drop's
+       synthesis and timing of the top, not yet run
+   * - 10
+     - About 140 flops and 300 gates of the drop are tied to the pins and
+       cannot go into the channel, which takes the strip from 88.5% to
+       about 90.2%.
+     - low
+     - The strip-bound part is listed in the specification, section Size
+       and floorplan, with the room to be made for it.
+     - scripts/check_floorplan.py on the final drop's placement, not yet
+       run
+   * - 11
+     - The CRC allowance of 60 cycles was called twice the 32-cycle
+       minimum. The size sums kept the uncorrected slice. The worked
+       example's descriptor bytes read the same in either byte order.
+     - low
+     - The allowance is 64 cycles. The sums are restated in the drop's
+       text. A second example (RGB10A2, 0x1234567880, pitch 0x1000) gives
+       0x5350BDED, checked with zlib.
+     - the second worked example in the model's tests
+   * - 12
+     - An abandoned store's data write that the L2 applied after the
+       reissued store's data and final entry left a valid entry over
+       mixed memory.
+     - low
+     - Stated as a requirement on the L2 and its relay, in the form that
+       the Murphi model needs.
+     - the Murphi variant ``STALE_WRITES_KEEP_ORDER`` and its directed
+       case in ``+test=signature_resets``, with the testbench's L2 model
+       flagging a breach
+   * - 13
+     - Software could not tell which stores ran with skip enabled,
+       because the enable is sampled at dispatch.
+     - low
+     - Software rules stated: clear the table before the first enable,
+       and invalidate the entries of stores not completed before an
+       enable, base change or register-domain reset.
+     - the Murphi variants ``ONE_ENTRY_PER_TILE`` and
+       ``SKIP_STAYS_ENABLED``, and the misuse runs of ``+test=signature``
+
+The review found the worked example, the budget's arithmetic, rules 1 to 4,
+the edges of the rule c window, the error outcomes and the three reset
+states sound. Each bank's one-cycle grant and address mux, which gains a
+third copy requester and a fifth address input, could not be checked from
+the documents.
 
 Review of the mirrored near row
 -------------------------------

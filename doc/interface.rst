@@ -127,7 +127,7 @@ vector with bit 0 the least significant.
      - out
      - 4
      - ``clk``
-     - always 0
+     - 0 for data, 1 for a signature entry (final drop only)
    * - ``m_axi_awaddr``
      - out
      - 40
@@ -238,7 +238,8 @@ vector with bit 0 the least significant.
      - out
      - 4
      - ``clk``
-     - 0 for data, 1 for a compressed tile's header
+     - 0 for data, 1 for a compressed tile's header, 2 for a signature
+       entry (final drop only)
    * - ``m_axi_araddr``
      - out
      - 40
@@ -497,7 +498,7 @@ vector with bit 0 the least significant.
      - 2
      - ``clk``
      - 0 okay, 1 illegal command or reserved block mode, 2 bus error,
-       3 skipped (reserved, never returned by the base)
+       3 skipped (final drop only, never returned by the base)
 
 .. list-table:: AXI4-Lite (114 pins)
    :header-rows: 1
@@ -672,6 +673,8 @@ Every command gets exactly one completion, which carries its
 * A tile that saw SLVERR or DECERR on any of its beats or responses runs
   to its end and completes with status 2. A load that did so leaves its slot
   planes undefined, and a store that did so leaves its memory tile undefined.
+* In the final drop a store with skip enabled whose signature matches
+  writes nothing and completes with status 3 (section Signature skip).
 * A completion queue holds completions while ``cpl_ready`` is low. When it
   is full, the engines stop.
 
@@ -680,7 +683,7 @@ L2 master
 
 Every burst has size 5 (32 bytes), INCR type, lock 0 and no more than 8
 beats, and none crosses a 4 KB boundary. Cache, protection and QoS come from
-CONFIG. Writes use ID 0 and all strobes. Reads use ID 0 for tile data and
+CONFIG. Data writes use ID 0 and all strobes. Reads use ID 0 for tile data and
 ID 1 for the header of a compressed tile. The unit issues the bursts of one
 tile in the order that the specification gives (section Memory layouts),
 and the next tile's bursts right after. The header of a compressed load is
@@ -691,12 +694,15 @@ is dispatched. The load's data reads follow once the header is back. R
 beats of IDs 0 and 1 may arrive interleaved in any way that AXI4 allows, and
 the unit routes them by ``m_axi_rid``. W beats follow the order of their
 AW requests. Bursts of up to two tiles per direction can be outstanding.
+The signature accesses of the final drop are in section Signature skip.
 
 Registers
 ---------
 
 The registers sit in the ``clk_reg`` domain. They are 32 bits wide at byte
-addresses, and every address from 0x020 up is unmapped.
+addresses. The rows marked final drop exist only in the final drop. In the
+base every address from 0x020 up is unmapped, and in the final drop every
+address from 0x030 up.
 
 .. list-table::
    :header-rows: 1
@@ -749,11 +755,33 @@ addresses, and every address from 0x020 up is unmapped.
      - CLEAR
      - WO
      - 
-     - writing 1 to bit 0 clears the three counters and LAST_ERROR
+     - writing 1 to bit 0 clears the counters (SKIP_COUNT included in the
+       final drop) and LAST_ERROR
+   * - 0x020
+     - SIG_BASE_LO
+     - RW
+     - 0
+     - final drop: [31:5] SIG_BASE[31:5], [4:0] read 0
+   * - 0x024
+     - SIG_BASE_HI
+     - RW
+     - 0
+     - final drop: [7:0] SIG_BASE[39:32], other bits read 0
+   * - 0x028
+     - SIG_CONTROL
+     - RW
+     - 0
+     - final drop: [0] skip enable, other bits read 0
+   * - 0x02C
+     - SKIP_COUNT
+     - RO
+     - 0
+     - final drop: stores completed with status 3
 
-* CONFIG is the only register-domain state, and only ``s_axil_aresetn``
-  resets it. STATUS, the counters and LAST_ERROR are core-domain state that
-  ``rst_n`` clears.
+* CONFIG is register-domain state, and so are SIG_BASE_LO, SIG_BASE_HI and
+  SIG_CONTROL in the final drop. Only ``s_axil_aresetn`` resets them.
+  STATUS, the counters and LAST_ERROR are core-domain state that ``rst_n``
+  clears.
 * A completion counts in the cycle in which it is handed over
   (``cpl_valid`` and ``cpl_ready`` high). The counters are 32 bits and wrap.
 * A write to a read-only register, and a read of CLEAR, answers OKAY and
@@ -773,6 +801,179 @@ addresses, and every address from 0x020 up is unmapped.
 * Reads are answered in order, one R per AR. ``s_axil_rvalid`` rises with
   the read data at the second ``clk_reg`` edge after the AR transfer, or
   after the previous R transfer if that comes later.
+
+Signature skip
+--------------
+
+This section belongs to the final drop. A store that is dispatched with
+SIG_CONTROL bit 0 set compares the signature of its buffer content with an
+entry in memory. On a match it writes nothing and completes with status 3.
+The signature and the CRCs behind it are defined in the specification,
+section Late drop: tile signature skip. A store dispatched with skip
+disabled, a load and an illegal command look at the ports as in the base.
+
+Signature entry
+~~~~~~~~~~~~~~~
+
+The table layout is a proposal that awaits the driver team's approval. The
+entry of a store is the 32-byte beat at ``SIG_BASE + 32 * cmd_tile_id``,
+where SIG_BASE is ``{SIG_BASE_HI[7:0], SIG_BASE_LO[31:5], 5'b00000}``. It
+is read with ID 2 and written with ID 1, each time as one burst of one beat
+(length 0, size 5, INCR, all strobes), with cache, protection and QoS from
+CONFIG like the data.
+
+==========  ==========================================================
+Entry bits  Content
+==========  ==========================================================
+31:0        signature
+32          valid
+255:33      written as 0 and ignored when read
+==========  ==========================================================
+
+The all-zero entry is the invalid value. An entry matches only when bit 32
+is 1 and bits 31:0 equal the store's signature. The table must not overlap
+a memory tile that a command reads or writes. An entry is only trusted
+while its memory tile is written by stores with skip enabled under one
+``cmd_tile_id``. Software that writes a tile by other means, or gives its
+tile ID to another tile, must first write the invalid value into the entry
+or clear SIG_CONTROL bit 0. Software must also keep these rules, because
+the enable and base are sampled at dispatch and no port shows which stores
+ran with skip enabled:
+
+* Before skip is first enabled, the table, or every entry whose tile ID
+  will be used, must hold the invalid value.
+* After a write of SIG_CONTROL, SIG_BASE_LO or SIG_BASE_HI, or a
+  register-domain reset, the entries of every store that had not completed
+  before it must be written with the invalid value.
+* A store with skip disabled leaves its entry untouched, so before skip is
+  enabled again the entries of the tiles stored in the meantime must be
+  written with the invalid value.
+
+With these rules kept, and the L2 keeping the requirements below, a valid
+entry always holds the signature of the data in its memory tile (for RGB565,
+of the buffer data that was packed into it). The testbench checks this after
+every completion and every reset.
+
+Bus order of a store
+~~~~~~~~~~~~~~~~~~~~
+
+A store with skip enabled shows the following order on the bus:
+
+1. The signature read (``m_axi_arid`` 2) appears after the store's command
+   transfer. It also follows the last B, or the signature R beat of a
+   skipped store, or the completion, of every earlier store with skip
+   enabled and the same entry address (rule a). Stores with different
+   entries are not ordered by rule a, even where their memory tiles
+   overlap.
+2. A skipped store presents nothing more, and its completion follows its
+   signature R beat.
+3. Otherwise the invalid value is written (``m_axi_awid`` 1) after the
+   signature R beat. The store's first data address and first data beat
+   appear only after the B of the invalid value (rule b).
+4. The data bursts (ID 0) follow in the base order.
+5. After the B of all data bursts, each OKAY, the new entry is written with
+   valid set (ID 1), unless rule c dropped it. The completion follows the
+   last B, with status 0 in both cases.
+
+Each signature write has one W beat, and W beats follow the order of their
+AW requests. The unit places a signature write between two data bursts, so
+its beat can sit between the data bursts of another store. A changed tile
+therefore costs one extra R beat and two extra W beats. In the final drop
+every store, with skip enabled or not, presents an AW only when the beats
+before it are near the W channel: when a data or signature AW is first
+presented, at most seven W beats of earlier AWs are still to be transferred.
+
+The order is free in these cases:
+
+* The signature read against the data and header reads of loads on AR.
+  R beats of IDs 0, 1 and 2 may interleave in any way that AXI4 allows, and
+  the unit routes them by ``m_axi_rid``.
+* Signature writes against the data bursts of other stores, within the
+  order above.
+* B responses of IDs 0 and 1 between each other. Within one ID they follow
+  AW order as AXI4 requires, and the unit routes them by ``m_axi_bid``.
+* Completions of loads against stores, as in the base. Stores complete in
+  command order, skipped ones included.
+
+Rules and outcomes
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Signature matches and no blend write hit the store (rule c)
+     - No data or signature write. Memory and entry keep their content,
+       and the status is 3. SKIP_COUNT counts it.
+   * - Signature differs, or the entry is invalid
+     - Invalid value, data, then the new valid entry. The status is 0, and
+       STORE_COUNT counts it. Between the B of the invalid value and the B
+       of the new entry, the entry holds the invalid value.
+   * - Two stores with skip enabled and the same entry (rule a)
+     - The later store reads the entry after the earlier one is finished,
+       so it compares against the earlier store's final entry (new, invalid
+       or, for a skipped store, unchanged).
+   * - Blend write to the store's slot and one of its planes, transferred
+       after the command transfer and before the completion transfer
+       (rule c)
+     - Memory gets old or new data per half word, as in the base. A store
+       that would have been skipped may be written instead, with status 0,
+       and the entry of a written store may be left invalid. A skipped
+       store leaves memory unchanged, and memory then equals the buffer
+       content of some cycle x between the command transfer and the first
+       presentation of the signature read on AR, with every blend write to
+       the store's slot planes transferred before x and none after it.
+   * - Blend write transferred before the store's command transfer or after
+       its completion transfer
+     - Covered by the signature, or no effect on the store.
+   * - Load sharing a memory tile with an earlier store
+     - The load reads the stored data. For a skipped store that is the
+       memory content, which the signature matched.
+   * - Load sharing a slot plane with an earlier store
+     - The store's signature and data are taken from the buffer before the
+       load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Error response (SLVERR or DECERR) on
+     - Outcome
+   * - the signature read
+     - Treated as a mismatch. The invalid value and the data are written,
+       no new entry is written, and the status is 2.
+   * - the invalid value's write
+     - No data write and no new entry. The memory tile is unchanged, the
+       entry holds the old entry or the invalid value, and the status is 2.
+   * - a data write
+     - The tile runs to its end as in the base, no new entry is written,
+       and the status is 2. The entry holds the invalid value.
+   * - the new entry's write
+     - The data is written, the entry holds the invalid value or the new
+       entry, and the status is 2.
+
+A status 2 counts in ERROR_COUNT and LAST_ERROR as in the base.
+
+Requirements on the L2 and its relay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes of this section hold only if the L2 and the relay keep these
+rules:
+
+* A write answered with SLVERR or DECERR has taken effect in full or not at
+  all, so an entry write leaves the old or the new entry.
+* Every write that they accepted before ``rst_n`` fell takes effect or is
+  dropped before ``rst_n`` rises. The outcomes need only that such a write
+  takes effect in ID order with the writes issued after the reset, or is
+  dropped, and the testbench's L2 model checks that form.
+
+The throughput target with skip enabled (160 cycles a tile) also needs a
+write response delay of at most 24 cycles, from the last W transfer of a
+burst to its ``m_axi_bvalid``. A longer delay is allowed, and a stream of
+changed tiles then takes about 88 + 3 x delay cycles a tile (specification,
+section Late drop: tile signature skip).
 
 Concurrent requests
 -------------------
@@ -907,6 +1108,13 @@ cycle v the first core cycle in which the read's ``s_axil_rvalid`` is high.
        earlier and none handed over later.
    * - STATUS read while tiles run
      - The state of core cycle v-2.
+   * - SIG_CONTROL, SIG_BASE_LO or SIG_BASE_HI write while stores wait or
+       run (final drop)
+     - A store samples the three at its dispatch. It uses the old values
+       when it presented an address on the bus before cycle b, and the new
+       values when its command was transferred in cycle b or later. Any
+       other store may use either. A base written as two registers is
+       whole only for stores whose commands follow both writes.
    * - Read and write of CONFIG
      - The read returns the new value when its ``s_axil_rvalid`` rises at a
        later ``clk_reg`` edge than the write's ``s_axil_bvalid``, and the old
@@ -977,11 +1185,29 @@ them (section Clocks and resets). Let cycle r be the first core cycle with
        edge is therefore taken by the unit. The transfer then pauses with
        the clock and completes after the reset. A counter read that spans
        the reset may return the value before or after the reset.
+   * - ``rst_n`` while a store with skip enabled is between its command
+       transfer and its last B (final drop)
+     - The store is abandoned with no completion. Its memory tile and
+       entry hold the old entry and the old data, or the invalid value with
+       old or new data in each beat, or the new valid entry with all of the
+       new data. The last case needs the new entry's AW and W transfers
+       before the reset. No later store is skipped against data that
+       differs from its entry, given the requirements of section
+       Requirements on the L2 and its relay.
+   * - ``s_axil_aresetn`` alone while stores with skip enabled wait or run
+       (final drop)
+     - SIG_BASE_LO, SIG_BASE_HI and SIG_CONTROL return to 0 with CONFIG.
+       Stores take the reset values as they take a write of them (section
+       Registers against copies, with cycle b as for CONFIG above), so a
+       store already dispatched finishes with its sampled values and later
+       stores run with skip disabled. SKIP_COUNT keeps counting.
 
 Slice ports
 -----------
 
-``tlsu_slice`` is hardened and placed eight times. Every slice input and
+``tlsu_slice`` is hardened and placed eight times. The final drop adds the
+CRC ports given in the specification, section Late drop: tile signature
+skip. Every slice input and
 output is registered inside the slice, and the top drives every slice input
 from a register, so each boundary path is one flop-to-flop cycle. The top
 drives the load and blend inputs of slices k and k+4 from one column copy of

@@ -1083,42 +1083,429 @@ of about 24,100 cells is corrected to it.
 Late drop: tile signature skip
 ------------------------------
 
-The final RTL drop adds tile signature skip. It is not built in the base,
-which reserves room for it. Each slice computes a CRC-32 over the pixels
-that it stores, and the top combines the eight CRCs and compares the result
-with the signature that the previous frame left in memory. On a match the
-tile's writes are suppressed and the completion still returns, with status
-3 (skipped). The signature layout awaits the driver team's approval.
+The final RTL drop adds tile signature skip to stores. Each slice computes a
+CRC-32 over the buffer words that a store reads, and the top combines the
+eight slice CRCs with the tile's descriptor into a 32-bit signature. The
+signature is compared with the entry that the previous store of the same
+``cmd_tile_id`` left in a table in memory. On a match the tile's writes are
+suppressed and the store completes with status 3 (skipped). Otherwise the
+tile is written and its new signature is saved. The base holds none of this
+logic, and everything in this section applies to the final drop only. The
+block outline, the pins and the slice placement are those of the base. Slice
+pins may be added.
 
-The base reserves:
+With skip disabled (SIG_CONTROL bit 0 at 0 when the store is dispatched) a
+store makes no CRC pass and no signature access, and it completes with
+status 0 or 2 as in the base. It still reads whole buffer words and presents
+each data AW at the pull of the burst's first beat, as every store of the
+drop does, which changes neither its data nor its burst order. Loads and
+illegal commands are not changed by the drop.
 
-* status 3 in ``cpl_status``
-* ``cmd_tile_id`` carried to the completion, which indexes the signature
-  table in the final
-* the signature's address base and enable as new registers behind the
-  existing AXI4-Lite port
-* the CRC pass in the store engine's buffer-read stage, so that the next
-  tile's pass overlaps the current write pass (per bank of the half-row
-  split, 80 blend, 16 load, 16 CRC and 16 store cycles in 160)
-* new scan chains on spare ``m_axi_rdata`` and ``m_axi_wdata`` bits
+Signature table
+~~~~~~~~~~~~~~~
 
-There is no pin change at the top. Slice pins may change, but the slice
-outlines, the slice placement, the block outline and the pins may not. The
-drop adds about 8% of logic, from 51% toward 55% utilization.
+Each ``cmd_tile_id`` has a 32-byte entry at ``SIG_BASE + 32 * cmd_tile_id``,
+so the table spans 2 MB. An entry holds the signature in bits 31:0 and a
+valid bit in bit 32, and it is read and written as one beat. The reserved
+invalid value is the all-zero entry, so a table cleared to zero holds no
+match. The layout is a proposal that awaits the driver team's approval. It
+is given in full, with the rules that software must keep, in the interface
+document, section Signature skip.
 
-A later review of the drop added three rules, which are built with it:
+Slice CRC
+~~~~~~~~~
 
-a. A store reads its signature only after every earlier store to the same
-   memory tile or signature entry has its data and signature write
-   responses.
-b. Before a tile's first data write, a reserved invalid signature value is
-   written and its response awaited. The new signature is written only
-   after every data response of the tile is OKAY.
-c. If a blend write hits the store's slot and planes between the start of
-   its CRC pass and the end of its write pass, the tile's signature is saved
-   as invalid.
+The CRC is the CRC-32 of IEEE 802.3, as computed by zlib:
 
-Rule a keeps two close stores to one memory tile from comparing against a
-stale signature. Rule b keeps a store cut by a core reset or a write error
-from leaving a signature that would suppress the repair. Rule c keeps a
-tile whose buffer changed after its CRC from being skipped next frame.
+* polynomial 0x04C11DB7, with input and output reflected
+* initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF
+
+A slice covers the buffer words of the store's slot and planes in its
+stripe, in this order:
+
+* for each plane of the command (plane p, then p+1 for RGBA16F)
+* for qy from 0 to 15
+* for bank 0, then bank 1
+* the 16 bytes of the 128-bit word, bits 7:0 first and bits 127:120 last,
+  so that with the reflected input the word enters from bit 0 to bit 127
+
+Each plane gives 32 words (512 bytes) per slice, and an RGBA16F tile gives
+1,024 bytes. Inside a word the byte order puts pixel (2qx, 2qy) first, then
+(2qx+1, 2qy), (2qx, 2qy+1) and (2qx+1, 2qy+1), each least significant byte
+first. The CRC covers the buffer form of the pixels, not the memory form:
+
+* RGBA8 and RGB10A2 pixels are covered as they are held, so the CRC covers
+  the bytes that memory would receive.
+* RGB565 pixels are covered as the 32-bit RGBA8 words of the buffer, before
+  packing. Two buffers that pack to the same memory tile can therefore give
+  different signatures, which costs a write and never a wrong skip.
+* RGBA16F pixels are covered as plane p (R and G) for the whole stripe, and
+  then plane p+1 (B and A).
+* Row-linear and Morton tiles are covered in the same buffer order. The
+  descriptor tells them apart.
+
+The CRC pass reads each word whole, both macros of the bank in one access,
+and the slice takes one 128-bit word a cycle into its CRC. A pass over one
+plane is therefore 32 cycles at the least, with each bank read in alternate
+cycles. Each bank holds one word read ahead of the CRC, so a bank that blend
+traffic holds for a cycle does not stop the reads of the other bank. The
+CRC logic may be split into pipeline stages, provided that the value is the
+one defined here.
+
+Combine and compare
+~~~~~~~~~~~~~~~~~~~
+
+The top computes the signature once a tile, as the same CRC-32 over a
+40-byte string in this order:
+
+========  ====================================================
+Bytes     Content, least significant byte first
+========  ====================================================
+0 to 31   the eight slice CRCs, slice 0 first, four bytes each
+32 to 36  ``cmd_addr[39:0]``
+37 to 38  ``cmd_pitch[15:0]``
+39        ``{5'b00000, cmd_morton, cmd_format[1:0]}``
+========  ====================================================
+
+The descriptor keeps a tile stored in another place, pitch, order or format
+from matching. ``cmd_pitch`` is included as given, even for a Morton tile.
+A match is taken as equal content. Changed content gives an equal signature
+with a chance near 1 in 2^32, and that tile then keeps its old data in
+memory.
+
+The combine and compare are registered. With the last ``crc_done`` at the
+slice pins in cycle u:
+
+* each slice's ``crc_value`` is captured beside its column, valid in u + 1
+* the combine takes 8 bytes of the string a step in five registered steps,
+  the last valid in u + 6
+* the entry is held in a register two cycles after its R beat, and must be
+  held by u + 6
+* the compare is registered, and its result is valid in u + 7
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The CRC of the ASCII string ``123456789`` (bytes 0x31 to 0x39) is
+0xCBF43926.
+
+For the combine, take an RGBA8 store of a row-linear tile at
+``cmd_addr`` 0x0000080000 with ``cmd_pitch`` 128, whose buffer pixel (x, y)
+is ``0xFF000000 | (y << 8) | x`` (R = x, G = y, B = 0, A = 255). The 512
+bytes of slice 0 begin ``00 00 00 ff 01 00 00 ff 00 01 00 ff 01 01 00 ff``
+(the quad at qx = 0, qy = 0), and the slice CRCs are:
+
+=====  ==========  =====  ==========
+Slice  CRC         Slice  CRC
+=====  ==========  =====  ==========
+0      0x18123FC9  4      0x938C795A
+1      0xA1916CDD  5      0x2A0F2A4E
+2      0xB0659FA0  6      0x3BFBD933
+3      0x09E6CCB4  7      0x82788A27
+=====  ==========  =====  ==========
+
+The 40-byte string is, in hex and in order:
+
+::
+
+    c93f1218 dd6c91a1 a09f65b0 b4cce609 5a798c93 4e2a0f2a 33d9fb3b 278a7882
+    0000080000 8000 00
+
+Its CRC, the signature, is 0x9B2977E9. Its entry holds 0x9B2977E9 in bits
+31:0 and 1 in bit 32.
+
+The descriptor bytes of that example read the same in either byte order, so
+a second example changes every one of them. The same buffer pixels, and so
+the same slice CRCs, are stored as RGB10A2 to a row-linear tile at
+``cmd_addr`` 0x1234567880 with ``cmd_pitch`` 0x1000. The string then ends in
+
+::
+
+    8078563412 0010 01
+
+and the signature is 0x5350BDED.
+
+Sequence of a store
+~~~~~~~~~~~~~~~~~~~
+
+A store samples SIG_CONTROL bit 0 and SIG_BASE when it is dispatched, and
+keeps them to its end. Cycles below are core cycles, and the cycle of a
+transfer is the one in which it is at the unit's pins. With skip enabled a
+store runs as follows:
+
+1. The store is dispatched in cycle d, and the rule c window opens in that
+   cycle. The top starts the CRC pass in all slices, with ``crc_valid`` at
+   the slice pins in cycle d + 2. Rule 2 is met at dispatch, so the pass may
+   read the buffer at once.
+2. The signature read (ID 2) issues once rule a allows it, alongside the CRC
+   pass.
+3. When all eight slice CRCs and the entry have arrived, the top combines
+   and compares (section Combine and compare).
+4. On a match, with no rule c hit recorded by the compare, the store writes
+   nothing. It completes with status 3 once the store ahead of it has
+   completed.
+5. Otherwise the invalid value is written into the entry (ID 1). Once its
+   response is back and OKAY, the store sets up the slices (``st_setup_``),
+   and the write pass reads the buffer again and runs the data writes
+   (ID 0) as in the base.
+6. Once all data write responses are back and OKAY, and no rule c hit has
+   been recorded, the new entry is written (ID 1). The completion follows
+   its response, with status 0.
+
+In the base a tile's data AWs are presented as soon as the tile is set up,
+so the AW channel can run a whole tile ahead of W, and a signature beat would
+wait behind the next tile's data. In the final drop a data AW is presented
+in the cycle in which the pull of its burst's first beat is decided. A
+signature write takes the place of a pull at the next burst boundary (or at
+once when no burst is being pulled), with its AW in that cycle, and its beat
+enters the write data FIFO behind the beats pulled before it. When an AW is
+first presented, at most seven W beats of earlier AWs are therefore still to
+be transferred (six reserved FIFO entries and the W output register).
+
+The drop adds three rules to the four of section Ordering:
+
+a. A store's signature read waits until every earlier store with skip
+   enabled and the same entry address has matched, has received the
+   response of its last write, or has completed. The entry address is
+   ``SIG_BASE + 32 * cmd_tile_id``, each store with its own sampled base.
+b. No data write of a tile issues before the invalid value's response is
+   back, and the new entry is written only after all data responses of the
+   tile are back and OKAY.
+c. A blend write to the store's slot and one of its planes is a hit when it
+   is transferred in the window, from cycle d to cycle e. Cycle e is the
+   compare on a match, the cycle of an error response to the invalid value
+   on B, or else the cycle in which the top decides the pull of the tile's
+   last share. The blend router records a hit against the store by the end
+   of cycle t + 2 for a write transferred in cycle t. A hit recorded by the
+   compare forces the write path, and any hit drops the final write, so the
+   entry stays invalid.
+
+Rule a compares entries, not memory ranges, because neighbouring tiles of a
+row-linear surface overlap (at a pitch of 4096 the tiles at A and A + 128
+do), and the interface document requires a memory tile to be written under
+one tile ID. Rule b keeps a store cut by a reset or a write error from
+leaving an entry that would suppress its repair. Rule c keeps a tile whose
+buffer changed after its CRC from being skipped in the next frame.
+
+A blend write transferred in cycle d - 1 or earlier is in its bank queue by
+the end of d + 1. The first CRC grant of a bank comes in d + 3 at the
+earliest, the cycle after ``crc_valid`` is at the slice pins, and the queue
+drains ahead of copies, so the CRC covers the write. The bound is a first
+CRC grant at least two cycles after the window opens, which leaves one cycle
+of margin. Two assertions in the drop's RTL hold it: the top drives
+``crc_valid`` at the slice pins no earlier than d + 2, and the slice grants
+no CRC read before the cycle after ``crc_valid`` is at its pins.
+
+The last pull comes after the last buffer read of the write pass, and the
+final write is decided more than two cycles after cycle e, so every hit is
+recorded in time. The forced write path is a choice. The Murphi model finds
+no error without it (the note Murphi models of ordering and the bank
+pipeline, section Signature decisions), because a skipped tile leaves memory
+with the data that its CRC read.
+
+Rules 1 and 3 count the drop's accesses too:
+
+* A load that shares a slot plane with an earlier store waits until the
+  store has matched, has read its last word for the write pass, or has
+  completed. The end of the CRC pass does not count, because the write pass
+  reads the buffer again. A store whose invalid value gets an error response
+  never starts its write pass and releases the load at its completion.
+* A load that shares a memory tile with an earlier store waits until the
+  store has matched, has all its data write responses back, or has
+  completed.
+
+Stores still complete in command order, skipped ones included.
+
+Errors
+~~~~~~
+
+=============================  ==============================================
+Error response on              Outcome
+=============================  ==============================================
+the signature read             The entry counts as a mismatch. The invalid
+                               value and the data are written, the final
+                               write is dropped, and the status is 2.
+the invalid value's write      No data write and no final write. The memory
+                               tile is unchanged, the entry holds the old
+                               entry or the invalid value, and the status
+                               is 2.
+a data write                   The tile runs to its end as in the base, the
+                               final write is dropped and the entry stays
+                               invalid. The status is 2.
+the final write                The data is written, the entry holds the
+                               invalid value or the new entry, and the
+                               status is 2.
+=============================  ==============================================
+
+These outcomes need a write answered with an error to have taken effect in
+full or not at all, which the interface document requires of the L2
+(section Signature skip).
+
+Resets
+~~~~~~
+
+A core reset abandons a store with no completion, as in the base. Because of
+rule b, its memory then holds one of three states:
+
+* the old entry and the old data, when the reset came before the invalid
+  value's write took effect
+* the invalid entry, with old or new data in each beat of the tile
+* the new valid entry and all of the new data, which can only happen once
+  the final write has been issued
+
+No later store is therefore skipped against data that does not match its
+entry. These states need the L2 and its relay to finish or drop the writes
+that they took before the reset, as the interface document requires. Rule a
+cannot cover such writes, because the unit forgets the abandoned store.
+
+A register-domain reset alone changes nothing in a store already
+dispatched, which keeps its sampled enable and base. Stores dispatched
+afterwards see SIG_CONTROL and SIG_BASE at 0, so skip is disabled.
+
+Bank arbitration and slice ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CRC read is a copy access of the bank, below blend reads and queued blend
+writes. Among copy accesses the CRC read goes first, and load writes and
+store reads alternate behind it. A pass asks for at most 16 grants a bank per
+plane, so it holds the other copies back for a bounded time. In the final
+drop a store read takes a whole word, both macros of the bank, into two
+staging entries (stripe rows 2qy and 2qy + 1), so a store takes 16 grants a
+bank per plane, as the CRC pass does. Passes finish in request order, and at
+most two are outstanding, one for each tile of the store engine.
+
+The slice gains these ports, registered inside the slice like the others.
+Rule c is detected at the blend router in the top, so no slice port carries
+it.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Meaning
+=============  ===  =====  ==================================================
+``crc_valid``  in   1      start a CRC pass over one store's slot and planes
+``crc_slot``   in   1      tile slot
+``crc_plane``  in   2      first plane
+``crc_wide``   in   1      two planes (RGBA16F)
+``crc_done``   out  1      high for one cycle when the pass has read every
+                           word and ``crc_value`` holds its CRC
+``crc_value``  out  32     the slice CRC with the final XOR applied, zero
+                           while ``crc_done`` is low
+=============  ===  =====  ==================================================
+
+New scan chains, if any, use the spare ``m_axi_rdata`` and ``m_axi_wdata`` bits
+(56 in the base), with ``SLICE_CHAINS`` and ``TOP_CHAINS`` grown to fit.
+
+Throughput with skip
+~~~~~~~~~~~~~~~~~~~~
+
+A changed 32-bit tile adds one R beat (its entry) and two W beats (the
+invalid value and the new entry) to its 128 data beats. Per bank, a plane of
+a tile is 16 words, touched once each by the load, the CRC pass and the
+store. Loads still write one stripe row, a half word, per access:
+
+========================  =====  ======
+Bank user in 160 cycles   Words  Grants
+========================  =====  ======
+blend (half the cycles)   80     80
+load writes               16     32
+CRC reads                 16     16
+store reads               16     16
+total                     128    144
+========================  =====  ======
+
+A bank that blend traffic holds in half of its cycles therefore has 16
+grants to spare. In the 64 cycles allowed for a CRC pass such a bank has 32
+cycles free of blend, and the CRC takes its 16 first. Loads and stores fall
+about three grants a bank behind during the pass and catch up in the rest of
+the 160 cycles.
+
+The store engine holds two tiles, so the next tile's CRC pass, signature
+read and invalid write must fit into the current tile's write pass. The
+budget below follows a stream of changed row-linear RGBA8 tiles (4-beat
+bursts) at one tile per 160 cycles, with the workload's read latency of 64
+cycles and a write response delay of D cycles (from the last W transfer of a
+burst to its ``m_axi_bvalid`` at the pins). Cycle 0 is the first data W beat
+of tile n at the pins, and the figures for tile n+1 are the latest allowed,
+at D = 24.
+
+==============================================================  =================  =======
+Event                                                           Cycle              D = 24
+==============================================================  =================  =======
+tile n: last data W beat (130 W beats from cycle 0)             129                129
+tile n+1: dispatched, 5 cycles after tile n-1's final response  d = 2D - 14        34
+tile n+1: ``crc_valid`` at the slice pins                       d + 2              36
+tile n+1: signature read on AR                                  d + 4              38
+tile n+1: ``crc_done`` from the last slice                      d + 66             100
+tile n+1: signature on R, 64 cycles after AR                    d + 68             102
+tile n+1: compare result                                        d + 73             107
+tile n+1: invalid value's W beat taken                          d + 84             118
+tile n+1: its response on B                                     d + 84 + D         142
+tile n: last data response on B                                 129 + D            153
+tile n+1: first data W beat                                     d + 102 + D        160
+tile n: final entry's W beat taken                              141 + D            165
+tile n: final response on B                                     141 + 2D           189
+tile n: ``cpl_valid``                                           144 + 2D           192
+tile n+2: dispatched                                            160 + d            194
+==============================================================  =================  =======
+
+The allowances that the RTL must meet are the differences in the second
+column. The CRC pass gets 64 cycles, twice its minimum, because blend takes
+up to half of the bank cycles. A signature beat waits for at most three
+pulls to end a 4-beat burst, and a pull reaches the W pins seven cycles
+after it is decided, so the invalid value's beat gets 11 cycles from the
+compare result and the final entry's beat 12 from the last data response. A
+first data beat gets 18 cycles from the invalid value's response, through
+the slice setup, the first share and the pull.
+
+The first data beat of tile n+1 comes at ``88 + 3D``, so the target holds for
+D of 24 or less, and a longer delay stretches a changed tile to ``88 + 3D``
+cycles (208 at D = 40). The interface document states the limit as a
+requirement on the L2. The workload's L2 model answers a write one cycle
+after its last beat, and at that delay the W channel sets the pace at about
+130 cycles a tile. The workload also runs at D = 24, where the budget has
+no cycle to spare.
+
+A matching tile uses no W beats. It reaches its compare at d + 73 and
+completes once the store ahead of it has completed. With skip enabled the
+workload must still give ``tile_cycles`` of 160 or less and
+``blend_read_cycles`` of 6.
+
+Two costs are known and kept:
+
+* If the drop's RTL keeps the base's half-word store reads, a store takes
+  32 grants a bank and the table comes to 160 of 160, so ``tile_cycles``
+  cannot be under 160 with blend in half of a bank's cycles. If the CRC
+  also takes plain turns with the other copies, it gets about 10 of 30 free
+  grants in a 60-cycle window, ``crc_done`` comes near d + 98, and the first
+  data beat of tile n+1 at about ``120 + 3D``, which meets 160 only for D of
+  13 or less.
+* The command queue still dispatches in order, so a load held by rule 1
+  holds the stores behind it. In a stream of a store from slot 0, a load
+  into slot 0, a store from slot 1, a load into slot 1 and so on, each load
+  waits for the write pass of the store ahead, which now follows the CRC
+  pass, the signature read and the invalid value's response. A store then
+  takes about 220 + D cycles against about 140 in the base (221 at the
+  workload's D = 1, 244 at D = 24). The workload runs this stream with skip
+  enabled and prints its figure apart from ``tile_cycles``.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The drop adds about 1,900 cells to each slice. At the top the registered
+combine above needs about 420 new flops and, for an 8-byte step, about
+1,390 XOR2 gates before sharing, so the top's share comes to about 2,300
+cells and not the 1,300 of the trial estimate. With the base figures of
+section Sizes (a slice of about 21,700 cells and a top of about 15,700) the
+base is about 8 x 21,700 + 15,700 = 189,300 cells and the final about
+8 x 23,600 + 18,000 = 206,800, not the 208,000 and 225,000 of the trial
+estimates. The top as synthesized is near 27,000 cells
+(runs/top-restructure.rst), and its share of the drop is under 9% of that.
+
+The captures, the combine, the compare and the rule a compare go into the
+channel between the rows (61.8% used) and the channels inside the rows. The
+AR and AW address muxes, the signature beat insert, the capture of ID 2
+beats, SIG_BASE_LO, SIG_BASE_HI, SIG_CONTROL, SKIP_COUNT and its snapshot are
+tied to logic at the pins and stand in the strip. That part is about 140
+flops and 300 gates (about 90 um2), which takes the strip from 88.5% to
+about 90.2% of its rows (598 um2 free). We make room by moving strip buffers
+out, or by placing the register-file additions at the east end of the
+channel between the rows, nearest the register file.

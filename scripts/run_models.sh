@@ -38,8 +38,17 @@ states() {
 failed=0
 
 # MODELS AS WRITTEN
-# The bank runs again at the queue depth of the RTL package.
-for entry in "ordering|stuck||" "bank|off||" "bank|off|DEPTH : 2|DEPTH : 4"; do
+# The bank runs again at the queue depth of the RTL package. The signature
+# model runs again without the forced mismatch of rule c, to show that the
+# entry stays correct without it.
+written=(
+    "ordering|stuck||"
+    "bank|off||"
+    "bank|off|DEPTH : 2|DEPTH : 4"
+    "signature|stuck||"
+    "signature|stuck|HIT_FORCES_MISMATCH : true|HIT_FORCES_MISMATCH : false"
+)
+for entry in "${written[@]}"; do
     IFS="|" read -r model deadlock from to <<< "$entry"
     name=$model
     source="$models/$model.m"
@@ -77,6 +86,16 @@ variants=(
     "bank|off|FORWARD_YOUNGEST : true|FORWARD_YOUNGEST : false"
     "bank|off|MATCH_INPUT_REGISTER : false|MATCH_INPUT_REGISTER : true"
     "bank|off|QUIET_CYCLES : DEPTH + 2|QUIET_CYCLES : DEPTH + 1"
+    "signature|stuck|RULE_A : true|RULE_A : false"
+    "signature|stuck|RULE_B : true|RULE_B : false"
+    "signature|stuck|RULE_C : true|RULE_C : false"
+    "signature|stuck|INVALID_WAITS_FOR_RESPONSE : true|INVALID_WAITS_FOR_RESPONSE : false"
+    "signature|stuck|FINAL_WAITS_FOR_DATA : true|FINAL_WAITS_FOR_DATA : false"
+    "signature|stuck|CRC_AFTER_EARLIER_BLEND : true|CRC_AFTER_EARLIER_BLEND : false"
+    "signature|stuck|LAST_READ_AFTER_WRITE_PASS : true|LAST_READ_AFTER_WRITE_PASS : false"
+    "signature|stuck|STALE_WRITES_KEEP_ORDER : true|STALE_WRITES_KEEP_ORDER : false"
+    "signature|stuck|ONE_ENTRY_PER_TILE : true|ONE_ENTRY_PER_TILE : false"
+    "signature|stuck|SKIP_STAYS_ENABLED : true|SKIP_STAYS_ENABLED : false"
 )
 for entry in "${variants[@]}"; do
     IFS="|" read -r model deadlock from to <<< "$entry"
