@@ -45,3 +45,10 @@ signoff-06,2026-12-24,07401a1,tlsu_top,sign-off,38.7,0.0,2.5,,0,50267,7587.6,"wh
 ci-02,2026-12-24,ae29249,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 953 s; coverage joined the function runs; the room-for-the-drop item passed on the placed levels (top rows 51.9% used, strip 73.2%)"
 checks-01,2026-12-24,07401a1,both,own checks,15.8,0.0,2.5,,,224971,,"the project's own checks on flow-32 and signoff-06: flat timing PASS (func setup +15.8 ps, hold +2.5 ps, shift hold +2.5 ps; blend read stages at least +113.4 ps setup and +21.3 ps hold); scan shift of all 200 chains PASS on the final databases; floorplan check PASS (SLVT 3.0% whole, channels 5.36 to 10.8 um, top rows 65.7% used, strip 88.5%, chains of at most 248); views-top wrote the three timing views and the abstract"
 ci-03,2026-12-24,ac203a2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 689 s; equiv-top EQUIVALENT"
+ms-01,2026-12-24,7696369,both,signoff,,,,,,,,"make signoff from a clean clone (build empty, empty HOME): slice flow and signoff-07 SIGNOFF PASS (28 passed); the top routed with 0 violations and stopped at the GDS merge, since final-top did not ask for the slice's GDS view (fixed in e7346ed)"
+checks-02,2026-12-24,137d1a9,both,own checks,,,,,,,,"flat timing with the clock report on signoff-06: FAIL, 4 items (clk_reg flops at 508.7 ps mean at SS against 342.6 for clk, path skew 173.0 ps SS and 102.4 ps FF against 47); every clk item, setup, hold and blend stage passes"
+ms-02,2026-12-24,0989d3b,both,signoff,,,,,,,,"make signoff from a clean clone, stopped by hand in the slice's sign-off once flow-35 showed the top's setup miss"
+flow-34,2026-12-24,uncommitted,tlsu_slice,final,,,,,0,,,"slice with the chains restitched after the tree: 4,343 of 4,513 neighbour pairs share a leaf; hold buffers at the tree stage 1,464 against 2,794; SI-fed hold buffers 83 against 1,873 (flow-21); views written; not signed off"
+flow-35,2026-12-24,uncommitted,tlsu_top,global route,-124.8,-20.2,10.1,,,44748,67211.4,"restitch and divider tap at the tree (hold buffers 2,113 at the tree stage against 5,716; register clock 173.1 to 30.7 ps behind); slew split after repair; stock 25% layer adjustment; setup misses on rst_n to blend router clock gate enables"
+flow-36,2026-12-24,d330148,tlsu_top,global route,-125.7,-1747.5,10.1,265,,46107,67365.3,"layer adjustments 0.25/0.15/0.10: first global route 265 tracks over against 14,264; split ahead of repair (164 buffers); hold buffers 2,235 at the tree stage and 2,862 at global route; register clock 58 ps behind at the tree stage; setup -125.7 ps at SS on rst_n to u_blend_router.g_column_input[*].u_write_data_gate enables, cause not found; stopped before detailed routing"
+ci-04,2026-12-24,72b7494,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 543 s; an earlier try at ad5d6d7 failed the slice's scan shift on the restitched chain list (fixed at 72b7494)"

@@ -8,18 +8,29 @@ The picture is the routed top of run flow-32 (runs/runs.csv): the near row of sl
 
 ## Status
 
-The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The figures below come from the layout of flow-32, built by the flow as committed at 07401a1, and from the whole sign-off runs named in the table.
+The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The figures in the table come from the layout of flow-32, built by the flow as committed at 07401a1, and from the whole sign-off runs named in the table. The flow at the head is newer and has not yet been run to GDS at the top (see below).
 
-The slice `tlsu_slice` is **signed off**: its whole sign-off run in both modes ends in SIGNOFF PASS (run signoff-02, on the layout of run flow-21, built from the slice RTL as it stands at the head).
+The slice `tlsu_slice` is **signed off**: its whole sign-off run in both modes ends in SIGNOFF PASS (run signoff-02 on flow-21, and again signoff-07, made by `make signoff` from a clean checkout of commit 7696369 with the slice's committed flow). That clean run stopped at the top's GDS merge, because final-top did not ask for the slice's GDS view; this is fixed.
 
-The top `tlsu_top`, and so the design, is **not signed off**. It is routed to GDS with no routing violation (flow-32), and its whole sign-off run in both modes (signoff-06) passes every check but two: one pin over the slew limit (0.40 ns against 0.32 at SS, on a net that the scripted ECO after routing buffered once), and the RTL comparison, which pairs the wrong bits of every bus declared with a nonzero low bit and stands in `signoff/pending` as a fault of the check (a `tool:` row). In its place, the equivalence proof of the synthesized top against the RTL (`make equiv-top`, in CI) and sign-off's own comparison of the final netlist with the synthesized one both pass. Slack passes in both modes at every corner, and so do flat timing across both levels, DRC, LVS, IR drop and the gate-level runs. The top's runs, what they found and what was changed are in runs/21-top-routed.rst. `make signoff` has not yet been run end to end from a clean checkout; each of its steps was run on its own.
+The top `tlsu_top`, and so the design, is **not signed off**. Its whole sign-off run (signoff-06 on flow-32) passes every check but two: one pin over the slew limit (0.40 ns against 0.32 at SS) and the RTL comparison, a fault of the check that stands as a `tool:` row in `signoff/pending`. The flat timing check now also reports clock insertion and skew over every sink, and it fails on signoff-06: the register clock's flops sit 166 ps after the core clock's (path skew 173.0 ps at SS against 47).
+
+Since flow-32 the flow has changed at the cause of each of these, and the changes have been run to global routing only (flow-34 to flow-36, runs/22-top-closure.rst):
+
+* the scan chains are restitched after the tree by leaf buffer, which cut the tree stage's hold buffers from 5,716 to 2,235 at the top and from 2,794 to 1,464 in the slice;
+* the divider flop is tapped early from the clock trunk, which took the register clock from 172 ps to 58 ps behind the core clock at the tree stage;
+* the slew repair picks its nets with `test_mode` free, since the layout tool reads nets held by case analysis up to 250 ps low, and spread nets are split by load group on the global routes;
+* M6 and M7 keep back 10% in global routing, which took the first global route from 14,264 tracks over to 265.
+
+At flow-36's global route, setup misses by 125.7 ps at SS on the paths from `rst_n` to the blend router's clock gate enables, which met in flow-32; the cause is not yet found, so the head's flow does not yet reach sign-off. `make signoff` has not completed from a clean checkout. The congestion map of flow-36's global route is runs/img/tlsu_top_congestion.png.
+
+The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). The RTL patch departs from the specification in eight points (eco commit message), its top is not synthesized, and the drop's bench runs have not run against it. No final layout or sign-off exists.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps | met | signoff-02 |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps (FF) | met | signoff-02, again in signoff-07 (ms-01, 7696369) |
 | core clock, top | 943 ps | setup +38.7 ps (func SS), hold +2.5 ps (FF); shift setup +3.8 ns | met | signoff-06 |
-| register clock | 1,886 ps, divided from `clk` | included in the slack above; latency 467 to 551 ps (SS) against 295 to 403 ps for `clk`, flat | met | signoff-06, flat timing checks-01 |
-| flat timing across both levels | no miss | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps | met | flat timing checks-01 on signoff-06 |
+| register clock | 1,886 ps, divided from `clk`, balanced with it | slack included above; flat: `clk_reg` flops at 508.7 ps mean (SS) against 342.6 ps for `clk`, path skew 173.0 ps against 47 | open (signoff/pending) | signoff-06, flat timing checks-02 |
+| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps; `clk` sinks within limits (skew 54.4 ps over the registers at SS, path skew 37.8 ps); `clk_reg` 166 ps behind `clk` | setup and hold met; clock plan open (signoff/pending) | checks-01 and checks-02 on signoff-06 |
 | clock tree, top | balanced to the slices' latency | 342 ps mean arrival at SS, 54 ps of skew, 31 ps of port skew, 35 ps of clock slew | met | signoff-06 |
 | tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-06 |
 | blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles; every stage of the round trip to each slice meets its cycle flat, by at least 113.4 ps of setup and 21.3 ps of hold | met | signoff-06, flat timing checks-01 |
@@ -31,14 +42,16 @@ The top `tlsu_top`, and so the design, is **not signed off**. It is routed to GD
 | static IR drop, slice | 1.0% of the 3% | 0.43% | met | signoff-02 |
 | static IR drop, top | 2.0% of the 3% | 1.65%, with each slice at its logic power plus 3 mW an SRAM | met (estimate) | signoff-06 |
 | slew and capacitance | the kit's limits | slice met; top one pin over, 0.40 ns at SS | open: one pin (signoff/pending) | signoff-02, signoff-06 |
-| equivalence of the final top with its RTL | proved | sign-off's rtl check fails on its own bit naming; make equiv-top (RTL against synthesis) and sign-off's equiv (final against synthesis) pass | open: tool row (signoff/pending) | signoff-06, ci-03 |
+| equivalence of the final top with its RTL | proved | sign-off's rtl check fails on its own bit naming (330 differ, 26 unmatched, 68 one-sided) and leaves 13 points undecided that the naming does not explain; make equiv-top (RTL against synthesis) and sign-off's equiv (final against synthesis) pass | open (signoff/pending) | signoff-06, ci-04 |
 | coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (the two survivors change nothing at the ports, tb/README.rst) and 20 of 20 | met | signoff-02, signoff-06 |
+| global routing, top | no overflow before detailed routing | 14,264 tracks over at the first global route (flow-32); 265 with the head's layer plan, 253 after repair | open | flow-32, flow-36 |
+| hold buffers, top | only what remains after restitching | 10,257 of 50,267 cells (flow-32); 2,235 at the tree stage and 2,862 more at global route with the head's flow | open | flow-32, flow-36 |
 | room for the late drop | about 8% more logic in this outline | slice rows 63.1% used, top rows 65.7%, the strip 88.5% | met | floorplan check checks-01 on flow-32 |
 | cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | estimate corrected | flow-21 |
 | cells, top | about 15,700 as placed (plan) | 26,762 synthesized, 50,267 placed and routed | estimate corrected | flow-32 |
 | cells, whole | about 208,000 (plan) | 224,971 | close to plan | floorplan check checks-01 on flow-32 |
 
-The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst), and because 10,257 of its cells are hold buffers, most of them on scan inputs; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
+The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst), and because 10,257 of its cells are hold buffers in flow-32, most of them on scan inputs (the head's flow restitches the chains after the tree, runs/22-top-closure.rst); the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
 Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it.
 
