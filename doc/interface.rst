@@ -52,9 +52,9 @@ pin, is the period less the delay and the 28 ps setup uncertainty.
    * - clock and reset
      - 2
      - ``clk``
-     - 425 ps (``rst_n``)
+     - 470 ps (``rst_n``)
      -
-     - 490 ps
+     - 445 ps
    * - blend write
      - 141
      - ``clk``
@@ -77,8 +77,8 @@ pin, is the period less the delay and the 28 ps setup uncertainty.
      - 114
      - ``clk_reg`` (``clk_reg_phase``: ``clk``)
      - 945 ps
-     - 945 ps (``clk_reg_phase``: 425 ps)
-     - 913 ps (``clk_reg_phase``: 490 ps)
+     - 945 ps (``clk_reg_phase``: 470 ps)
+     - 913 ps (``clk_reg_phase``: 445 ps)
    * - test
      - 2
      - held constant in each mode

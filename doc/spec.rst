@@ -933,25 +933,238 @@ The outline was sized from the synthesis of the base at ``STAGE_ROWS`` = 7
   pins meet the top's tracks. Channels are about 5.4 um inside a row and
   10.8 um between the rows, within the 12 um limit.
 * The near row is mirrored about the x axis, so the pins of both rows face
-  the channel between the rows. The top's column logic (column copies of
-  the load beat and the blend requests, column gather registers) stands in
-  that channel beside the two slices of its column, and only the central
-  traffic crosses the near row on M7. With the plan's south-facing near row
-  every slice pin had to cross, and global routing failed
-  (runs/19-top-global-route.rst, runs/20-top-mirrored-rows.rst).
+  the channel between the rows. The column copies of the load beat and the
+  column gather registers stand in that channel beside the two slices of
+  their column. The column copies of the blend requests sample the pins and
+  belong in the strip (section Blend read). Only the traffic between the
+  strip and the columns crosses the near row, on M7. With the plan's
+  south-facing near row every slice pin had to cross, and global routing
+  failed (runs/19-top-global-route.rst, runs/20-top-mirrored-rows.rst).
 * In each slice the four SRAMs stand in one column on the east side, pins
   facing the logic, bank 0 below bank 1, on the M4 track grid and 0.288 um
   apart. The slice's pins are on its own south edge and stop west of the
   SRAM column.
 * Slices route on M1 to M5, the top on M1 to M7.
 * All signal pins of the top are on the south edge, in the order of the
-  interface document, section Ports. 1,208 pins along 333 um come to an
-  average pitch of 0.28 um.
+  interface document, section Ports. The 1,208 pins stand 2 um in from
+  each corner at a pitch of 0.272 um, alternately on M3 and M5
+  (flow/tlsu_top/pins.tcl).
 
 The hot spots are the strip behind the pins, where the 256-bit broadcast,
 the blend fanout and the gather OR trees meet, and each bank's grant and
 address mux. We read the congestion map of the strip at global routing
 before each change.
+
+Routing across the rows
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slices block M1 to M5, so over a row of slices the top has only M6,
+which runs east to west, and M7, which runs north to south. Nothing needs
+to cross the far row, because its pins face the channel. Every net between
+the strip and a column crosses the near row once on M7, and each column
+needs its own crossing for every bit, whichever side of the near row its
+copy or gather register is placed. The widths per column (slices k and
+k+4) follow from the slice ports in rtl/tlsu_top.sv and the column logic
+of rtl/tlsu_blend_router.sv and the load and store engines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 14 20
+
+   * - Traffic
+     - Direction
+     - Nets
+     - Of which
+   * - load beat, descriptor and two valids
+     - to the slices
+     - 273
+     - 256 data
+   * - blend write request (data, address, bank, two valids)
+     - to the slices
+     - 138
+     - 128 data
+   * - blend read request (address, bank, two valids)
+     - to the slices
+     - 10
+     -
+   * - store setup, pulls, lane layout and shares
+     - both
+     - 13
+     -
+   * - resets, clock and scan enable
+     - to the slices
+     - 4
+     -
+   * - scan inputs and outputs, 20 chains a slice
+     - both
+     - 80
+     -
+   * - store gather, column valid and ``st_valid``
+     - to the strip
+     - 259
+     - 256 data
+   * - blend read data, column valid and ``bl_rd_rvalid``
+     - to the strip
+     - 131
+     - 128 data
+   * - ``ld_credit`` and ``bl_wr_free``
+     - to the strip
+     - 8
+     -
+   * - total per column
+     -
+     - 916
+     -
+
+The four columns need 3,664 crossings. They belong to 2,401 distinct nets,
+because the beat, its descriptor and the blend requests are one net per bit
+for all four columns. The column gather registers save about 380 crossings
+per column, since without them the store and blend read data of both slices
+would cross.
+
+The tracks follow from the ASAP7 pitches and the top grid
+(flow/tlsu_top/pdn.tcl). M6 and M7 have a 64 nm pitch. An M6 strap pair
+(two 0.288 um straps 0.096 um apart) repeats every 5.4 um, and an M7 pair
+(two 0.544 um straps 0.128 um apart) every 10.8 um. A signal wire keeps
+0.072 um from a strap, so an M6 pair takes 13.25 of 84.4 tracks and an M7
+pair 21.75 of 168.75. The global router keeps back a further share on each
+layer pair (flow/tlsu_top/fastroute.tcl): 0.25 on M2 and M3, 0.15 on M4
+and M5, 0.10 on M6 and M7. Up to flow-35 it kept back the stock 0.25 on
+every layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 16 16 18
+
+   * - Region
+     - Layer
+     - Nets needed
+     - Tracks clear of the grid
+     - Usable at 0.10 (0.25)
+     - Use at 0.10 (0.25)
+   * - near row, one column (about 83 um wide)
+     - M7
+     - 916
+     - 1,117 to 1,149
+     - 1,005 to 1,034 (838 to 862)
+     - 89 to 91% (106 to 109%)
+   * - near row, one column's pin span (58.6 um)
+     - M7
+     - 916
+     - 786 to 808
+     - 707 to 727 (590 to 606)
+     - 126 to 130%
+   * - strip, near row and channel, worst east-west cut (x = 87 um)
+     - M6, with M4 in the strip and channel
+     - 1,506
+     - 1,610 on M6, 551 on M4
+     - 1,917 (1,676)
+     - 79% (90%)
+   * - channel, along it
+     - M6 and M4
+     - up to about 200 turns per column
+     - 143 on M6, 225 on M4
+     - 320 (298)
+     - about 63% (67%)
+   * - far row
+     - M6 and M7
+     - 0 crossing
+     - 1,263 on M6, 4,513 on M7
+     - 1,137 on M6, 4,062 on M7
+     - 0
+
+The east-west cut counts each net from the pin or register where it starts
+in the strip to the pins of its column. It is worst between columns 0 and
+1, where the store gather and the scan outputs of three columns run west to
+the W pins. The wiring of the strip's own logic is not counted in it. If
+every column copy of the beat took its own way from the strip, the worst
+cut would need 1,832 nets (96% at 0.10).
+
+From these figures:
+
+* The broadcast must spread along the strip and the near row and climb once
+  for each column. Climbing once and running along the channel, the beat
+  and the blend write request (411 nets) would need 128% of the channel's
+  M6 and M4 tracks. This was the crowding above slice 2 in flow-23 to
+  flow-25 (runs/20-top-mirrored-rows.rst).
+* With 0.25 kept back, each column's crossing needs 106 to 109% of its M7
+  tracks, so every row of gcells over the near row overflows. The first
+  global route of flow-32 ended 14,264 tracks over, most of them on M7
+  where the near row meets the channel. With 0.10, a column uses 89 to 91%,
+  and the first global route of flow-36 ended 265 over, 253 after repair
+  (M7 129, M4 63, M2 52, M6 7; runs/22-top-closure.rst).
+* A column's pin span alone holds only about 720 usable M7 tracks, so about
+  200 of its nets climb beside it, over the SRAM column or the channel
+  inside the row, and turn toward the pins. Turned in the channel they
+  would take about 63% of its horizontal tracks. Nothing crosses the far
+  row, so its M6 and M7 are free for such turns, and the congestion map of
+  flow-36 (runs/img/tlsu_top_congestion.png) shows M6 in use over the far
+  row's lower part. Its last overflow lies along both edges of the channel
+  over the pins of column 2, x from about 200 to 230 um, where the nets
+  drop to the slice pins.
+* At 0.10 each column keeps 89 to 118 M7 tracks free.
+* The channels inside a row add M3 and M5 for crossing, but hold cells and
+  are not counted.
+
+Room for the late drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rows of the top are 0.27 um tall and 331.992 um long. The strip holds
+56 of them, 5,020 um2, and the channel between the rows 36, 3,227 um2. All
+the top's rows come to about 11,930 um2, the core of 73,324 um2 less the
+eight slices with their 0.54 um halos. The drop adds about 8% of logic. At
+the top that is 8% of the used row area, about 630 um2, or about 370 um2 for
+the 2,300 cells of the drop's own estimate (section Size and floorplan of
+the late drop) at the 0.161 um2 per cell of the top's synthesis
+(flow/floorplan.mk).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 12 18 16
+
+   * - Region
+     - Rows (um2)
+     - Used
+     - Free (um2)
+     - Share of the drop (um2)
+     - Used after
+   * - strip
+     - 5,020
+     - 88.5% (flow-32)
+     - 577
+     - about 90, tied to the pins
+     - 90.3%
+   * - channel between the rows
+     - 3,227
+     - 61.8% (flow-30)
+     - 1,233
+     - 280 to 540
+     - 70 to 78%
+   * - all rows of the top
+     - 11,930
+     - 65.7% (flow-32)
+     - 4,090
+     - 370 to 630
+     - 69 to 71%
+
+* The drop fits the channel by area. Only the part tied to the pins goes
+  into the strip. Eight percent of the strip's own cells (355 um2) would
+  take it to 95.6%. With the strip that full, the slew repair of flow-31
+  had to place a buffer 35 um from its aim (runs/21-top-routed.rst).
+* 637 um2 of the strip were hold buffers in flow-30. The flow at the head
+  cuts the top's hold buffers at the tree stage from 5,716 (flow-32) to
+  2,235 (flow-36), which frees room in the strip. The use after routing has
+  not been measured with it.
+* The CRC start (``crc_valid``, ``crc_slot``, ``crc_plane``, ``crc_wide``)
+  adds 5 crossings per column, and the signature entry and the compare
+  result about 40 in one column. The fullest column then needs at most
+  about 960 of its 1,005 usable M7 tracks (96%). The CRC captures stand
+  beside their columns, so ``crc_value`` does not cross.
+* The combine runs east to west along the channel, with the 32-bit state
+  and the captured CRCs of two columns, about 160 nets, at its worst cut.
+  That is half of the channel's 320 horizontal tracks on top of the
+  columns' turns, the tightest use of the channel in the drop, so the
+  drop's global route is read there first.
 
 RTL freeze
 ----------
@@ -1023,7 +1236,8 @@ Clock tree and power
   has its own tree, and the top's flops are balanced to the latency that the
   slice views give.
 * ``clk_reg`` is balanced with ``clk``, because the register file and the
-  core-domain state exchange data in both directions.
+  core-domain state exchange data in both directions within one core
+  period.
 * Slice grid: M1 and M2 rails and M5 straps, supply pins on M5. M4 runs
   east to west like the rails, and straps there blocked the rail vias.
 * Top grid: rails in the strip and the channels, M6 and M7 straps over the
@@ -1033,6 +1247,36 @@ Clock tree and power
   drops of the two levels add.
 * Each active SRAM counts 3 mW, an estimate, so the macros of one slice
   draw 12 mW.
+
+Clock plan
+~~~~~~~~~~
+
+The port budgets count from the mean arrival of ``clk`` at the top's own
+flops (the constraints document, section Port budgets), and a boundary path
+between the top and a slice is one cycle from register to register. The
+clock plan keeps every sink close to that mean, in both modes and at the
+slow and the fast corner:
+
+* Every register and SRAM clock pin of ``clk``, in the top and in every
+  slice, and every register of ``clk_reg``, arrives within 47 ps of the
+  mean arrival of ``clk`` at the top's flops. 47 ps is 5% of 943 ps. A
+  port register at the edge of this window gives up at most 47 ps of the
+  share that its budget leaves inside the unit (445 ps on the AXI4 master,
+  535 ps on the blend port, 490 ps on the command port), and a slice
+  register at the edge at most 47 ps of the top's 566 ps on a boundary
+  path.
+* The registers of one clock spread over at most 94 ps, the width of the
+  window.
+* On every checked path the capture clock arrives at most 47 ps after the
+  launch clock. Every ps beyond that must be made up by data delay, so the
+  limit bounds the hold repair.
+* Clock gates are reported but not held to the window. Their enables are
+  timed by the clock gating checks.
+* The shift mode keeps the functional limits, because its tree is the same
+  and hold does not scale with the period.
+
+Flat timing across both levels checks the plan on the sign-off netlists
+and parasitics (scripts/flat_timing.py).
 
 Vt
 --
@@ -1049,22 +1293,30 @@ the check near 55% utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 28 28 24
+   :widths: 14 18 30 16 14 8
 
    * - Level
-     - Base, cells as placed
-     - Final drop included
+     - Plan, base as placed
+     - Measured
+     - Run
+     - Plan, final drop
      - SRAMs
    * - ``tlsu_slice``
      - about 24,100 each
+     - 16,520 synthesized, 21,838 placed, at ``STAGE_ROWS`` = 7
+     - flow-21
      - about 26,000 each
      - 4
    * - ``tlsu_top``
      - about 15,700
+     - 26,762 synthesized, 50,267 placed and routed
+     - flow-32
      - about 17,000
      - 0
    * - whole
      - about 208,000
+     - 224,971 placed (8 x 21,838 + 50,267)
+     - checks-01 on flow-32
      - about 225,000
      - 32
 
@@ -1076,9 +1328,15 @@ and no logic is added or removed to reach it.
 The sweep in ``runs/stage-rows-sweep.rst`` ran the workload and synthesized
 the slice at each depth. Every depth met 160 (``tile_cycles`` 135, 130, 130
 and 130 for 4 to 7 rows), and the slice at 7 rows comes nearest the base
-size, at about 21,700 cells as placed (an estimate scaled from the laid-out
-slice at 6 rows). ``STAGE_ROWS`` is therefore 7, and the planned slice size
-of about 24,100 cells is corrected to it.
+size. ``STAGE_ROWS`` is therefore 7. Laid out at that depth, the slice has
+21,838 cells as placed (flow-21), and the planned slice size of about
+24,100 cells is corrected to it.
+
+The top is about three times its planned size. Its long trips are
+registered per column (runs/top-restructure.rst), and 10,257 of its 50,267
+cells in flow-32 are hold buffers, most of them on scan inputs
+(runs/22-top-closure.rst). The planned top size is corrected to the
+measured one, and the whole comes to 224,971 cells as placed.
 
 Late drop: tile signature skip
 ------------------------------
