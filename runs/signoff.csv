@@ -1,7 +1,7 @@
 name,figure,value
 tlsu_slice,bench_blend_read_cycles,6
 tlsu_slice,bench_tile_cycles,130
-tlsu_slice,cell_area_um2,3557.43
+tlsu_slice,cell_area_um2,3463.87
 tlsu_slice,core_area_um2,7297.93
 tlsu_slice,die_area_um2,7484.67
 tlsu_slice,excepted_endpoints,0
@@ -12,7 +12,7 @@ tlsu_slice,power_mw,27.6833
 tlsu_slice,setup_slack_ns,0.043456
 tlsu_slice,synth_cells,16541
 tlsu_slice,timed_endpoints,19622
-tlsu_slice,wire_length_um,164785
+tlsu_slice,wire_length_um,172608
 tlsu_top,bench_blend_read_cycles,6
 tlsu_top,bench_tile_cycles,130
 tlsu_top,cell_area_um2,7587.62
