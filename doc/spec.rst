@@ -19,7 +19,8 @@ the south edge, and ``tlsu_slice`` is hardened and placed eight times
 The top holds:
 
 * the AXI4 master to the L2 (40-bit address, 4-bit ID, 256-bit data), with
-  a registered skid buffer on every channel
+  a registered skid buffer on AW, W, AR and R, and a response register on
+  B, whose responses the store engine takes in every cycle
 * the command queue (four entries) and the tile sequencer, whose load engine
   runs on the read channel and store engine on the write channel at the same
   time, each with up to two tiles, and which returns one completion per tile
@@ -902,9 +903,9 @@ their partition. There are ``SCAN_CHAINS`` = 200 chains.
   Scan thus costs two pins (``test_mode``, ``scan_en``), and up to 256
   chains fit, 56 of them spare for the late drop.
 * The chains hold up to 6,000 flops per slice and 12,000 at the top. The
-  base has 4,533 flops in a slice (chains of at most 227) and 9,815 at the
+  base has 4,533 flops in a slice (chains of at most 227) and 9,798 at the
   top (chains of at most 248).
-* A chain holds the flops of one clock. The register clock's 164 flops form
+* A chain holds the flops of one clock. The register clock's 162 flops form
   a top chain of their own, because in shift mode that clock comes through
   the test mux with a latency of its own.
 * Scan shifts at 100 MHz.

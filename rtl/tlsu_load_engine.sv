@@ -39,7 +39,7 @@ module tlsu_load_engine
   output logic              r_ready,
   input  logic [3:0]        r_id,
   input  logic [255:0]      r_data,
-  input  logic [1:0]        r_resp,
+  input  logic              r_error,
 
   // SLICES, ONE COPY PER COLUMN (SLICES K AND K+4)
   output logic [7:0]        ld_valid,
@@ -77,7 +77,7 @@ module tlsu_load_engine
   logic [5:0]   ar_major;
   logic [1:0]   ar_kind;
   logic [1:0]   ar_format;
-  logic [1:0]   ar_mode;
+  logic         ar_raw;         // the block is raw
   logic [39:5]  ar_base;
   logic [39:13] ar_base_high_next;   // upper bits plus one, for an offset that carries
   logic [15:5]  ar_pitch;
@@ -134,7 +134,7 @@ module tlsu_load_engine
   tlsu_beat_map u_ar_map (
     .kind         (ar_kind),
     .format       (ar_format),
-    .block_mode   (ar_mode),
+    .block_mode   (ar_raw ? BLOCK_RAW : BLOCK_CONSTANT),
     .major        (ar_major),
     .minor        (3'd0),
     .slice_mask   (ar_mask_unused),
@@ -184,12 +184,12 @@ module tlsu_load_engine
       ar_major  <= '0;
       ar_kind   <= slot_kind[ar_pointer];
       ar_format <= slot_format[ar_pointer];
-      ar_mode   <= header[ar_pointer][1:0];
+      ar_raw    <= (header[ar_pointer][1:0] == BLOCK_RAW);
       ar_base   <= slot_addr[ar_pointer];
       ar_pitch  <= slot_pitch[ar_pointer];
     end else if (ar_data_fire) begin
       ar_major <= ar_major_next;
-      ar_mode  <= header[ar_pointer][{ar_major_next, 1'b0} +: 2];
+      ar_raw   <= (header[ar_pointer][{ar_major_next, 1'b0} +: 2] == BLOCK_RAW);
       if (ar_kind == KIND_LINEAR) begin
         ar_base <= ar_base + {24'd0, ar_pitch};
       end
@@ -327,7 +327,7 @@ module tlsu_load_engine
   always_ff @(posedge spare_clk) begin
     spare_modes    <= r_data[127:0];
     spare_reserved <= header_reserved;
-    spare_error    <= r_resp[1];
+    spare_error    <= r_error;
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_header
@@ -377,7 +377,7 @@ module tlsu_load_engine
         slot_addr[t]        <= dispatch_addr;
         slot_pitch[t]       <= dispatch_pitch;
       end else begin
-        if (pop && r_pointer == t && r_resp[1]) begin
+        if (pop && r_pointer == t && r_error) begin
           bus_error[t] <= 1'b1;
         end
         if (ar_pointer == t && (ar_skip || (ar_data_fire && ar_last_burst))) begin
@@ -481,7 +481,6 @@ module tlsu_load_engine
     logic [1:0]   plane_q;
     logic [4:0]   row_q;
     logic         part_q;
-    logic [1:0]   lane_q;
 
     always_ff @(posedge column_clk) begin
       data_q       <= beat_data;
@@ -492,7 +491,19 @@ module tlsu_load_engine
       plane_q      <= beat_plane;
       row_q        <= beat_row;
       part_q       <= beat_part;
-      lane_q       <= (beat_format == FORMAT_RGB565) ? 2'(k % 4) : 2'(k % 2);
+    end
+
+    // The lane is fixed by the column, but for RGB565 in columns 2 and 3.
+    if ((k % 4) != (k % 2)) begin : g_narrow
+      logic narrow_q;
+
+      always_ff @(posedge column_clk) begin
+        narrow_q <= (beat_format == FORMAT_RGB565);
+      end
+
+      assign ld_lane[k] = narrow_q ? 2'(k % 4) : 2'(k % 2);
+    end else begin : g_fixed
+      assign ld_lane[k] = 2'(k % 2);
     end
 
     assign ld_data[k]       = data_q;
@@ -503,7 +514,6 @@ module tlsu_load_engine
     assign ld_plane[k]      = plane_q;
     assign ld_row[k]        = row_q;
     assign ld_part[k]       = part_q;
-    assign ld_lane[k]       = lane_q;
   end
 
   // CREDITS AND COMPLETION

@@ -65,7 +65,7 @@ module tlsu_register_file
   logic [11:2] awaddr_q;
   logic        wvalid_q;
   logic        wready_q;
-  logic [23:0] wdata_q;
+  logic [21:0] wdata_q;    // CONFIG fields, without the reserved bits 15 and 11
   logic [2:0]  wstrb_q;
   logic        arvalid_q;
   logic        arready_q;
@@ -78,7 +78,7 @@ module tlsu_register_file
     awaddr_q  <= s_axil_awaddr[11:2];
     wvalid_q  <= s_axil_wvalid;
     wready_q  <= s_axil_wready;
-    wdata_q   <= s_axil_wdata[23:0];
+    wdata_q   <= {s_axil_wdata[23:16], s_axil_wdata[14:12], s_axil_wdata[10:0]};
     wstrb_q   <= s_axil_wstrb[2:0];
     arvalid_q <= s_axil_arvalid;
     arready_q <= s_axil_arready;
@@ -90,7 +90,7 @@ module tlsu_register_file
   logic        aw_held;
   logic [11:2] aw_addr;
   logic        w_held;
-  logic [23:0] w_data;         // bits above CONFIG are never used
+  logic [21:0] w_data;     // packed as wdata_q
   logic [2:0]  w_strb;
   logic        aw_fire;
   logic        w_fire;
@@ -98,6 +98,8 @@ module tlsu_register_file
   logic        aw_held_next;
   logic        w_held_next;
   logic        write_mapped;
+  logic        bresp_error;
+  logic        rresp_error;
 
   assign aw_fire      = awvalid_q & awready_q;
   assign w_fire       = wvalid_q & wready_q;
@@ -108,17 +110,19 @@ module tlsu_register_file
 
   always_ff @(posedge clk_reg) begin
     if (!aresetn_q) begin
-      aw_held      <= 1'b0;
-      w_held       <= 1'b0;
-      s_axil_bresp <= RESP_OKAY;
+      aw_held     <= 1'b0;
+      w_held      <= 1'b0;
+      bresp_error <= 1'b0;
     end else begin
       aw_held <= aw_held_next;
       w_held  <= w_held_next;
       if (write) begin
-        s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+        bresp_error <= ~write_mapped;
       end
     end
   end
+
+  assign s_axil_bresp = bresp_error ? RESP_SLVERR : RESP_OKAY;
 
   // bready reaches bvalid directly, because a registered bready would leave bvalid high
   // for a cycle after its transfer.
@@ -165,11 +169,11 @@ module tlsu_register_file
       end
       if (config_write && w_strb[1]) begin
         arprot <= w_data[10:8];
-        awprot <= w_data[14:12];
+        awprot <= w_data[13:11];
       end
       if (config_write && w_strb[2]) begin
-        arqos <= w_data[19:16];
-        awqos <= w_data[23:20];
+        arqos <= w_data[17:14];
+        awqos <= w_data[21:18];
       end
       clear <= write & write_mapped & (aw_addr[4:2] == WORD_CLEAR) & w_strb[0] & w_data[0];
     end
@@ -204,15 +208,17 @@ module tlsu_register_file
 
   always_ff @(posedge clk_reg) begin
     if (!aresetn_q) begin
-      ar_held      <= 1'b0;
-      s_axil_rresp <= RESP_OKAY;
+      ar_held     <= 1'b0;
+      rresp_error <= 1'b0;
     end else begin
       ar_held <= ar_held_next;
       if (read) begin
-        s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+        rresp_error <= ~read_mapped;
       end
     end
   end
+
+  assign s_axil_rresp = rresp_error ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge clk_reg) begin
     if (!s_axil_aresetn) begin

@@ -33,10 +33,9 @@ module tlsu_store_engine
   input  logic            w_ready,
   output logic [256:0]    w_data,     // {last, data}
 
-  // WRITE RESPONSE, FROM THE B BUFFER
+  // WRITE RESPONSE, FROM THE B REGISTER
   input  logic            b_valid,
-  output logic            b_ready,
-  input  logic [1:0]      b_resp,
+  input  logic            b_error,
 
   // SLICES
   output logic            st_setup_valid,
@@ -59,7 +58,7 @@ module tlsu_store_engine
 
   // TILE SLOTS
   logic [1:0]  slot_valid;
-  logic [1:0]  slot_kind   [2];
+  logic [1:0]  slot_morton;
   logic [1:0]  slot_format [2];
   logic [39:5] slot_addr   [2];
   logic [15:5] slot_pitch  [2];
@@ -91,7 +90,7 @@ module tlsu_store_engine
   logic        aw_pointer;
   logic        aw_active;
   logic [5:0]  aw_major;
-  logic [1:0]  aw_kind;
+  logic        aw_morton;
   logic [1:0]  aw_format;
   logic [39:5] aw_base;
   logic [15:5] aw_pitch;
@@ -113,7 +112,7 @@ module tlsu_store_engine
   assign aw_start = ~aw_active & slot_valid[aw_pointer] & ~addresses_done[aw_pointer];
 
   tlsu_beat_map u_aw_map (
-    .kind         (aw_kind),
+    .kind         (aw_morton ? KIND_MORTON : KIND_LINEAR),
     .format       (aw_format),
     .block_mode   (BLOCK_CONSTANT),
     .major        (aw_major),
@@ -151,13 +150,13 @@ module tlsu_store_engine
   always_ff @(posedge clk) begin
     if (aw_start) begin
       aw_major  <= '0;
-      aw_kind   <= slot_kind[aw_pointer];
+      aw_morton <= slot_morton[aw_pointer];
       aw_format <= slot_format[aw_pointer];
       aw_base   <= slot_addr[aw_pointer];
       aw_pitch  <= slot_pitch[aw_pointer];
     end else if (aw_fire) begin
       aw_major <= aw_major + 6'd1;
-      if (aw_kind == KIND_LINEAR) begin
+      if (!aw_morton) begin
         aw_base <= aw_base + {24'd0, aw_pitch};
       end
     end
@@ -173,7 +172,7 @@ module tlsu_store_engine
   logic       pull_active;
   logic [5:0] pull_major;
   logic [2:0] pull_minor;
-  logic [1:0] pull_kind;
+  logic       pull_morton;
   logic [1:0] pull_format;
   logic       pull_start;
   logic [7:0] pull_mask;
@@ -195,7 +194,7 @@ module tlsu_store_engine
   assign pull_start = ~pull_active & slot_valid[pull_pointer] & ~reads_done[pull_pointer];
 
   tlsu_beat_map u_pull_map (
-    .kind         (pull_kind),
+    .kind         (pull_morton ? KIND_MORTON : KIND_LINEAR),
     .format       (pull_format),
     .block_mode   (BLOCK_CONSTANT),
     .major        (pull_major),
@@ -228,7 +227,7 @@ module tlsu_store_engine
   end
 
   assign pull           = pull_active & room & (&share_ok);
-  assign pull_layout    = (pull_kind != KIND_LINEAR)          ? LAYOUT_WHOLE :
+  assign pull_layout    = pull_morton                         ? LAYOUT_WHOLE :
                           (pull_format == FORMAT_RGB565)      ? LAYOUT_QUARTER :
                           (pull_format == FORMAT_RGBA16F)     ? LAYOUT_WHOLE : LAYOUT_HALF;
   assign tile_reads_end = pull & pull_last_beat & pull_last_burst;
@@ -249,7 +248,7 @@ module tlsu_store_engine
     if (pull_start) begin
       pull_major  <= '0;
       pull_minor  <= '0;
-      pull_kind   <= slot_kind[pull_pointer];
+      pull_morton <= slot_morton[pull_pointer];
       pull_format <= slot_format[pull_pointer];
     end else if (pull) begin
       if (pull_last_beat) begin
@@ -436,18 +435,19 @@ module tlsu_store_engine
   logic [5:0] response_count;
   logic       response_last;
   logic       tile_done;
+  logic       done_error;
 
-  assign b_ready       = 1'b1;
-  assign response_last = (slot_kind[oldest_pointer] == KIND_LINEAR) ? (response_count[4:0] == 5'd31) :
-                                                                       (response_count == 6'd63);
+  assign response_last = slot_morton[oldest_pointer] ? (response_count == 6'd63) :
+                                                       (response_count[4:0] == 5'd31);
   assign tile_done     = b_valid & response_last;
+  assign done_status   = done_error ? STATUS_BUS : STATUS_OKAY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_count <= '0;
       oldest_pointer <= 1'b0;
       done_event     <= 1'b0;
-      done_status    <= STATUS_OKAY;
+      done_error     <= 1'b0;
     end else begin
       if (b_valid) begin
         response_count <= response_last ? 6'd0 : response_count + 6'd1;
@@ -455,8 +455,8 @@ module tlsu_store_engine
       if (tile_done) begin
         oldest_pointer <= ~oldest_pointer;
       end
-      done_event  <= tile_done;
-      done_status <= (bus_error[oldest_pointer] | b_resp[1]) ? STATUS_BUS : STATUS_OKAY;
+      done_event <= tile_done;
+      done_error <= bus_error[oldest_pointer] | b_error;
     end
   end
 
@@ -477,7 +477,7 @@ module tlsu_store_engine
         addresses_done[t] <= 1'b0;
         reads_done[t]     <= 1'b0;
         bus_error[t]      <= 1'b0;
-        slot_kind[t]      <= dispatch_morton ? KIND_MORTON : KIND_LINEAR;
+        slot_morton[t]    <= dispatch_morton;
         slot_format[t]    <= dispatch_format;
         slot_addr[t]      <= dispatch_addr;
         slot_pitch[t]     <= dispatch_pitch;
@@ -488,7 +488,7 @@ module tlsu_store_engine
         if (pull_pointer == t && tile_reads_end) begin
           reads_done[t] <= 1'b1;
         end
-        if (oldest_pointer == t && b_valid && b_resp[1]) begin
+        if (oldest_pointer == t && b_valid && b_error) begin
           bus_error[t] <= 1'b1;
         end
       end

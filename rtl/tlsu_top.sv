@@ -342,7 +342,7 @@ module tlsu_top
   logic [49:0]  ar_out;
   logic         r_buffer_valid;
   logic         r_buffer_ready;
-  logic [261:0] r_buffer;
+  logic [260:0] r_buffer;
 
   tlsu_load_engine u_load_engine (
     .clk                 (clk),
@@ -370,9 +370,9 @@ module tlsu_top
     .ar_data             (ar_request),
     .r_valid             (r_buffer_valid),
     .r_ready             (r_buffer_ready),
-    .r_id                (r_buffer[261:258]),
-    .r_data              (r_buffer[257:2]),
-    .r_resp              (r_buffer[1:0]),
+    .r_id                (r_buffer[260:257]),
+    .r_data              (r_buffer[256:1]),
+    .r_error             (r_buffer[0]),
     .ld_valid            (ld_valid),
     .ld_data             (ld_data),
     .ld_format           (ld_format),
@@ -409,14 +409,15 @@ module tlsu_top
   assign m_axi_arburst = BURST_INCR;
   assign m_axi_arlock  = 1'b0;
 
-  // Bursts are counted from their lengths, so rlast is not needed.
-  tlsu_skid_buffer #(.WIDTH(262)) u_r_buffer (
+  // Bursts are counted from their lengths, so rlast is not needed. Of rresp only the error
+  // bit is used.
+  tlsu_skid_buffer #(.WIDTH(261)) u_r_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (m_axi_rvalid),
     .in_ready  (m_axi_rready),
-    .in_data   ({m_axi_rid, m_axi_rdata, m_axi_rresp}),
+    .in_data   ({m_axi_rid, m_axi_rdata, m_axi_rresp[1]}),
     .out_valid (r_buffer_valid),
     .out_ready (r_buffer_ready),
     .out_data  (r_buffer)
@@ -431,9 +432,8 @@ module tlsu_top
   logic         w_request_ready;
   logic [256:0] w_request;
   logic [255:0] w_out_data;
-  logic         b_buffer_valid;
-  logic         b_buffer_ready;
-  logic [1:0]   b_buffer_resp;
+  logic         b_response_valid;
+  logic         b_response_error;
 
   tlsu_store_engine u_store_engine (
     .clk              (clk),
@@ -458,9 +458,8 @@ module tlsu_top
     .w_valid          (w_request_valid),
     .w_ready          (w_request_ready),
     .w_data           (w_request),
-    .b_valid          (b_buffer_valid),
-    .b_ready          (b_buffer_ready),
-    .b_resp           (b_buffer_resp),
+    .b_valid          (b_response_valid),
+    .b_error          (b_response_error),
     .st_setup_valid   (st_setup_valid),
     .st_format        (st_format),
     .st_morton        (st_morton),
@@ -511,18 +510,22 @@ module tlsu_top
 
   assign m_axi_wstrb = '1;
 
-  // Only one write ID is used, so bid is not needed.
-  tlsu_skid_buffer #(.WIDTH(2)) u_b_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (m_axi_bvalid),
-    .in_ready  (m_axi_bready),
-    .in_data   (m_axi_bresp),
-    .out_valid (b_buffer_valid),
-    .out_ready (b_buffer_ready),
-    .out_data  (b_buffer_resp)
-  );
+  // WRITE RESPONSE REGISTER
+  // The store engine takes a response in every cycle, so B needs no skid entry and bready
+  // only follows the reset. Only one write ID is used, so bid is not needed.
+  assign m_axi_bready = store_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_response_valid <= 1'b0;
+    end else begin
+      b_response_valid <= m_axi_bvalid & m_axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_response_error <= m_axi_bresp[1];
+  end
 
   // SCAN OUTPUT MUX
   // Chain k leaves on wdata bit k in test mode. The top's own chains are tied off here and
