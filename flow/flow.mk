@@ -53,7 +53,7 @@ STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorpl
   flow/scan_swap.tcl:2_1_floorplan flow/check_constraints.tcl:1_synth \
   flow/LEVEL/macros.tcl:2_2_floorplan_macro flow/checks.tcl:2_4_floorplan_pdn \
   flow/check_floorplan.tcl:2_4_floorplan_pdn \
-  flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
+  flow/LEVEL/regions.tcl:3_1_place_gp_skip_io flow/scan_stitch.tcl:3_1_place_gp_skip_io flow/check_place.tcl:3_3_place_gp \
   flow/LEVEL/fastroute.tcl:2_1_floorplan \
   flow/cts_macro_clocks.tcl:4_1_cts flow/cts_repair.tcl:4_1_cts flow/cts_timing.tcl:4_1_cts flow/scan_restitch.tcl:4_1_cts flow/LEVEL/clock_taps.tcl:4_1_cts \
   flow/report_global_route.tcl:5_1_grt flow/LEVEL/grt_timing.tcl:5_1_grt flow/LEVEL/split_spread_nets.tcl:5_1_grt \

@@ -50,6 +50,9 @@ export SCAN_OUTPUT_BUFFER    = BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 export PLACE_DENSITY                 = $(TOP_PLACE_DENSITY)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/tlsu_top/regions.tcl
+export TOP_BLEND_REGION_DENSITY      = 0.35
+export TOP_BLEND_REGION_MARGIN       = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_place.tcl
 export POST_SYNTH_TCL                = $(FLOW_DIR)/check_constraints.tcl
@@ -72,6 +75,9 @@ export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
 export CLOCK_TAPS_TCL         = $(FLOW_DIR)/tlsu_top/clock_taps.tcl
+export TOP_CLOCK_TAP_REACH    = 150
+export TOP_DIVIDER_CELL       = SDFHx4_ASAP7_75t_L
+export TOP_DIVIDER_INVERTER_CELL = INVx5_ASAP7_75t_L
 
 # ROUTING
 # The stock repair after global routing buffered every long wire over the
