@@ -18,7 +18,7 @@ help:
 	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make model            the Murphi models (installs rumur; outside CI)"
-	@echo "make final-slice      the slice to GDS (also cts-, grt-, route-; views-slice and views-top write the hand-off views)"
+	@echo "make final-slice      the slice to GDS (also cts-, grt-, route-; views writes both levels' hand-off views)"
 	@echo "make signoff-slice    the whole sign-off of the slice"
 	@echo "make xprop            four-state reset simulation; scan-sim-slice and scan-sim-top shift every chain"
 
@@ -66,9 +66,11 @@ ci: check-model check-pins function-slice function-top place-slice place-top equ
 # SIGN-OFF
 # Every level from RTL to GDS, the whole sign-off run of each, then the
 # project's own checks on the final databases.
-signoff-top: final-top
+signoff-top: final-top views-slice
 	$(SIGNOFF) run signoff/tlsu_top.toml -j 4 --out $(BUILD)/signoff/tlsu_top
 
+# Each level's flow runs once, so the steps of a whole sign-off go one after another.
+.NOTPARALLEL: signoff
 signoff: signoff-slice signoff-top views-top xprop
 	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
 	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb \

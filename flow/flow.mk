@@ -207,6 +207,8 @@ corner_libs = $(foreach vt,$(ASAP7_VTS), \
 views-slice: final-slice
 	$(MAKE) --no-print-directory $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/tlsu_slice_$(corner).lib) \
 	  $(SLICE_VIEWS)/tlsu_slice.gds
+	cp $(BUILD)/tlsu_slice/final.v $(BUILD)/tlsu_slice/final.spef $(BUILD)/tlsu_slice/scan_chains_cts.txt $(SLICE_VIEWS)/
+	cp constraints/tlsu_slice.func.sdc constraints/tlsu_slice.shift.sdc $(SLICE_VIEWS)/
 
 # A clean checkout routes the slice first.
 $(BUILD)/tlsu_slice/final.odb $(BUILD)/tlsu_slice/final.gds:
@@ -239,12 +241,17 @@ signoff-slice: final-slice
 # slice's.
 TOP_VIEWS := $(BUILD)/tlsu_top/views
 
-.PHONY: views-top
+.PHONY: views views-top
+
+# Both levels' hand-off views.
+views: views-slice views-top
+
 views-top: final-top views-slice
 	$(MAKE) --no-print-directory $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/tlsu_top_$(corner).lib)
 	cp $(BUILD)/tlsu_top/final.gds $(BUILD)/tlsu_top/final.v $(BUILD)/tlsu_top/final.spef $(TOP_VIEWS)/
 	cp $(TOP_SDC) $(TOP_VIEWS)/tlsu_top.func.sdc
 	cp constraints/tlsu_top.shift.sdc $(TOP_VIEWS)/tlsu_top.shift.sdc
+	cp flow/tlsu_top/pin_order.csv $(BUILD)/tlsu_top/scan_chains_cts.txt $(TOP_VIEWS)/
 
 $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
