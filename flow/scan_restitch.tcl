@@ -58,27 +58,36 @@ proc inst_center { inst } {
 # The pin that takes a chain's last scan output, found by walking back from the
 # chain's output net through port buffers and the test-mode merge gate.
 proc chain_tail { net last_net } {
+  set tail ""
   for { set step 0 } { $step < 20 } { incr step } {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
     if { $driver == "" } {
       break
     }
+    # A buffer that also feeds logic stays where it is, and the chain's new
+    # last flop joins the path after it.
+    if { $loads > 1 && $tail != "" } {
+      return $tail
+    }
     if { [string match scan_out_merge_* [$driver getName]] } {
-      set input [$driver findITerm A1]
+      set tail [$driver findITerm A1]
     } elseif { [string match BUF* [[$driver getMaster] getName]] } {
-      set input [$driver findITerm A]
+      set tail [$driver findITerm A]
     } else {
       break
     }
-    if { [$input getNet] == $last_net } {
-      return $input
+    if { [$tail getNet] == $last_net } {
+      return $tail
     }
-    set net [$input getNet]
+    set net [$tail getNet]
   }
   error "scan_restitch.tcl: no path from the last flop of a chain to [$net getName]"
 }
@@ -253,7 +262,17 @@ dict for { root members } $chains {
 
 # STITCH
 # Scan inputs and chain outputs are moved to their new drivers. Buffers that
-# fed only old scan inputs lose every load and go.
+# fed only old scan inputs lose every load and go. Every other pin must keep
+# its net, which is checked at the end.
+set functional {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] != "SI" && [$iterm getNet] != "NULL" } {
+      dict set functional "[$inst getName] [[$iterm getMTerm] getName]" [[$iterm getNet] getName]
+    }
+  }
+}
+
 foreach chain $new_chains {
   lassign $chain index head tail names
   set previous $head
@@ -264,7 +283,9 @@ foreach chain $new_chains {
     if { $old != $previous } {
       $si disconnect
       $si connect $previous
-      lappend unused_nets $old
+      if { $old != "NULL" } {
+        lappend unused_nets [$old getName]
+      }
     }
     set previous [[$inst findITerm QN] getNet]
     if { $previous == "NULL" } {
@@ -273,16 +294,30 @@ foreach chain $new_chains {
     }
   }
   set old [$tail getNet]
+  set tail_inst [$tail getInst]
+  set tail_loads 0
+  if { ![string match scan_out_merge_* [$tail_inst getName]] } {
+    set tail_net [[$tail_inst findITerm Y] getNet]
+    set tail_loads [expr { [llength [$tail_net getITerms]] - 1 + [llength [$tail_net getBTerms]] }]
+  }
+  if { $tail_loads <= 1 } {
+    dict unset functional "[$tail_inst getName] [[$tail getMTerm] getName]"
+  }
   if { $old != $previous } {
     $tail disconnect
     $tail connect $previous
-    lappend unused_nets $old
+    if { $old != "NULL" } {
+      lappend unused_nets [$old getName]
+    }
   }
 }
 
+# Nets are held by name, since one can be listed twice and a handle to a
+# destroyed net must never be used.
 set removed 0
+set removed_buffers {}
 while { [llength $unused_nets] > 0 } {
-  set net [lindex $unused_nets 0]
+  set net [$block findNet [lindex $unused_nets 0]]
   set unused_nets [lrange $unused_nets 1 end]
   if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
     continue
@@ -300,10 +335,30 @@ while { [llength $unused_nets] > 0 } {
     continue
   }
   set input [[$driver findITerm A] getNet]
+  dict set removed_buffers [$driver getName] 1
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
-  lappend unused_nets $input
+  if { $input != "NULL" } {
+    lappend unused_nets [$input getName]
+  }
   incr removed
+}
+
+set moved 0
+dict for { key net_name } $functional {
+  lassign $key inst_name pin
+  if { [dict exists $removed_buffers $inst_name] } {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getName] != $net_name } {
+    puts "scan_restitch.tcl: $inst_name/$pin moved from $net_name"
+    incr moved
+  }
+}
+if { $moved > 0 } {
+  error "scan_restitch.tcl: $moved functional pins changed their nets"
 }
 
 set file [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]

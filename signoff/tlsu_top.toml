@@ -51,6 +51,11 @@ names = ["m_axi_wstrb"]
 reason = "every write beat is whole (interface, AXI4 master)"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always 0 (interface, Registers)"
+
+[[allow]]
 what = "unread_input"
 names = ["m_axi_bid", "m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
 reason = "one write ID; SLVERR and DECERR share bit 1 of the response; burst ends are counted from the burst length (interface, AXI4 master)"
