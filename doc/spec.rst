@@ -1273,6 +1273,11 @@ slow and the fast corner:
   limit bounds the hold repair.
 * Clock gates are reported but not held to the window. Their enables are
   timed by the clock gating checks.
+* The divider flop in front of the register clock's mux is that clock's
+  source, not a sink. It is tapped about 140 ps ahead of the registers so
+  that ``clk_reg`` lands on the window (section Register clock and its
+  phase), so it and its paths (to ``clk_reg_phase``, and its scan input)
+  are reported apart and timed by setup and hold alone.
 * The shift mode keeps the functional limits, because its tree is the same
   and hold does not scale with the period.
 

@@ -270,6 +270,9 @@ foreach { check side } {setup max hold min} {
 
 # CLOCK INSERTION AND SKEW
 # Every sink of each clock is measured, the clock gates' clock pins included.
+# The divider flop in front of the register clock's mux is that clock's source
+# and is tapped early on purpose, so it and its paths are reported apart and,
+# like the clock gates, held to no limit of the plan.
 # A sink's insertion is the mean of its early and late arrival from the clk
 # port, so the 5% derates cancel. That of clk_reg includes the divider.
 set sink_pins [all_registers -clock_pins]
@@ -281,6 +284,18 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
       ENA - SE { lappend endpoints $pin }
     }
   }
+}
+
+set dividers {}
+foreach mux [get_cells -hierarchical *u_clock_mux] {
+  foreach output [get_pins -of_objects $mux -filter "direction == output"] {
+    foreach cell [get_fanin -to $output -startpoints_only -only_cells -trace_arcs all] {
+      dict set dividers [get_full_name $cell] 1
+    }
+  }
+}
+if { [dict size $dividers] == 0 } {
+  error "flat_timing.tcl: no divider flop in front of the register clock's mux"
 }
 
 set clockless {}
@@ -297,6 +312,8 @@ foreach pin $sink_pins {
   regexp {^(u_slice_[^/]+)/} [get_full_name $cell] -> slice
   if { [string match ICG* $ref] } {
     set group gates
+  } elseif { [dict exists $dividers [get_full_name $cell]] } {
+    set group dividers
   } elseif { $ref eq "fakeram7_128x64" } {
     set group srams
   } elseif { $slice ne "" } {
@@ -309,7 +326,9 @@ foreach pin $sink_pins {
 
   # groups, flops and SRAMs together as registers
   set keys [list $clock/all $clock/$group]
-  if { $group ne "gates" } {
+  if { $group eq "dividers" } {
+    set keys [list $clock/$group]
+  } elseif { $group ne "gates" } {
     lappend keys $clock/registers
   }
   if { $slice ne "" } {
@@ -362,7 +381,11 @@ foreach pin $endpoints {
     }
     incr pairs
     set skew [expr { $capture_insertion - [lindex $sink($launch) 3] }]
-    foreach key [list $clock/all $clock/$group] {
+    set keys [list $clock/all $clock/$group]
+    if { $group eq "dividers" || [lindex $sink($launch) 1] eq "dividers" } {
+      set keys [list $clock/dividers]
+    }
+    foreach key $keys {
       if { ![info exists path_skew($key)] } {
         set path_skew($key) [list 0 $skew $launch $pin $skew $launch $pin]
       }

@@ -15,15 +15,15 @@ tlsu_slice,timed_endpoints,19622
 tlsu_slice,wire_length_um,172608
 tlsu_top,bench_blend_read_cycles,6
 tlsu_top,bench_tile_cycles,130
-tlsu_top,cell_area_um2,7587.62
+tlsu_top,cell_area_um2,7376.47
 tlsu_top,core_area_um2,73323.8
 tlsu_top,die_area_um2,73922
 tlsu_top,excepted_endpoints,160
 tlsu_top,exceptions,5
-tlsu_top,hold_slack_ns,0.00252
+tlsu_top,hold_slack_ns,0.002897
 tlsu_top,period_ns,0.943
-tlsu_top,power_mw,148.99
-tlsu_top,setup_slack_ns,0.038748
-tlsu_top,synth_cells,26762
+tlsu_top,power_mw,148.708
+tlsu_top,setup_slack_ns,0.008823
+tlsu_top,synth_cells,26727
 tlsu_top,timed_endpoints,47464
-tlsu_top,wire_length_um,979023
+tlsu_top,wire_length_um,1.02659e+06

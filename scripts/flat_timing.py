@@ -20,7 +20,7 @@ NO_PATH_SLACK = 1e20      # the timer's slack where nothing is constrained
 PORT_WINDOW = 47.0                             # ps, 5% of 943 ps
 GLOBAL_SKEW = 2 * PORT_WINDOW                  # registers and SRAMs of one clock
 PATH_SKEW = PORT_WINDOW                        # capture later than launch, any checked path
-SINK_GROUPS = {"clk": ("top_flops", "slice_flops", "srams", "gates"), "clk_reg": ("top_flops",)}
+SINK_GROUPS = {"clk": ("top_flops", "slice_flops", "srams", "gates", "dividers"), "clk_reg": ("top_flops",)}
 WINDOW_GROUPS = ("top_flops", "slice_flops", "srams")
 
 
