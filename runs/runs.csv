@@ -52,3 +52,18 @@ flow-34,2026-12-24,uncommitted,tlsu_slice,final,,,,,0,,,"slice with the chains r
 flow-35,2026-12-24,uncommitted,tlsu_top,global route,-124.8,-20.2,10.1,,,44748,67211.4,"restitch and divider tap at the tree (hold buffers 2,113 at the tree stage against 5,716; register clock 173.1 to 30.7 ps behind); slew split after repair; stock 25% layer adjustment; setup misses on rst_n to blend router clock gate enables"
 flow-36,2026-12-24,d330148,tlsu_top,global route,-125.7,-1747.5,10.1,265,,46107,67365.3,"layer adjustments 0.25/0.15/0.10: first global route 265 tracks over against 14,264; split ahead of repair (164 buffers); hold buffers 2,235 at the tree stage and 2,862 at global route; register clock 58 ps behind at the tree stage; setup -125.7 ps at SS on rst_n to u_blend_router.g_column_input[*].u_write_data_gate enables, cause not found; stopped before detailed routing"
 ci-04,2026-12-24,72b7494,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 543 s; an earlier try at ad5d6d7 failed the slice's scan shift on the restitched chain list (fixed at 72b7494)"
+ci-05,2026-12-24,959ed03,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run) on the new machine: 1 passed, 0 failed, 886 s"
+ms-03,2026-12-24,959ed03,both,signoff,,,,,,,,"make -j 3 signoff from a clean clone: two sub-makes ran the slice flow at once and broke it; run again serially, the slice's sign-off failed only its record check (cell area 3,463.9 against 3,557.4 recorded, wire length 172,608 against 164,785, from the restitched chains); the record was renewed (6deb74d) and the run stopped there"
+flow-37,2026-12-24,959ed03,tlsu_top,global route,-125.7,-1747.5,10.1,265,,46107,67365.3,"the head flow on the new machine, same database as flow-36; rst_n to the column write data clock gates at 220 ps of clock, the column input registers spread from the strip to the die's north edge"
+flow-38,2026-12-24,uncommitted,tlsu_top,global route,-9.3,-102.4,8.7,2091,,48730,67580.1,"blend pin register region over the strip's full height, blend pins +/- 10 um: timing met but for 9.3 ps; the region kept other cells out (309 um2 of cells in 1,460 um2) and the strip overflowed"
+flow-39,2026-12-24,uncommitted,tlsu_top,global route,,,,3660,,,,"region +/- 40 um: more overflow; stopped after the first global route"
+flow-40,2026-12-24,uncommitted,tlsu_top,global route,,,,1181,,,,"region with the control registers only: stopped after the first global route"
+flow-41,2026-12-24,uncommitted,tlsu_top,global route,-114.7,-1783.1,10.1,522,,46901,67307.3,"region sized at density 0.7 (19 rows) and the sized divider with the new tap (register clock -1.2 ps from the core clock); load engine paths pushed out of the strip miss"
+flow-42,2026-12-24,ee5e3eb,tlsu_top,global route,-9.0,-54.7,8.3,1812,,46500,,"region at density 0.15 over the strip, new RTL without the constant register bits"
+flow-43,2026-12-24,71b7c50,tlsu_top,final,-0.9,-0.9,10.1,924,0,47243,67545.5,"region at density 0.35 (37 rows): global route met at both corners, register clock 7.0 ps from the core clock at the tree stage; routed with no violation; the restitch had moved 19 functional nets (found by signoff-08)"
+signoff-08,2026-12-24,71b7c50,tlsu_top,sign-off,-7.4,,,,0,47243,,"whole sign-off of flow-43: SIGNOFF FAIL; the slice's typical view was missing, so every timing check failed to run; run again on the checks that had failed: equiv and gatesim fail (restitch moved logic), setup -7.4 ps, structure on the two constant response bits; electrical passes"
+flow-44,2026-12-24,f195f45,tlsu_top,final,2.2,0.0,9.8,691,0,46791,67488.9,"flow-43 with the fixed restitch, from the tree stage: slice database unchanged; global route met; routed with no violation; hold buffers 2,357 at the tree stage and 3,285 at global route; strip 70.4% used, top rows 63.9%"
+signoff-09,2026-12-24,f195f45,tlsu_top,sign-off,8.8,0.0,2.9,,,46791,7376.5,"flow-44 with --only the checks that failed in signoff-08, and --record: structure, equiv, electrical, slack, power, gatesim, ir pass; rtl open (bus naming of the tool row); IR drop 1.65%; power 148.7 mW"
+checks-03,2026-12-24,d5a4f8c,both,own checks,6.6,0.0,18.3,,,209351,,"flat timing on signoff-09 with signoff-10's slice: PASS (func setup +6.6 ps, hold +18.3 ps at SS; clk top flops 309.7 to 355.3 ps, clk_reg 345.5 ps); floorplan check PASS on flow-44"
+ci-06,2026-12-24,71b7c50,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 838 s"
+signoff-10,2026-12-24,959ed03,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,"whole sign-off of the restitched slice in ms-03: SIGNOFF FAIL, 27 passed, failed record only (cell area and wire length moved by the restitch; renewed in 6deb74d); IR drop 0.43%"
