@@ -10,10 +10,13 @@ Promontory-TLSU interface document, and the design behind them in the
 Promontory-TLSU specification.
 
 Every measured figure below comes from the run named beside it
-(runs/runs.csv). The newest top routed to GDS is flow-32 (commit 07401a1),
-and its whole sign-off run is signoff-06. The flow at the head of the
-repository has been run to global routing only (flow-36). The block is not
-signed off (section Open items).
+(runs/runs.csv). The newest top routed to GDS is flow-44 (commit f195f45),
+which is flow-43 run again from the clock tree with the corrected scan
+restitch. Its slices are the slice of the clean run ms-03, whose sign-off is
+signoff-10. The whole sign-off of the top ran on flow-43 (signoff-08), and
+the checks that failed there ran again on flow-44 (signoff-09). Flat timing
+and the floorplan check of both levels together are checks-03. Sign-off of
+the block rests on a clean ``make signoff`` run (section Open items).
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +36,21 @@ signed off (section Open items).
    * - macros inside
      - 8 ``tlsu_slice``, with 32 ``fakeram7_128x64`` in them
    * - cells
-     - 224,971 placed, 8 x 21,838 in the slices and 50,267 in the top
-       (checks-01 on flow-32)
+     - 209,351 placed, 8 x 20,320 in the slices and 46,791 in the top
+       (checks-03 on flow-44). The top has 26,727 cells at synthesis and
+       7,376.5 um2 of standard cells (signoff-09).
+   * - utilization
+     - 51.5% of the core with the base netlist at the start. After routing
+       the slice's rows are 61.4% used, the top's rows 63.9% and the strip
+       along the south edge 70.4% (checks-03).
 
 Hand-off views
 --------------
 
-``make views-top`` routes both levels and writes the block's views into
-``build/tlsu_top/views/``. The build folder is not committed.
+``make views`` routes both levels and writes each level's views into its
+``views/`` folder under ``build/`` (``build/tlsu_top/views/`` and
+``build/tlsu_slice/views/``). The build folder is not committed. The top's
+folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -64,16 +74,22 @@ Hand-off views
        the same corner
    * - ``tlsu_top.func.sdc``, ``tlsu_top.shift.sdc``
      - the constraints of the two modes, as committed in ``constraints/``
+   * - ``pin_order.csv``
+     - the pin order, one row per pin bit from west to east (section Pins
+       and layers)
+   * - ``scan_chains_cts.txt``
+     - the top's 40 chains in shift order, as formed after the clock tree
+       (section Scan and test mode)
 
-The slice's own views are in ``build/tlsu_slice/views/`` (abstract, GDS and
-one timing model a corner), and its netlist and parasitics are
-``build/tlsu_slice/final.v`` and ``final.spef``. The timing models are
-written one corner to a session from the functional SDC, without its
-driving cells and with ``scan_en`` left free, so they hold the scan arcs of
-the shift mode as well.
+The slice's folder holds the same kinds of file for ``tlsu_slice``: the
+abstract ``tlsu_slice.lef``, ``tlsu_slice.gds``, one timing model a corner,
+``final.v``, ``final.spef``, the SDCs of both modes and its own
+``scan_chains_cts.txt``. The timing models are written one corner to a
+session from the functional SDC, without its driving cells and with
+``scan_en`` left free, so they hold the scan arcs of the shift mode as well.
 
-The last views were written on flow-32 (checks-01). The flow at the head has
-not reached GDS, so none of its views exist.
+The top's views were last written in a recorded run on flow-32 (checks-01)
+and are out of date. No run in the table has yet written them from flow-44.
 
 Clocks
 ------
@@ -98,17 +114,66 @@ Clocks
 
 ``clk`` is the only clock pin. The block's tree starts at it and reaches
 the top's flops and the eight slice clock pins, each slice having its own
-tree. In signoff-06 the mean arrival at the top's registers was 342 ps at
-SS, with 54 ps of skew over the registers, 31 ps of skew over the port
-registers and 35 ps of clock slew. At the global route of flow-36 the mean
-that the input budgets count from was 433 ps (runs/22-top-closure.rst), so
-the figure moves with the flow and is taken from the delivered views. The
-fast corner's arrival is not recorded in the runs.
+tree. Flat timing of flow-44 with the slice of signoff-10 (checks-03) gives
+these arrivals from the ``clk`` pin in the functional mode:
 
-The port budgets count from the mean arrival of the clock at the block's
-registers. The neighbour's port registers must therefore be clocked at that
-time, so the chip's tree must reach our ``clk`` pin early by the block's
-insertion delay. Every ps of difference comes out of one side's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Sinks
+     - Count
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - ``clk``, the top's flops
+     - 9,635
+     - 309.7 / 330.5 / 355.3
+     - 182.8 / 200.8 / 216.7
+   * - ``clk``, the slices' flops
+     - 36,264
+     - 315.4 / 329.4 / 349.6
+     - 188.4 / 200.6 / 223.9
+   * - ``clk``, the SRAMs
+     - 32
+     - 324.0 / 335.7 / 349.1
+     - 199.5 / 210.2 / 222.6
+   * - ``clk_reg``, the register file
+     - 162
+     - 344.2 / 345.5 / 346.7
+     - 206.7 / 208.0 / 209.2
+   * - divider flop
+     - 1
+     - 192.4
+     - 122.6
+   * - clock gates, both levels
+     - 380
+     - 144.6 / 233.5 / 272.7
+     - 88.5 / 147.0 / 175.7
+
+Every register and SRAM lies within the specification's window of 47 ps
+around the mean at the top's flops (283 to 377 ps at SS, 154 to 248 ps at
+FF), and the worst path skew is 28.1 ps at SS and 23.2 ps at FF against 47.
+The register clock's flops lie 15.0 ps after the core clock's top flops at
+SS and 7.2 ps at FF. In the shift mode the test mux passes ``clk``, and the
+top's 9,797 flops of both clocks arrive at a mean of 330.5 ps at SS.
+
+The divider flop is the source of ``clk_reg``, not a sink of the plan. It
+is tapped on purpose about 140 ps ahead of the core clock's registers at SS,
+so that ``clk_reg`` lands on the window after its own mux and tree. The layout
+sizes it up and picks its tap among the core clock's ungated tree buffers
+by measurement (flow/tlsu_top/clock_taps.tcl). Flat timing reports it in a
+group of its own and holds its paths to setup and hold alone. The clock
+gates are clocked ahead of their registers because each drives a subtree
+of its own, and their enables are timed by the clock gating checks.
+
+The port budgets count from the mean arrival of ``clk`` at the top's
+flops, 330.5 ps at SS and 200.8 ps at FF in checks-03. The AXI4-Lite
+budgets count from the register clock's own mean, 345.5 ps and 208.0 ps.
+The neighbour's port registers must therefore be clocked at those times, so
+the chip's tree must reach our ``clk`` pin early by the block's insertion
+delay. Every ps of difference comes out of one side's budget. The insertion
+moves with every layout, so it must be taken again from the run whose views
+are delivered.
 
 ``clk_reg`` is not a port. The block drives ``clk_reg_phase``, a register on
 ``clk`` that is high in exactly the core cycles that end on a ``clk_reg``
@@ -165,11 +230,12 @@ Port budgets
 ------------
 
 The budgets are those of constraints/tlsu_top.func.sdc and
-constraints/tlsu_top.shift.sdc, which match the specification's limits in
-signoff/tlsu_top.limits.toml. A delay is the neighbour's share of the
-period, counted from the mean clock arrival at our registers. What is left
-for our own path is the period less the delay and the 28 ps of setup
-uncertainty.
+constraints/tlsu_top.shift.sdc. They match the specification's limits in
+signoff/tlsu_top.limits.toml and the interface document, which all give
+470 ps for ``rst_n`` and ``clk_reg_phase``. A delay is the neighbour's share
+of the period, counted from the mean clock arrival at our registers (section
+Clocks). What is left for our own path is the period less the delay and the
+28 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +292,43 @@ Every minimum delay is 0. Every input, the clock included, is driven by a
 28 ps and hold uncertainty 8 ps on both clocks, and cells and nets are
 derated 5% early and late.
 
-In signoff-06 the block met these budgets with setup +38.7 ps (func, SS)
-and hold +2.5 ps (FF), and +3.8 ns of setup in the shift mode.
+The blend router's column input registers, their clock gates and the read
+data output register (724 cells) are held in a region along the blend pins,
+from x = 195.0 to 271.6 um and over the strip's lowest 37 rows
+(flow/tlsu_top/regions.tcl), so that the paths from the blend pins and
+from ``rst_n`` to them stay short.
 
-Note that the interface document gives 425 ps for ``rst_n`` and
-``clk_reg_phase``, while the SDCs and the limits file hold 470 ps.
+In signoff-09 (flow-44) the block meets timing in both modes at every
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Check
+     - Slack
+     - Worst path
+   * - setup, func SS
+     - +8.8 ps
+     - ``rst_n`` to ``u_blend_router.g_column_input[2].write_valid_q[0]``
+   * - output setup, func SS
+     - +97.4 ps
+     - ``u_w_buffer.out_data[72]`` to ``m_axi_wdata[72]``
+   * - hold, func FF
+     - +8.9 ps
+     - inside the block, to a scan input of the store engine
+   * - hold, shift FF
+     - +2.9 ps
+     - ``s_axil_wdata[23]`` to ``u_register_file.wdata_q[21]``
+   * - setup, shift SS
+     - +3.7 ns
+     - ``u_slice_7/scan_out[4]`` to ``m_axi_wdata[144]``
+
+Note that the worst setup path of the functional mode starts at ``rst_n``,
+so that pin has the least margin of all. Flat timing across both levels
+(checks-03) passes as well, with +6.6 ps of setup and +18.3 ps of hold at
+SS in the functional mode. Its smallest hold margin is +1.8 ps, at FF in the
+shift mode on the same ``s_axil_wdata`` path.
 
 Pins and layers
 ---------------
@@ -301,29 +399,33 @@ The specification allows a static IR drop of 3% per rail (18.9 mV at
      - Run
      - Rests on
    * - static IR drop, top
-     - 1.65%
-     - signoff-06
+     - 1.65% on ``VSS`` (11.6 mV), 1.64% on ``VDD``, worst over
+       ``u_slice_7``
+     - signoff-09
      - 3 mW per SRAM
    * - static IR drop, slice
      - 0.43%
-     - signoff-02
+     - signoff-10
      - the SRAM model's power
    * - power, whole block
-     - 149.0 mW
-     - signoff-06
+     - 148.7 mW, 125.8 mW of it in the eight slices
+     - signoff-09
      - 3 mW per SRAM
    * - power, one slice
      - 27.7 mW, 24.0 mW of it in the SRAMs
      - signoff-02
      - the SRAM model's power
 
-All four are taken at the activity of the sustained workload. The top counts
-each slice at 15.72 mW, its own logic (3.72 mW in signoff-02) plus four
-SRAMs at the 3 mW that the IR budget assumes (signoff/tlsu_top.toml,
-section power). With each slice at the 27.68 mW of its own run instead,
-signoff-03 (on flow-29) read 244.6 mW and an IR drop of 2.89% on ``VDD``
-and 2.91% on ``VSS``, over the top's 2.0%. The top's drop therefore holds
-only as long as the SRAMs stay near 3 mW.
+All four are taken at the activity of the sustained workload, the power at
+TT. The top counts each slice at 15.72 mW, its own logic (3.72 mW in
+signoff-02) plus four SRAMs at the 3 mW that the IR budget assumes
+(signoff/tlsu_top.toml, section power), which leaves about 23 mW for the
+top's own cells. The slice's power was measured before its chains were
+restitched after the tree, and signoff-10 records no new figure in the runs
+table. With each slice at the 27.68 mW of its own run instead, signoff-03
+(on flow-29) read 244.6 mW and an IR drop of 2.89% on ``VDD`` and 2.91% on
+``VSS``, over the top's 2.0%. The top's drop therefore holds only as long as
+the SRAMs stay near 3 mW.
 
 Sign-off feeds each supply at the block's M7 pins. The chip's own drop up
 to those pins comes on top of these figures and is not part of the 3%.
@@ -359,27 +461,30 @@ after the W output register.
 
    * - Chains
      - Owner
-     - Length (checks-01 on flow-32)
+     - Length (checks-03 on flow-44)
    * - 0 to 159
      - slice s holds chains 20 s to 20 s + 19
      - at most 227 flops, 4,533 flops in a slice
    * - 160 to 199
-     - the top, the register clock's 164 flops on a chain of their own
-     - at most 248 flops, 9,815 flops in the top
+     - the top, the register clock's 162 flops on chain 199 of their own
+     - at most 248 flops, 9,798 flops in the top
    * - 200 to 255
      - spare for the late drop
      - ``m_axi_wdata[255:200]`` carry the W output register
 
-* No chain holds more than 300 flops or leaves its partition. The shift
-  simulation of all 200 chains passed on flow-32's final databases
-  (checks-01).
-* The flow writes the chain order into ``build/tlsu_top/scan_chains_cts.txt``
-  and ``build/tlsu_slice/scan_chains_cts.txt``. Pattern generation needs
-  them, and the views do not include them.
-* The flow at the head forms each clock's chains again after the clock
-  tree, leaf buffer by leaf buffer, on the same scan pins. Their lengths
-  have not been recorded, and they have not been shifted on a routed
-  database.
+* No chain holds more than 300 flops or leaves its partition.
+* The chains are formed at placement and formed again after the clock tree,
+  leaf buffer by leaf buffer, on the same scan pins
+  (flow/scan_restitch.tcl). The restitch compares the net of every
+  functional pin before and after and stops on any change, and sign-off's
+  equivalence of the final netlist with the synthesized one passes on
+  flow-44 (signoff-09).
+* The chain order after the tree is in ``scan_chains_cts.txt`` of each
+  level's views. Pattern generation needs both files.
+* The shift simulation through every chain has not yet been run on
+  flow-44's databases in a recorded run. The last that shifted all 200
+  chains on routed databases was checks-01 on flow-32, whose chains had not
+  been restitched.
 * In the shift mode the block's valids and data outputs toggle with the
   chains, so the neighbour must ignore them while ``test_mode`` is high.
 * Only ``func`` and ``shift`` are constrained. A capture with
@@ -394,11 +499,11 @@ constraints. Its power is that model's too. The following rest on it or on
 the 3 mW per SRAM of the IR budget, and are estimates:
 
 * every slice timing figure through a macro, among them the slice's setup
-  of +43.5 ps and hold of +7.6 ps (signoff-02) and the SRAM stage of the
+  of +51.7 ps and hold of +10.2 ps (signoff-10) and the SRAM stage of the
   blend read
 * the SRAM clock pins among the sinks of the clock plan
-* the slice's power and IR drop (signoff-02), and the block's power and IR
-  drop (signoff-06)
+* the slice's power (signoff-02) and IR drop (signoff-10), and the block's
+  power and IR drop (signoff-09)
 
 Every slice port is registered, so no arc of the hand-off timing models
 passes through a macro. The GDS holds the macros as empty cells, and their
@@ -407,34 +512,48 @@ layout must come with the real memories.
 Open items
 ----------
 
-The block is not signed off. The items below stand in the repository's
-status (README.md) and in signoff/pending.
+The items below stand in the repository's status (README.md) and in
+signoff/pending.
 
-* signoff-06 (flow-32) failed one pin over the slew limit,
-  ``rebuffer1196/A`` at 0.40 ns at SS against 0.32, on the ``test_mode``
-  tree. The check of the final netlist against the RTL stays open: it fails
-  on its own bit naming and leaves 13 points undecided that the naming does
-  not explain.
-* The clock plan is not met. In flat timing of signoff-06 (checks-02) the
-  register clock's flops sit at 508.7 ps mean at SS against 342.6 ps for
-  the core clock's, a path skew of 173.0 ps at SS and 102.4 ps at FF
-  against 47. The AXI4-Lite budgets count from the register clock's own
-  mean, so in flow-32 the AXI4-Lite ports are timed from about 166 ps later
-  than the others. The flow at the head taps the divider early, which left
-  58 ps at flow-36's tree stage, still outside the 47 ps window.
-* The flow at the head stops at global routing (flow-36). Setup misses by
-  125.7 ps at SS from ``rst_n`` to the enables of the blend router's
-  write-data clock gates, and 253 tracks stay over after repair. The cause
-  of the setup miss has not been found.
-* ``make signoff`` has not completed from a clean checkout.
+* A clean ``make signoff`` from a new checkout (ms-04) is running at the
+  time of writing, and its result will be added to the status in
+  README.md. The block is signed off when such a run gives SIGNOFF PASS at
+  both levels and the project's own checks pass.
+* Sign-off's comparison of the final netlist with the RTL stays open as a
+  ``tool:`` row. It names the bits of every bus from 0 whatever the
+  declared range, so registers declared with a nonzero low bit meet the
+  wrong partner. In signoff-09 the outputs, clocks, resets and macro inputs
+  pass, and 356 of 9,794 registers' next states differ, all of them bits of
+  such buses or registers that read them. The equivalence of the
+  synthesized top with the RTL (``make equiv-top``, in CI) and sign-off's
+  equivalence of the final netlist with the synthesized one both pass.
+* signoff-09 ran only the checks that had failed on flow-43, and its
+  record run added the bench, size, placement and routing checks on
+  flow-44 (no routing violation, short or open). DRC, LVS and the grid,
+  clock and SDC checks did not run on flow-44. They last ran in the whole
+  run signoff-08 on flow-43, whose tree and routing flow-44 built again.
+* The first global route of the top starts with 691 tracks over (flow-44,
+  14,264 in flow-32). The router clears them, and detailed routing ends
+  with no violation.
+* The top carries 5,642 hold buffers, 2,357 from the tree stage and 3,285
+  from global routing (flow-44, 10,257 in flow-32). In flow-43 almost all
+  ended on data inputs of flops, and the largest groups were on the blend
+  column input registers, whose data come from the pins with a minimum
+  input delay of 0 ps, on the store engine's FIFO entries, on the R
+  channel's registers and on the W output register
+  (runs/23-blend-region.rst).
 * The late drop (tile signature skip) stands as RTL, model and bench
-  patches in ``eco/``. Its top is not synthesized, and it has no layout and
-  no sign-off. It keeps the block outline and pins, and the slice pins may
-  change.
-* The views leave out the pin order file, the chain lists and the slice's
-  netlist and parasitics. The SDCs take ``at_mean_arrival`` from the
-  sign-off command's SDC procedures, so they read only where that command
-  is installed. Whether the timing models time the AXI4-Lite ports from the
-  register clock's edges has not been checked.
-* The interface document and the SDCs differ on the budgets of ``rst_n``
-  and ``clk_reg_phase`` (section Port budgets).
+  patches in ``eco/``. Its RTL follows the specification but for one
+  departure, listed in the header of eco/01-rtl.patch. The slices are set
+  up for the write pass in the cycle after the compare misses, not after
+  the invalid value's OKAY response. Its bench passes but for two listed
+  misses. One is the blend copy alternation, whose check assumes as many
+  store grants as load grants, and the other the skip workload at a write
+  response delay of 24, which reads ``tile_cycles`` 171.0 against 160. The
+  drop is synthesized (slice 18,774 cells, top 31,165) and has no layout
+  and no sign-off yet. It keeps the block outline and pins, and the slice
+  pins may change.
+* The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
+  procedures, so they read only where that command is installed. Whether
+  the timing models time the AXI4-Lite ports from the register clock's
+  edges has not been checked.

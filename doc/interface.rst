@@ -94,7 +94,8 @@ pin, is the period less the delay and the 28 ps setup uncertainty.
 
 ``clk_reg`` is the register clock, ``clk`` divided by two inside the unit
 (1,886 ps). The AXI4-Lite ports are timed against it. ``clk_reg_phase`` is a
-core-clock output and takes the command group's budget. ``test_mode`` and
+core-clock output and takes the 470 ps budget of the other core-clock
+control pins (``rst_n``). ``test_mode`` and
 ``scan_en`` are held by case analysis, so they carry no budget. In the shift
 mode the chains on ``m_axi_rdata`` and ``m_axi_wdata`` shift at 10 ns.
 

@@ -2,7 +2,7 @@
 # The register clock leaves the divider flop through the test mux and has a
 # small tree of its own, so with the divider flop clocked at the registers'
 # latency the register file ran about 170 ps behind the core clock. The divider
-# flop is moved up its clock path to the tap whose arrival leaves the register
+# flop is moved to the core clock's tree net whose arrival leaves the register
 # clock's sinks at the core clock's mean arrival.
 set block [ord::get_db_block]
 set divider ""

@@ -3,7 +3,7 @@
 # must sit in the strip beside the blend pins, so that each long trip to and
 # from the slices gets its own cycle. Left free, the placer spread them over the
 # channels and the die's north margin, and rst_n then reached the write data
-# clock gates 130 ps late. The placer keeps other cells out of a region, so
+# clock gates 128 ps late. The placer keeps other cells out of a region, so
 # the region is sized to its members at TOP_BLEND_REGION_DENSITY, along the
 # blend pins and from the strip's south edge up.
 set block [ord::get_db_block]
