@@ -89,6 +89,43 @@ final-tree:
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(FINAL_TREE)
 	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(FINAL_TREE) < $$patch || exit 1; done
 
+# FINAL DROP LAYOUT
+# The drop tree lays out its own slice and top into its own build folder. The
+# top starts from the base top's floorplan, which holds the die, the rows, the
+# pins and the slice placements. The stock flow refuses a floorplan DEF together
+# with a die and core area, so the sub-make clears both, and it clears the pin
+# and slice placement scripts so that nothing but the DEF places them. The
+# views step runs without these settings, so that a slice rebuild never reads them.
+FINAL_BASE_FLOORPLAN ?= $(abspath $(BUILD))/tlsu_top/2_floorplan.def
+FINAL_TOP_START      := $(abspath $(FINAL_TREE))/build/tlsu_top/base_floorplan.def
+FINAL_TOP_FLOORPLAN  := FLOORPLAN_DEF=$(FINAL_TOP_START) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= MACRO_PLACEMENT_TCL=
+
+.PHONY: final-drop
+final-drop: $(FINAL_TOP_START)
+	$(MAKE) --no-print-directory final-tree
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-slice BUILD=build NUM_CORES=4
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) final-top BUILD=build NUM_CORES=4 $(FINAL_TOP_FLOORPLAN)
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-top BUILD=build NUM_CORES=4
+
+# The DEF reader matches cells and nets by name, and the drop's synthesis names
+# its cells anew, so the start keeps only the slices of the base's components,
+# with their halos, and none of its nets. The floorplan step makes the tracks
+# again, so they are left out too, or every track would be there twice.
+$(FINAL_TOP_START): $(FINAL_BASE_FLOORPLAN)
+	mkdir -p $(@D)
+	awk -v count=$$(grep -c ' tlsu_slice + ' $<) ' \
+	  /^(NETS|SPECIALNETS) / { skip = 1 } \
+	  /^TRACKS / { next } \
+	  /^COMPONENTS / { print "COMPONENTS " count " ;"; inside = 1; next } \
+	  inside && /^END COMPONENTS/ { inside = 0; print; next } \
+	  inside { if ($$3 == "tlsu_slice") print; next } \
+	  skip { if (/^END /) skip = 0; next } \
+	  { print }' $< > $@
+
+# A clean checkout floorplans the base top first.
+$(abspath $(BUILD))/tlsu_top/2_floorplan.def:
+	$(MAKE) --no-print-directory floorplan-top
+
 # CONGESTION PICTURE
 # M6 and M7 use of the top's global routes, with overflow in red.
 runs/img/tlsu_top_congestion.png: $(BUILD)/tlsu_top/5_grt.odb flow/congestion_grid.tcl scripts/congestion_image.py
