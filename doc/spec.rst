@@ -1131,10 +1131,10 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
      - Used after
    * - strip
      - 5,020
-     - 88.5% (flow-32)
-     - 577
+     - 70.4% (flow-44)
+     - 1,486
      - about 90, tied to the pins
-     - 90.3%
+     - 72%
    * - channel between the rows
      - 3,227
      - 61.8% (flow-30)
@@ -1142,20 +1142,17 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
      - 280 to 540
      - 70 to 78%
    * - all rows of the top
-     - 11,930
-     - 65.7% (flow-32)
-     - 4,090
+     - 11,913
+     - 63.9% (flow-44)
+     - 4,301
      - 370 to 630
-     - 69 to 71%
+     - 67 to 69%
 
 * The drop fits the channel by area. Only the part tied to the pins goes
-  into the strip. Eight percent of the strip's own cells (355 um2) would
-  take it to 95.6%. With the strip that full, the slew repair of flow-31
-  had to place a buffer 35 um from its aim (runs/21-top-routed.rst).
-* 637 um2 of the strip were hold buffers in flow-30. The flow at the head
-  cuts the top's hold buffers at the tree stage from 5,716 (flow-32) to
-  2,235 (flow-36), which frees room in the strip. The use after routing has
-  not been measured with it.
+  into the strip. With the blend pin registers held beside their pins and
+  the chains restitched after the tree, flow-44 leaves the strip 70.4%
+  used, against 88.5% in flow-32, so the strip has room for the drop's pin
+  registers and their hold buffers.
 * The CRC start (``crc_valid``, ``crc_slot``, ``crc_plane``, ``crc_wide``)
   adds 5 crossings per column, and the signature entry and the compare
   result about 40 in one column. The fullest column then needs at most
@@ -1166,6 +1163,16 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
   That is half of the channel's 320 horizontal tracks on top of the
   columns' turns, the tightest use of the channel in the drop, so the
   drop's global route is read there first.
+* The first layout of the drop (make final-drop) bears this out and goes
+  further. The synthesized drop adds about 16% of cells at both levels,
+  twice the estimate, and its top's global route stops at 12,550 tracks
+  over, two thirds of them in the channel over column 2 and most of the
+  rest over column 1, where the signature unit spread and the eight CRC
+  buses and the combine meet. The slice's CRC pins stand between its scan
+  and clock pins and its blend write pins, which cut the overflow from
+  17,033 tracks with the pins at the slice's west end. The signature unit
+  needs a region of its own in the channel between columns 1 and 2, and
+  the drop's size a review against the plan, before its top can route.
 
 RTL freeze
 ----------
