@@ -67,3 +67,8 @@ signoff-09,2026-12-24,f195f45,tlsu_top,sign-off,8.8,0.0,2.9,,,46791,7376.5,"flow
 checks-03,2026-12-24,d5a4f8c,both,own checks,6.6,0.0,18.3,,,209351,,"flat timing on signoff-09 with signoff-10's slice: PASS (func setup +6.6 ps, hold +18.3 ps at SS; clk top flops 309.7 to 355.3 ps, clk_reg 345.5 ps); floorplan check PASS on flow-44"
 ci-06,2026-12-24,71b7c50,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 838 s"
 signoff-10,2026-12-24,959ed03,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,"whole sign-off of the restitched slice in ms-03: SIGNOFF FAIL, 27 passed, failed record only (cell area and wire length moved by the restitch; renewed in 6deb74d); IR drop 0.43%"
+ms-04,2026-12-24,d5a4f8c,both,signoff,8.8,0.0,2.9,,0,209351,,"make signoff from a clean clone (build empty, empty HOME), about 92 minutes: slice SIGNOFF PASS (signoff-11), top SIGNOFF OPEN with the rtl tool row only (signoff-12); top database byte for byte flow-44's; flat timing PASS, scan shift of 20 and 200 chains PASS, four-state run PASS at four seeds, floorplan check PASS"
+signoff-11,2026-12-24,d5a4f8c,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,"whole sign-off of the slice in ms-04: SIGNOFF PASS, 28 passed; record passed with the renewed figures; IR drop 0.43%"
+signoff-12,2026-12-24,d5a4f8c,tlsu_top,sign-off,8.8,0.0,2.9,,0,46791,7376.5,"whole sign-off of the top in ms-04: SIGNOFF OPEN, 28 passed, open rtl (bus naming, tool row); DRC, LVS, electrical, equiv, gatesim 24 of 24, coverage, mutants, levels, record pass; IR drop 1.65%; power 148.7 mW"
+flow-45,2026-12-24,8153596,tlsu_slice (drop),final,28.0,0.0,10.7,,0,22951,,"the late drop's slice by make final-drop: CRC pins between the scan and clock group and the blend write pins; 18,795 cells synthesized, rows 74.9% used; routed with no violation; sign-off's frozen and placement checks pass"
+flow-46,2026-12-24,8153596,tlsu_top (drop),global route,,,,12550,,51024,,"the late drop's top from the base's floorplan DEF (die, rows, pins, slices): 31,238 cells synthesized, setup +11.0 ps after the tree; global routing stopped at 12,550 tracks over (GRT-0116), two thirds in the channel over column 2; 17,033 with the CRC pins at the slice's west end"

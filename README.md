@@ -4,56 +4,51 @@ Promontory-TLSU is the tile-memory load/store unit of a mobile GPU shader core, 
 
 ![The routed top](runs/img/tlsu_top_route.png)
 
-The picture is the routed top of run flow-32 (runs/runs.csv): the near row of slices (`u_slice_0` to `u_slice_3`, mirrored so that their pins face north) above the strip of top logic along the south edge, the far row above the channel between the rows, and the top's M6 and M7 wires over both rows. The routed slice alone is in runs/img/tlsu_slice_route.png.
+The picture is the routed top of run flow-44 (runs/runs.csv): the near row of slices (`u_slice_0` to `u_slice_3`, mirrored so that their pins face north) above the strip of top logic along the south edge, the far row above the channel between the rows, and the top's M6 and M7 wires over both rows. The routed slice alone is in runs/img/tlsu_slice_route.png, and the M6 and M7 use of flow-44's first global route in runs/img/tlsu_top_congestion.png.
 
 ## Status
 
-The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The figures in the table come from the layout of flow-32, built by the flow as committed at 07401a1, and from the whole sign-off runs named in the table. The flow at the head is newer and has not yet been run to GDS at the top (see below).
+The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The figures in the table come from the clean run ms-04 of commit d5a4f8c and the sign-off runs it made, named in the table, and from flow-44, the same top database built as committed at f195f45.
 
-The slice `tlsu_slice` is **signed off**: its whole sign-off run in both modes ends in SIGNOFF PASS (run signoff-02 on flow-21, and again signoff-07, made by `make signoff` from a clean checkout of commit 7696369 with the slice's committed flow). That clean run stopped at the top's GDS merge, because final-top did not ask for the slice's GDS view; this is fixed.
+`make signoff` ran from a clean clone of d5a4f8c with build/ empty and an empty HOME (run ms-04, runs/runs.csv). It rebuilt both levels (the top's database is byte for byte flow-44's) and gave **SIGNOFF PASS for the slice** (signoff-11, 28 passed) and **SIGNOFF OPEN for the top** (signoff-12, 28 passed, open: rtl, the `tool:` row of `signoff/pending`). Every own check of the run passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The commits after d5a4f8c change comments in two flow scripts, documents, and the late drop's files only.
 
-The top `tlsu_top`, and so the design, is **not signed off**. Its whole sign-off run (signoff-06 on flow-32) passes every check but two: one pin over the slew limit (0.40 ns against 0.32 at SS) and the RTL comparison, a fault of the check that stands as a `tool:` row in `signoff/pending`. The flat timing check now also reports clock insertion and skew over every sink, and it fails on signoff-06: the register clock's flops sit 166 ps after the core clock's (path skew 173.0 ps at SS against 47).
+The slice `tlsu_slice` is **signed off**: SIGNOFF PASS in signoff-11. Its chains are restitched after the tree; the first clean run (ms-03, signoff-10) failed only the record check on the cell area and wire length that the restitch moved, and the recorded figures were renewed (6deb74d).
 
-Since flow-32 the flow has changed at the cause of each of these, and the changes have been run to global routing only (flow-34 to flow-36, runs/22-top-closure.rst):
+The top `tlsu_top` passes every check in signoff-12 but the RTL comparison, which stays open as a `tool:` row in `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. The closure is in runs/23-blend-region.rst:
 
-* the scan chains are restitched after the tree by leaf buffer, which cut the tree stage's hold buffers from 5,716 to 2,235 at the top and from 2,794 to 1,464 in the slice;
-* the divider flop is tapped early from the clock trunk, which took the register clock from 172 ps to 58 ps behind the core clock at the tree stage;
-* the slew repair picks its nets with `test_mode` free, since the layout tool reads nets held by case analysis up to 250 ps low, and spread nets are split by load group on the global routes;
-* M6 and M7 keep back 10% in global routing, which took the first global route from 14,264 tracks over to 265.
+* the blend router's column input registers are held in a region along the blend pins, which took the miss from `rst_n` to their clock gates (-125.7 ps) away;
+* the divider flop is sized up and tapped from the core clock's tree by measurement, so that the register clock lands 15 ps after the core clock's top flops (166 ps in flow-32);
+* the restitch after the tree no longer moves buffers that also feed logic, and it now stops when any functional pin changes its net.
 
-At flow-36's global route, setup misses by 125.7 ps at SS on the paths from `rst_n` to the blend router's clock gate enables, which met in flow-32; the cause is not yet found, so the head's flow does not yet reach sign-off. `make signoff` has not completed from a clean checkout. The congestion map of flow-36's global route is runs/img/tlsu_top_congestion.png.
+Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries.
 
-The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). The RTL patch departs from the specification in eight points (eco commit message), its top is not synthesized, and the drop's bench runs have not run against it. No final layout or sign-off exists.
+The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch), and its bench passes but for one run, kept as a listed miss: the skip workload at a write response delay of 24 reads `tile_cycles` 171.0 against 160 (tb/README.rst in the drop tree). The drop is synthesized (slice 18,774 cells, top 31,165, about 16% more than the base, twice the plan). `make final-drop` lays it out on the base's floorplan: the drop slice routes with no violation and keeps its outline, and the drop top stops in global routing at 12,550 tracks over in the channel over columns 1 and 2 (specification section Room for the late drop). The drop has no sign-off and no release yet.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +43.5 ps, hold +7.6 ps (FF) | met | signoff-02, again in signoff-07 (ms-01, 7696369) |
-| core clock, top | 943 ps | setup +38.7 ps (func SS), hold +2.5 ps (FF); shift setup +3.8 ns | met | signoff-06 |
-| register clock | 1,886 ps, divided from `clk`, balanced with it | slack included above; flat: `clk_reg` flops at 508.7 ps mean (SS) against 342.6 ps for `clk`, path skew 173.0 ps against 47 | open (signoff/pending) | signoff-06, flat timing checks-02 |
-| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +15.8 ps, hold +2.5 ps; shift hold +2.5 ps; `clk` sinks within limits (skew 54.4 ps over the registers at SS, path skew 37.8 ps); `clk_reg` 166 ps behind `clk` | setup and hold met; clock plan open (signoff/pending) | checks-01 and checks-02 on signoff-06 |
-| clock tree, top | balanced to the slices' latency | 342 ps mean arrival at SS, 54 ps of skew, 31 ps of port skew, 35 ps of clock slew | met | signoff-06 |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-06 |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles; every stage of the round trip to each slice meets its cycle flat, by at least 113.4 ps of setup and 21.3 ps of hold | met | signoff-06, flat timing checks-01 |
-| SLVT share | at most 32% of cells | 3.0% whole, 4.2% top, 2.7% slice | met | floorplan check checks-01 on flow-32 |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um | met, frozen | flow-32 |
-| starting utilization | 51% with the base netlist | 51.0% of the die, 51.5% of the core | met | floorplan check checks-01 on flow-32 |
-| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | floorplan check checks-01 on flow-32 |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | scan shift checks-01 on flow-32 |
-| static IR drop, slice | 1.0% of the 3% | 0.43% | met | signoff-02 |
-| static IR drop, top | 2.0% of the 3% | 1.65%, with each slice at its logic power plus 3 mW an SRAM | met (estimate) | signoff-06 |
-| slew and capacitance | the kit's limits | slice met; top one pin over, 0.40 ns at SS | open: one pin (signoff/pending) | signoff-02, signoff-06 |
-| equivalence of the final top with its RTL | proved | sign-off's rtl check fails on its own bit naming (330 differ, 26 unmatched, 68 one-sided) and leaves 13 points undecided that the naming does not explain; make equiv-top (RTL against synthesis) and sign-off's equiv (final against synthesis) pass | open (signoff/pending) | signoff-06, ci-04 |
-| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (the two survivors change nothing at the ports, tb/README.rst) and 20 of 20 | met | signoff-02, signoff-06 |
-| global routing, top | no overflow before detailed routing | 14,264 tracks over at the first global route (flow-32); 265 with the head's layer plan, 253 after repair | open | flow-32, flow-36 |
-| hold buffers, top | only what remains after restitching | 10,257 of 50,267 cells (flow-32); 2,235 at the tree stage and 2,862 more at global route with the head's flow | open | flow-32, flow-36 |
-| room for the late drop | about 8% more logic in this outline | slice rows 63.1% used, top rows 65.7%, the strip 88.5% | met | floorplan check checks-01 on flow-32 |
-| cells, slice | about 24,100 as placed (plan) | 16,520 synthesized, 21,838 placed at `STAGE_ROWS` = 7 | estimate corrected | flow-21 |
-| cells, top | about 15,700 as placed (plan) | 26,762 synthesized, 50,267 placed and routed | estimate corrected | flow-32 |
-| cells, whole | about 208,000 (plan) | 224,971 | close to plan | floorplan check checks-01 on flow-32 |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-11 (ms-04, d5a4f8c) |
+| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-12 (ms-04, d5a4f8c) |
+| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | ms-04 (d5a4f8c) |
+| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps, hold +18.3 ps; every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | ms-04 (d5a4f8c) |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-12 |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-12, flat timing of ms-04 |
+| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | floorplan check of ms-04 |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-12 |
+| starting utilization | 51% with the base netlist | 51.5% of the core | met | floorplan check of ms-04 |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | floorplan check of ms-04 |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | floorplan check and scan shift of ms-04 |
+| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-11, signoff-12 |
+| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-11, signoff-12 |
+| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-12, ci-07 |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-11, signoff-12 |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation | open | flow-44 |
+| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open, see runs/23-blend-region.rst | flow-44 |
+| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
+| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
 
-The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst), and because 10,257 of its cells are hold buffers in flow-32, most of them on scan inputs (the head's flow restitches the chains after the tree, runs/22-top-closure.rst); the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
+The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
-Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it.
+Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it. The integration notes for chip integration are doc/integration.rst.
 
 ## Layout of the repository
 
