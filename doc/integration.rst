@@ -515,23 +515,19 @@ Open items
 The items below stand in the repository's status (README.md) and in
 signoff/pending.
 
-* A clean ``make signoff`` from a new checkout (ms-04) is running at the
-  time of writing, and its result will be added to the status in
-  README.md. The block is signed off when such a run gives SIGNOFF PASS at
-  both levels and the project's own checks pass.
+* A clean ``make signoff`` from a new checkout of d5a4f8c (ms-04) gave
+  SIGNOFF PASS for the slice (signoff-11) and SIGNOFF OPEN for the top
+  (signoff-12), whose only open check is the RTL comparison below; its top
+  database is flow-44's, and the project's own checks passed on it. The
+  top is therefore not signed off in the sense of SIGNOFF PASS.
 * Sign-off's comparison of the final netlist with the RTL stays open as a
   ``tool:`` row. It names the bits of every bus from 0 whatever the
   declared range, so registers declared with a nonzero low bit meet the
-  wrong partner. In signoff-09 the outputs, clocks, resets and macro inputs
+  wrong partner. In signoff-12 the outputs, clocks, resets and macro inputs
   pass, and 356 of 9,794 registers' next states differ, all of them bits of
   such buses or registers that read them. The equivalence of the
   synthesized top with the RTL (``make equiv-top``, in CI) and sign-off's
   equivalence of the final netlist with the synthesized one both pass.
-* signoff-09 ran only the checks that had failed on flow-43, and its
-  record run added the bench, size, placement and routing checks on
-  flow-44 (no routing violation, short or open). DRC, LVS and the grid,
-  clock and SDC checks did not run on flow-44. They last ran in the whole
-  run signoff-08 on flow-43, whose tree and routing flow-44 built again.
 * The first global route of the top starts with 691 tracks over (flow-44,
   14,264 in flow-32). The router clears them, and detailed routing ends
   with no violation.

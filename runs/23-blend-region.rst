@@ -215,6 +215,24 @@ SRAMs between 324.0 and 349.1 ps, and the register clock's flops at
 345.5 ps. The divider flop (192.4 ps) is the register clock's source and
 now stands in a group of its own.
 
+Clean run
+---------
+
+``make signoff`` from a clean clone of d5a4f8c (ms-04) rebuilt both levels
+in about 92 minutes; the top's database came out byte for byte flow-44's.
+
+::
+
+  SIGNOFF PASS tlsu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  OPEN  rtl          5 of 6 items passed, 1894 s
+  SIGNOFF OPEN tlsu_top (not signed off): 28 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, faults
+  SCAN PASS: 20 chains
+  SCAN PASS: 200 chains
+  FLOORPLAN PASS: 0 items failed
+  FLAT TIMING PASS
+
+The four-state reset run passed at its four seeds.
+
 Not yet done: the global route still starts with 691 tracks over (the
 router clears them, and detailed routing ends with no violation); 5,642
 hold buffers remain, mostly on port registers whose 0 ps minimum input
