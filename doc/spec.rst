@@ -1165,12 +1165,13 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
   drop's global route is read there first.
 * The first layout of the drop (make final-drop) bears this out and goes
   further. The synthesized drop adds about 16% of cells at both levels,
-  twice the estimate, and its top's global route stops at 12,550 tracks
-  over, two thirds of them in the channel over column 2 and most of the
+  twice the estimate, and its top's global route stops with 6,923 tracks
+  over (a total overflow of 12,550), two thirds of it in the channel over
+  column 2 and most of the
   rest over column 1, where the signature unit spread and the eight CRC
   buses and the combine meet. The slice's CRC pins stand between its scan
-  and clock pins and its blend write pins, which cut the overflow from
-  17,033 tracks with the pins at the slice's west end. The signature unit
+  and clock pins and its blend write pins, which cut the total overflow
+  from 17,033 with the pins at the slice's west end. The signature unit
   needs a region of its own in the channel between columns 1 and 2, and
   the drop's size a review against the plan, before its top can route.
 

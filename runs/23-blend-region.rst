@@ -215,8 +215,22 @@ SRAMs between 324.0 and 349.1 ps, and the register clock's flops at
 345.5 ps. The divider flop (192.4 ps) is the register clock's source and
 now stands in a group of its own.
 
-Clean run
----------
+Clean runs
+----------
+
+The first clean run (ms-03, at 959ed03) was started as ``make -j 3
+signoff``. Two sub-makes then ran the slice's flow at once and one stopped
+in synthesis (``mv: cannot stat .../1_synth.tmp.log``). Run again one step
+at a time, the slice's whole sign-off (signoff-10) failed only its record:
+
+::
+
+  FAIL  record       14 of 16 items passed
+          fail cell_area_um2: 3463.9, recorded as 3557.4 (within 71.1)
+          fail wire_length_um: 1.7261e+05, recorded as 1.6478e+05 (within 3.3e+03)
+
+The restitched chains had moved both figures, so they were recorded anew
+(6deb74d), and ``make signoff`` now runs its steps one after another.
 
 ``make signoff`` from a clean clone of d5a4f8c (ms-04) rebuilt both levels
 in about 92 minutes; the top's database came out byte for byte flow-44's.

@@ -71,5 +71,5 @@ ms-04,2026-12-24,d5a4f8c,both,signoff,8.8,0.0,2.9,,0,209351,,"make signoff from 
 signoff-11,2026-12-24,d5a4f8c,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,"whole sign-off of the slice in ms-04: SIGNOFF PASS, 28 passed; record passed with the renewed figures; IR drop 0.43%"
 signoff-12,2026-12-24,d5a4f8c,tlsu_top,sign-off,8.8,0.0,2.9,,0,46791,7376.5,"whole sign-off of the top in ms-04: SIGNOFF OPEN, 28 passed, open rtl (bus naming, tool row); DRC, LVS, electrical, equiv, gatesim 24 of 24, coverage, mutants, levels, record pass; IR drop 1.65%; power 148.7 mW"
 flow-45,2026-12-24,8153596,tlsu_slice (drop),final,28.0,0.0,10.7,,0,22951,,"the late drop's slice by make final-drop: CRC pins between the scan and clock group and the blend write pins; 18,795 cells synthesized, rows 74.9% used; routed with no violation; sign-off's frozen and placement checks pass"
-flow-46,2026-12-24,8153596,tlsu_top (drop),global route,,,,12550,,51024,,"the late drop's top from the base's floorplan DEF (die, rows, pins, slices): 31,238 cells synthesized, setup +11.0 ps after the tree; global routing stopped at 12,550 tracks over (GRT-0116), two thirds in the channel over column 2; 17,033 with the CRC pins at the slice's west end"
+flow-46,2026-12-24,8153596,tlsu_top (drop),global route,,,,12550,,51024,,"the late drop's top from the base's floorplan DEF (die, rows, pins, slices): 31,238 cells synthesized, setup +11.0 ps after the tree; global routing stopped (GRT-0116) with 6,923 tracks over on its last pass and a total overflow of 12,550 in the router's table, two thirds in the channel over column 2; a total of 17,033 with the CRC pins at the slice's west end"
 ci-07,2026-12-24,060d040,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 892 s; equiv-top EQUIVALENT on the RTL without the constant register bits"

@@ -20,9 +20,9 @@ The top `tlsu_top` passes every check in signoff-12 but the RTL comparison, whic
 * the divider flop is sized up and tapped from the core clock's tree by measurement, so that the register clock lands 15 ps after the core clock's top flops (166 ps in flow-32);
 * the restitch after the tree no longer moves buffers that also feed logic, and it now stops when any functional pin changes its net.
 
-Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries.
+Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. `signoff/pending` lists every open item with its figure: the RTL comparison's `tool:` row, the global route overflow, the drop's delay-24 workload miss and the drop top's failed global route.
 
-The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch), and its bench passes but for one run, kept as a listed miss: the skip workload at a write response delay of 24 reads `tile_cycles` 171.0 against 160 (tb/README.rst in the drop tree). The drop is synthesized (slice 18,774 cells, top 31,165, about 16% more than the base, twice the plan). `make final-drop` lays it out on the base's floorplan: the drop slice routes with no violation and keeps its outline, and the drop top stops in global routing at 12,550 tracks over in the channel over columns 1 and 2 (specification section Room for the late drop). The drop has no sign-off and no release yet.
+The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch), and its bench passes but for one run, kept as a listed miss: the skip workload at a write response delay of 24 reads `tile_cycles` 171.0 against 160 (tb/README.rst in the drop tree). The drop is synthesized (slice 18,774 cells, top 31,165, about 16% more than the base, twice the plan). `make final-drop` lays it out on the base's floorplan: the drop slice routes with no violation and keeps its outline, and the drop top stops in global routing with 6,923 tracks over on its last pass (a total overflow of 12,550 in the router's table), in the channel over columns 1 and 2 (specification section Room for the late drop, runs/24-drop-layout.rst, picture of the drop slice in runs/img/tlsu_slice_drop_route.png). The drop has no sign-off and no release yet.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
