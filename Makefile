@@ -10,7 +10,7 @@ include scripts/flat_timing.mk
 include tools/mutant_proofs.mk
 
 .PHONY: help cases check-model pins check-pins model function-slice function-top signoff-top \
-        early-slice early-top check-floorplan ci signoff final-tree
+        early-slice early-top check-floorplan ci signoff own-checks final-tree
 
 help:
 	@echo "make ci               what CI runs: function, slice flow to global placement, equivalence, early checks"
@@ -70,12 +70,18 @@ signoff-top: final-top views-slice
 	$(SIGNOFF) run signoff/tlsu_top.toml -j 4 --out $(BUILD)/signoff/tlsu_top
 
 # Each level's flow runs once, so the steps of a whole sign-off go one after another.
-.NOTPARALLEL: signoff
-signoff: signoff-slice signoff-top views-top xprop
+.NOTPARALLEL: signoff own-checks
+signoff: signoff-slice signoff-top views-top own-checks signoff-final
+
+# OWN CHECKS
+# Scan shift through every chain, the four-state reset run, the floorplan check
+# and flat timing, on the routed databases and what sign-off exported.
+own-checks: xprop
 	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
 	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb \
 	  SCAN_TOP_CHAINS=$(BUILD)/tlsu_top/scan_chains_cts.txt SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
-	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def
+	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def \
+	  $(FLOORPLAN_CHECK_ARGS)
 	$(MAKE) flat-timing-sessions
 
 # FINAL DROP
@@ -106,6 +112,19 @@ final-drop: $(FINAL_TOP_START)
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-slice BUILD=build NUM_CORES=4
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) final-top BUILD=build NUM_CORES=4 $(FINAL_TOP_FLOORPLAN)
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-top BUILD=build NUM_CORES=4
+
+# FINAL SIGN-OFF
+# Both levels of the drop are signed off in the drop tree under their own
+# configurations, whose frozen tables read the base's final databases, and the
+# own checks then run there on the drop's databases.
+# The drop lands near 55% (requirements), taken as 53 to 57%, and its CRC pins
+# stand on the slice's north edge.
+FINAL_FLOORPLAN_CHECK := --starting-range 53 57 --slice-north-pins 'crc_*'
+.PHONY: signoff-final
+signoff-final: final-drop
+	cd $(FINAL_TREE) && $(SIGNOFF) run signoff/tlsu_slice_final.toml -j 4 --out build/signoff/tlsu_slice
+	cd $(FINAL_TREE) && $(SIGNOFF) run signoff/tlsu_top_final.toml -j 4 --out build/signoff/tlsu_top
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) own-checks BUILD=build FLOORPLAN_CHECK_ARGS="$(FINAL_FLOORPLAN_CHECK)"
 
 # The DEF reader matches cells and nets by name, and the drop's synthesis names
 # its cells anew, so the start keeps only the slices of the base's components,

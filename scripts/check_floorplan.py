@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -377,6 +378,10 @@ def on_south(box, die, tolerance):
     return box[1] <= die[1] + tolerance and box[3] > die[1]
 
 
+def on_north(box, die, tolerance):
+    return box[3] >= die[3] - tolerance and box[1] < die[3]
+
+
 def routing_layer(config, variable):
     if not config.is_file():
         raise InputError(f"missing flow settings {config}")
@@ -487,7 +492,7 @@ def check(arguments):
     top_synth = read_count(Path(arguments.top_count))
     slice_synth = read_count(Path(arguments.slice_count))
     starting = 100.0 * (top_synth + len(slices) * slice_synth + memory_area) / core
-    low, high = STARTING_UTILIZATION_PCT
+    low, high = arguments.starting_range
     results.item(low <= starting <= high, "starting utilization",
                  f"{starting:.1f}% of {core:.0f} um2 from the synthesized cells (top {top_synth:.0f},"
                  f" {len(slices)} x slice {slice_synth:.0f} um2) and the SRAMs (planned {low:g} to {high:g}%)")
@@ -575,13 +580,24 @@ def check(arguments):
     results.item(in_order, "top pin order", detail)
 
     # SLICE PINS
+    # The late drop's CRC group may stand on the north edge (--slice-north-pins).
     slice_signals = {name: pin for name, pin in slice_["pins"].items()
                      if pin["use"] not in ("POWER", "GROUND") and not pin["special"]}
-    slice_off = sorted(name for name, pin in slice_signals.items()
-                       if not pin["ports"] or not all(on_south(box, slice_die, tolerance) for _, box in pin["ports"]))
+    north_names = {name for name in slice_signals
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.slice_north_pins)}
+    slice_off = sorted(name for name, pin in slice_signals.items() if name not in north_names and
+                       (not pin["ports"] or not all(on_south(box, slice_die, tolerance) for _, box in pin["ports"])))
     results.item(bool(slice_signals) and not slice_off, "slice pins on the south edge",
-                 f"{len(slice_signals) - len(slice_off)} of {len(slice_signals)} signal pins, in the slice's own frame"
+                 f"{len(slice_signals) - len(north_names) - len(slice_off)} of {len(slice_signals) - len(north_names)}"
+                 " signal pins, in the slice's own frame"
                  + (f"; off the edge: {', '.join(slice_off[:5])}" if slice_off else ""))
+    if arguments.slice_north_pins:
+        north_off = sorted(name for name in north_names if not slice_signals[name]["ports"] or
+                           not all(on_north(box, slice_die, tolerance) for _, box in slice_signals[name]["ports"]))
+        results.item(bool(north_names) and not north_off, "slice pins on the north edge",
+                     f"{len(north_names) - len(north_off)} of {len(north_names)} pins matching"
+                     f" {' '.join(arguments.slice_north_pins)}"
+                     + (f"; off the edge: {', '.join(north_off[:5])}" if north_off else ""))
 
     # The near row is mirrored about the x axis (FS) and the far row is not (N),
     # so that the pin edges of both rows border the channel between the rows.
@@ -711,6 +727,10 @@ def main():
     parser.add_argument("--top-count", default="build/tlsu_top/synth_count.txt")
     parser.add_argument("--slice-count", default="build/tlsu_slice/synth_count.txt")
     parser.add_argument("--slice-chains", default="build/tlsu_slice/scan_chains.txt")
+    parser.add_argument("--starting-range", nargs=2, type=float, default=STARTING_UTILIZATION_PCT,
+                        metavar=("LOW", "HIGH"), help="starting utilization in percent")
+    parser.add_argument("--slice-north-pins", nargs="*", default=[], metavar="PATTERN",
+                        help="slice pins that stand on the north edge instead of the south")
     arguments = parser.parse_args()
     try:
         failed = check(arguments)
