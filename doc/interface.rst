@@ -896,6 +896,12 @@ The order is free in these cases:
 * Completions of loads against stores, as in the base. Stores complete in
   command order, skipped ones included.
 
+In the final drop the reads of IDs 0 and 1 are paced to one beat a cycle.
+While ``m_axi_arready`` is high, a read of ID 0 or 1 is presented no
+earlier than n cycles after a read of n beats of any ID before it, and a
+signature read is presented as soon as it is ready. The pace changes no
+order.
+
 Rules and outcomes
 ~~~~~~~~~~~~~~~~~~
 

@@ -1153,27 +1153,31 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
   the chains restitched after the tree, flow-44 leaves the strip 70.4%
   used, against 88.5% in flow-32, so the strip has room for the drop's pin
   registers and their hold buffers.
-* The CRC start (``crc_valid``, ``crc_slot``, ``crc_plane``, ``crc_wide``)
-  adds 5 crossings per column, and the signature entry and the compare
-  result about 40 in one column. The fullest column then needs at most
-  about 960 of its 1,005 usable M7 tracks (96%). The CRC captures stand
-  beside their columns, so ``crc_value`` does not cross.
-* The combine runs east to west along the channel, with the 32-bit state
-  and the captured CRCs of two columns, about 160 nets, at its worst cut.
-  That is half of the channel's 320 horizontal tracks on top of the
-  columns' turns, the tightest use of the channel in the drop, so the
-  drop's global route is read there first.
-* The first layout of the drop (make final-drop) bears this out and goes
-  further. The synthesized drop adds about 16% of cells at both levels,
-  twice the estimate, and its top's global route stops with 6,923 tracks
-  over (a total overflow of 12,550), two thirds of it in the channel over
-  column 2 and most of the
-  rest over column 1, where the signature unit spread and the eight CRC
-  buses and the combine meet. The slice's CRC pins stand between its scan
-  and clock pins and its blend write pins, which cut the total overflow
-  from 17,033 with the pins at the slice's west end. The signature unit
-  needs a region of its own in the channel between columns 1 and 2, and
-  the drop's size a review against the plan, before its top can route.
+* The CRC group (``crc_valid``, ``crc_slot``, ``crc_plane``, ``crc_wide``,
+  ``crc_done`` and ``crc_value``) stands on the slice's north edge, the one
+  departure from the base's pin rules. In the top the far row's CRCs leave
+  into the die's north margin and the near row's into the strip, and the
+  capture registers are placed beside them, so no CRC bus takes a track of
+  the channel between the rows. The CRC start is one set of nets to all
+  eight slices.
+* On the south edge with the other pins, the CRC buses and the captures'
+  outputs ran along the channel to the combine. The first layout of the drop
+  stopped in global routing with 6,923 tracks over on its last pass
+  (flow-46), two thirds in the channel over column 2, and let through to the
+  detailed router it ended with 24,307 violations (flow-51). A region for the
+  captures and the combine in the far row's middle gap made it worse (45,882,
+  flow-50). With the group on the north edge the global route ends 1,790
+  tracks over (flow-52), against 691 in the base, and the detailed router
+  leaves 916 violations, in the channel over column 2 and on M7 at column 2.
+  On the final RTL (flow-53) every capture went into the strip, because
+  synthesis mixes near and far captures in the first gates of the combine's
+  word select, and the far row's CRCs then crossed the die (4,045 tracks
+  over, 5,532 violations left). The drop's top does not route yet
+  (runs/26-drop-channel.rst). The combine needs a near word and a far word
+  selected apart, the far one beside the north margin.
+* The synthesized drop adds about 14% of cells to the slice and 18% to the
+  top, twice the estimate (section Size and floorplan of the late drop), and
+  the starting utilization is 57.2% of the core against the base's 51.0%.
 
 RTL freeze
 ----------
@@ -1370,8 +1374,9 @@ With skip disabled (SIG_CONTROL bit 0 at 0 when the store is dispatched) a
 store makes no CRC pass and no signature access, and it completes with
 status 0 or 2 as in the base. It still reads whole buffer words and presents
 each data AW at the pull of the burst's first beat, as every store of the
-drop does, which changes neither its data nor its burst order. Loads and
-illegal commands are not changed by the drop.
+drop does, which changes neither its data nor its burst order. Illegal
+commands are not changed by the drop, and loads only in the pace of their
+reads (section Read pacing).
 
 Signature table
 ~~~~~~~~~~~~~~~
@@ -1666,6 +1671,30 @@ Port           Dir  Width  Meaning
 New scan chains, if any, use the spare ``m_axi_rdata`` and ``m_axi_wdata`` bits
 (56 in the base), with ``SLICE_CHAINS`` and ``TOP_CHAINS`` grown to fit.
 
+Read pacing
+~~~~~~~~~~~
+
+The top holds the load engine's reads on AR to one beat a cycle. A counter
+adds the beats of every read that enters the AR skid buffer, signature reads
+included, and drops by one in each cycle in which it is above zero. A data
+or header read of the load engine enters only while the counter is 0 or 1,
+so it follows a read of n beats by n cycles at the earliest. A signature
+read is never held, and it still goes ahead of a load read that waits.
+
+R carries one beat a cycle, so a load read presented earlier only waits in
+the L2, and an L2 that answers oldest first, as the workload's model does,
+returns a signature read behind every load beat presented before it.
+Without the pacing a compressed load presents its 64 block reads in 64
+cycles, and the signature beats of the workload came 70 to 146 cycles after
+their AR. With it the load beats ahead of a signature read are those of the
+64 cycles before it, and while ``m_axi_rready`` stays high the beat comes
+within a few cycles of the 64 that the budget allows (64 to 72 in the
+workload). Each cycle with ``m_axi_rready`` low can add one.
+
+The pacing costs no load throughput, because one beat a cycle is the rate
+of R. The L2 no longer hides a pause in the load reads, for example while
+``m_axi_arready`` is low, behind reads queued earlier.
+
 Throughput with skip
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1728,6 +1757,13 @@ compare result and the final entry's beat 12 from the last data response. A
 first data beat gets 18 cycles from the invalid value's response, through
 the slice setup, the first share and the pull.
 
+The signature beat at d + 68 assumes the read pacing and ``m_axi_rready``
+high. In a stream where every other tile matches, the matched tile holds
+the second engine entry, so the next changed tile is dispatched only 5
+cycles after the final response of the changed tile ahead. A changed and a
+matched tile then take 248 + 3D cycles together, 320 at D = 24, with no
+cycle to spare. The workload's third phase runs this stream.
+
 The first data beat of tile n+1 comes at ``88 + 3D``, so the target holds for
 D of 24 or less, and a longer delay stretches a changed tile to ``88 + 3D``
 cycles (208 at D = 40). The interface document states the limit as a
@@ -1772,12 +1808,16 @@ base is about 8 x 21,700 + 15,700 = 189,300 cells and the final about
 estimates. The top as synthesized is near 27,000 cells
 (runs/top-restructure.rst), and its share of the drop is under 9% of that.
 
-The captures, the combine, the compare and the rule a compare go into the
-channel between the rows (61.8% used) and the channels inside the rows. The
-AR and AW address muxes, the signature beat insert, the capture of ID 2
+As synthesized, the drop adds 2,233 cells to the slice (18,774 against
+16,541) and 4,729 to the top (31,456 against 26,727), twice the trial
+estimate's 8%, and the starting utilization comes to 57.2% of the core
+against the base's 51.0%. The top's share is about twice the count above,
+and it has not been broken down by unit.
+
+The captures belong beside the CRC pins, which are on the slice's north edge
+(section Room for the late drop): the far row's in the die's north margin
+and the near row's in the top rows of the strip. In flow-53 the placer put
+them all in the strip, which is the open fault of the drop's top. The combine, the compare,
+the AR and AW address muxes, the signature beat insert, the capture of ID 2
 beats, SIG_BASE_LO, SIG_BASE_HI, SIG_CONTROL, SKIP_COUNT and its snapshot are
-tied to logic at the pins and stand in the strip. That part is about 140
-flops and 300 gates (about 90 um2), which takes the strip from 88.5% to
-about 90.2% of its rows (598 um2 free). We make room by moving strip buffers
-out, or by placing the register-file additions at the east end of the
-channel between the rows, nearest the register file.
+tied to logic at the pins and stand in the strip.
