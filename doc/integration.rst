@@ -540,15 +540,15 @@ signoff/pending.
   (runs/23-blend-region.rst).
 * The late drop (tile signature skip) stands as RTL, model and bench
   patches in ``eco/``. Its RTL follows the specification but for one
-  departure, listed in the header of eco/01-rtl.patch. The slices are set
+  departure, listed in the header of eco/01-rtl.patch: the slices are set
   up for the write pass in the cycle after the compare misses, not after
-  the invalid value's OKAY response. Its bench passes but for two listed
-  misses. One is the blend copy alternation, whose check assumes as many
-  store grants as load grants, and the other the skip workload at a write
-  response delay of 24, which reads ``tile_cycles`` 171.0 against 160. The
-  drop is synthesized (slice 18,774 cells, top 31,165) and has no layout
-  and no sign-off yet. It keeps the block outline and pins, and the slice
-  pins may change.
+  the invalid value's OKAY response. Its load reads are paced to one beat a
+  cycle on AR (interface, section Signature skip), and every drop run of the
+  bench passes, the skip workload at a write response delay of 24 at
+  ``tile_cycles`` 152. The drop keeps the block outline and pins, and its
+  CRC pins stand on the slice's north edge. Its slice routes, but its top
+  does not (runs/26-drop-channel.rst), so there are no final top views
+  and no final sign-off, and only the base is delivered.
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's

@@ -73,3 +73,20 @@ signoff-12,2026-12-24,d5a4f8c,tlsu_top,sign-off,8.8,0.0,2.9,,0,46791,7376.5,"who
 flow-45,2026-12-24,8153596,tlsu_slice (drop),final,28.0,0.0,10.7,,0,22951,,"the late drop's slice by make final-drop: CRC pins between the scan and clock group and the blend write pins; 18,795 cells synthesized, rows 74.9% used; routed with no violation; sign-off's frozen and placement checks pass"
 flow-46,2026-12-24,8153596,tlsu_top (drop),global route,,,,12550,,51024,,"the late drop's top from the base's floorplan DEF (die, rows, pins, slices): 31,238 cells synthesized, setup +11.0 ps after the tree; global routing stopped (GRT-0116) with 6,923 tracks over on its last pass and a total overflow of 12,550 in the router's table, two thirds in the channel over column 2; a total of 17,033 with the CRC pins at the slice's west end"
 ci-07,2026-12-24,060d040,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 892 s; equiv-top EQUIVALENT on the RTL without the constant register bits"
+signoff-13,2026-12-24,d5a4f8c,tlsu_top,sign-off,,,,,,46791,,"--only rtl on ms-04's top with signoff 1.6d: OPEN, the same 330 differing, 26 unmatched, 68 one-sided and 3 undecided points as signoff-09 (bus naming of the tool row)"
+grt-01,2026-12-24,7f64e8e,tlsu_top,global route,,,,754,,,,"standalone global route of flow-44's tree database with the flow's layer settings: 754 tracks over on the last pass, 2 edges short; channel over columns 1 and 2 at 97% (M2), 96% (M4), 92% (M6)"
+flow-47,2026-12-24,uncommitted,tlsu_top,global route,,,,16565,,,,"flow-44 with each column's registers and their own gates in a region over the column in the channel and no other cells there: the shared logic moved into the gaps; 3,071 edges short; stopped"
+flow-48,2026-12-24,uncommitted,tlsu_top,global route,,,,27069,,,,"flow-44 with the channel's cells held to 40% by a soft partial blockage: wire usage 58% against 42%; 4,454 edges short; stopped"
+flow-49,2026-12-24,uncommitted,tlsu_top,global route,,,,22403,,,,"the same at 30%: 5,043 edges short; stopped"
+grt-02,2026-12-24,uncommitted,tlsu_top,global route,,,,6125,,,,"router only on flow-44: M2 and M4 capacity in the channel cut by 0.4; 498 edges short"
+grt-03,2026-12-24,uncommitted,tlsu_top,global route,,,,15856,,,,"router only on flow-44: the same cut by 0.6"
+grt-04,2026-12-24,uncommitted,tlsu_top,global route,,,,807,,,,"router only on flow-44: adjustments 0.20, 0.15, 0.10 on M2-M3, M4-M5, M6-M7"
+grt-05,2026-12-24,uncommitted,tlsu_top,global route,,,,567,,,,"router only on flow-44: adjustments 0.25, 0.10, 0.10; 4 edges short; within the router's spread, not kept"
+grt-06,2026-12-24,uncommitted,tlsu_top,global route,,,,794,,,,"router only on flow-44: adjustments 0.25, 0.15, 0.05"
+grt-07,2026-12-24,uncommitted,tlsu_top (drop),global route,,,,9192,,,,"standalone global route of flow-46's tree database with guides: CRC buses and capture outputs take 16,592 units of the channel over column 2 (110,415 in all, 93,724 in the base)"
+flow-50,2026-12-24,uncommitted,tlsu_top (drop),global route,,,,45882,,,,"flow-46 with the captures and the combine in a region in the far row's middle gap and the north margin: 10,451 edges short; stopped"
+flow-51,2026-12-24,uncommitted,tlsu_top (drop),detailed route,,,,6923,24307,,,"flow-46 passed on to the detailed router (allow congestion): 24,307 violations left, extraction refused"
+flow-52,2026-12-24,uncommitted,tlsu_slice (drop),final,36.9,0.0,11.4,,0,23015,5449.1,"drop slice with the CRC group on its north edge: routed with no violation"
+flow-52,2026-12-24,uncommitted,tlsu_top (drop),detailed route,-24.2,-102.3,,1790,916,,,"drop top on flow-52's slice: 178 edges short at the global route; detailed routing 35,779 violations at first, 916 left after both calls; setup -24.2 ps at the global route"
+flow-53,2026-12-25,uncommitted,tlsu_top (drop),detailed route,2.7,0.0,10.0,4045,5532,,,"flow-52 on the final RTL with paced signature reads (31,456 top cells): all captures placed in the strip, since synthesis mixes near and far captures in the combine's first gates; 442 edges short; 5,532 violations left; a second run with off-track wires stopped"
+signoff-14,2026-12-25,8639555,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice of flow-53 (CRC pins on the north edge) against the base slice of ms-04: SIGNOFF FAIL, 28 passed, failed only record (runs/signoff.csv had no row for tlsu_slice_final); frozen outline, DRC, LVS, equiv, gatesim 24 of 24, coverage, mutants and IR pass; power 28.3 mW"

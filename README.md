@@ -20,9 +20,9 @@ The top `tlsu_top` passes every check in signoff-12 but the RTL comparison, whic
 * the divider flop is sized up and tapped from the core clock's tree by measurement, so that the register clock lands 15 ps after the core clock's top flops (166 ps in flow-32);
 * the restitch after the tree no longer moves buffers that also feed logic, and it now stops when any functional pin changes its net.
 
-Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. `signoff/pending` lists every open item with its figure: the RTL comparison's `tool:` row, the global route overflow, the drop's delay-24 workload miss and the drop top's failed global route.
+Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three more attempts this round (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst). The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-13) and gave the same points. `signoff/pending` lists every open item with its figure: the RTL comparison's `tool:` row, the global route overflow, the drop top's layout and the drop's utilization.
 
-The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model and bench stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch), and its bench passes but for one run, kept as a listed miss: the skip workload at a write response delay of 24 reads `tile_cycles` 171.0 against 160 (tb/README.rst in the drop tree). The drop is synthesized (slice 18,774 cells, top 31,165, about 16% more than the base, twice the plan). `make final-drop` lays it out on the base's floorplan: the drop slice routes with no violation and keeps its outline, and the drop top stops in global routing with 6,923 tracks over on its last pass (a total overflow of 12,550 in the router's table), in the channel over columns 1 and 2 (specification section Room for the late drop, runs/24-drop-layout.rst, picture of the drop slice in runs/img/tlsu_slice_drop_route.png). The drop has no sign-off and no release yet.
+The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Its load reads are paced to one beat a cycle on AR, so that signature reads return within the budget, and every drop run of the bench passes in Verilator, the skip workload at a write response delay of 24 at `tile_cycles` 152 (171.0 before the pacing). The drop is synthesized (slice 18,774 cells, top 31,456, about 14% and 18% more than the base, against the planned 8%; starting utilization 57.2%). `make final-drop` lays it out on the base's floorplan with the slice's CRC pins on its north edge: the drop slice routes with no violation and keeps its outline (picture in runs/img/tlsu_slice_drop_route.png), but the drop top does not route. Its best layout (flow-52) left 916 detailed routing violations in the channel over column 2, and on the final RTL (flow-53) 5,532 (runs/26-drop-channel.rst). So the final drop has no top database, no top sign-off and no release; `make signoff` runs its steps after the base's (`signoff-final`) and stops there.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ The late drop (tile signature skip) is specified and reviewed (specification sec
 | slew and capacitance | the kit's limits | no pin over at either level | met | signoff-11, signoff-12 |
 | equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-12, ci-07 |
 | coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-11, signoff-12 |
-| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation | open | flow-44 |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; three further attempts missed (runs/25-channel-congestion.rst) | open | flow-44, flow-47 to flow-49 |
 | hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open, see runs/23-blend-region.rst | flow-44 |
 | room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
 | cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
@@ -74,6 +74,7 @@ The project needs `signoff` (the sign-off command; only SIGNOFF PASS is signed o
     make views-top       # the hand-off views: GDS, abstract, netlist, SPEF, SDC, Liberty per corner
     make signoff-slice   # the slice's whole sign-off run (signoff-top for the top)
     make flat-timing     # flat timing of both levels from their sign-off runs
-    make signoff         # every level to GDS, the whole sign-off of each, and the project's own checks
+    make signoff         # every level to GDS, the whole sign-off of each, and the project's own checks, base then final
+    make signoff-final   # the late drop: both levels in the drop tree, their sign-off and the own checks
     make cases           # regenerate tests/cases from the reference model
     make model           # the Murphi models (installs rumur; outside CI)
