@@ -90,3 +90,4 @@ flow-52,2026-12-24,uncommitted,tlsu_slice (drop),final,36.9,0.0,11.4,,0,23015,54
 flow-52,2026-12-24,uncommitted,tlsu_top (drop),detailed route,-24.2,-102.3,,1790,916,,,"drop top on flow-52's slice: 178 edges short at the global route; detailed routing 35,779 violations at first, 916 left after both calls; setup -24.2 ps at the global route"
 flow-53,2026-12-25,uncommitted,tlsu_top (drop),detailed route,2.7,0.0,10.0,4045,5532,,,"flow-52 on the final RTL with paced signature reads (31,456 top cells): all captures placed in the strip, since synthesis mixes near and far captures in the combine's first gates; 442 edges short; 5,532 violations left; a second run with off-track wires stopped"
 signoff-14,2026-12-25,8639555,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice of flow-53 (CRC pins on the north edge) against the base slice of ms-04: SIGNOFF FAIL, 28 passed, failed only record (runs/signoff.csv had no row for tlsu_slice_final); frozen outline, DRC, LVS, equiv, gatesim 24 of 24, coverage, mutants and IR pass; power 28.3 mW"
+signoff-15,2026-12-25,e195ad6,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,,23015,3973.3,"--record runs of the drop slice of signoff-14 (--only bench,size,structure,exceptions,slack,power; then placement,grid,routing; then constrained): runs/signoff.csv gets the 14 figures of tlsu_slice_final"
