@@ -91,3 +91,8 @@ flow-52,2026-12-24,uncommitted,tlsu_top (drop),detailed route,-24.2,-102.3,,1790
 flow-53,2026-12-25,uncommitted,tlsu_top (drop),detailed route,2.7,0.0,10.0,4045,5532,,,"flow-52 on the final RTL with paced signature reads (31,456 top cells): all captures placed in the strip, since synthesis mixes near and far captures in the combine's first gates; 442 edges short; 5,532 violations left; a second run with off-track wires stopped"
 signoff-14,2026-12-25,8639555,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice of flow-53 (CRC pins on the north edge) against the base slice of ms-04: SIGNOFF FAIL, 28 passed, failed only record (runs/signoff.csv had no row for tlsu_slice_final); frozen outline, DRC, LVS, equiv, gatesim 24 of 24, coverage, mutants and IR pass; power 28.3 mW"
 signoff-15,2026-12-25,e195ad6,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,,23015,3973.3,"--record runs of the drop slice of signoff-14 (--only bench,size,structure,exceptions,slack,power; then placement,grid,routing; then constrained): runs/signoff.csv gets the 14 figures of tlsu_slice_final"
+ms-05,2026-12-25,8639555,both,signoff,8.8,0.0,2.9,,0,209351,,"make signoff from a clean clone (build empty, an empty HOME), about 2 hours 10 minutes: slice SIGNOFF PASS (signoff-16), top SIGNOFF OPEN with the rtl tool row only (signoff-17), top database byte for byte flow-44's; own checks PASS (checks-04); signoff-final then rebuilt the drop and stopped at the drop top's detailed routing with 5,532 violations left, as flow-53"
+signoff-16,2026-12-25,8639555,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,"whole sign-off of the slice in ms-05: SIGNOFF PASS, 28 passed"
+signoff-17,2026-12-25,8639555,tlsu_top,sign-off,8.8,0.0,2.9,,0,46791,7376.5,"whole sign-off of the top in ms-05: SIGNOFF OPEN, 28 passed, open rtl (tool row); power 148.7 mW"
+checks-04,2026-12-25,8639555,both,own checks,,,,,,209351,,"own checks of ms-05 (make own-checks): four-state run PASS at seeds 1 to 4, scan shift PASS (20 and 200 chains), floorplan check PASS, flat timing PASS"
+signoff-18,2026-12-25,49dcd47,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice (CRC pins on the north edge) with its recorded figures: SIGNOFF PASS, 29 passed, frozen outline against ms-04's slice passes"

@@ -8,9 +8,9 @@ The picture is the routed top of run flow-44 (runs/runs.csv): the near row of sl
 
 ## Status
 
-The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The figures in the table come from the clean run ms-04 of commit d5a4f8c and the sign-off runs it made, named in the table, and from flow-44, the same top database built as committed at f195f45.
+The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The figures in the table come from the clean run ms-04 of commit d5a4f8c and the sign-off runs it made, named in the table, and from flow-44, the same top database built as committed at f195f45. The clean run ms-05 of commit 8639555 gave the same base figures (signoff-16, signoff-17, checks-04).
 
-`make signoff` ran from a clean clone of d5a4f8c with build/ empty and an empty HOME (run ms-04, runs/runs.csv). It rebuilt both levels (the top's database is byte for byte flow-44's) and gave **SIGNOFF PASS for the slice** (signoff-11, 28 passed) and **SIGNOFF OPEN for the top** (signoff-12, 28 passed, open: rtl, the `tool:` row of `signoff/pending`). Every own check of the run passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The commits after d5a4f8c change comments in two flow scripts, documents, and the late drop's files only.
+`make signoff` ran from a clean clone of d5a4f8c with build/ empty and an empty HOME (run ms-04, runs/runs.csv). It rebuilt both levels (the top's database is byte for byte flow-44's) and gave **SIGNOFF PASS for the slice** (signoff-11, 28 passed) and **SIGNOFF OPEN for the top** (signoff-12, 28 passed, open: rtl, the `tool:` row of `signoff/pending`). Every own check of the run passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. It ran again from a clean clone of 8639555 (ms-05), with the own checks in a target of their own and the late drop after them: the base came out the same (slice PASS in signoff-16, top OPEN on the rtl row only in signoff-17, the top's database byte for byte flow-44's, every own check passed), and the late drop's part stopped at the drop top's detailed routing, as flow-53. The commits after d5a4f8c change no file that the base's layout reads.
 
 The slice `tlsu_slice` is **signed off**: SIGNOFF PASS in signoff-11. Its chains are restitched after the tree; the first clean run (ms-03, signoff-10) failed only the record check on the cell area and wire length that the restitch moved, and the recorded figures were renewed (6deb74d).
 
@@ -22,7 +22,7 @@ The top `tlsu_top` passes every check in signoff-12 but the RTL comparison, whic
 
 Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three more attempts this round (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst). The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-13) and gave the same points. `signoff/pending` lists every open item with its figure: the RTL comparison's `tool:` row, the global route overflow, the drop top's layout and the drop's utilization.
 
-The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Its load reads are paced to one beat a cycle on AR, so that signature reads return within the budget, and every drop run of the bench passes in Verilator, the skip workload at a write response delay of 24 at `tile_cycles` 152 (171.0 before the pacing). The drop is synthesized (slice 18,774 cells, top 31,456, about 14% and 18% more than the base, against the planned 8%; starting utilization 57.2%). `make final-drop` lays it out on the base's floorplan with the slice's CRC pins on its north edge: the drop slice routes with no violation and keeps its outline (picture in runs/img/tlsu_slice_drop_route.png), but the drop top does not route. Its best layout (flow-52) left 916 detailed routing violations in the channel over column 2, and on the final RTL (flow-53) 5,532 (runs/26-drop-channel.rst). So the final drop has no top database, no top sign-off and no release; `make signoff` runs its steps after the base's (`signoff-final`) and stops there.
+The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Its load reads are paced to one beat a cycle on AR, so that signature reads return within the budget, and every drop run of the bench passes in Verilator, the skip workload at a write response delay of 24 at `tile_cycles` 152 (171.0 before the pacing). The drop is synthesized (slice 18,774 cells, top 31,456, about 14% and 18% more than the base, against the planned 8%; starting utilization 57.2%). `make final-drop` lays it out on the base's floorplan with the slice's CRC pins on its north edge: the drop slice routes with no violation, keeps its outline and is **signed off** (SIGNOFF PASS in signoff-18, 29 passed; picture in runs/img/tlsu_slice_drop_route.png), but the drop top does not route. Its best layout (flow-52) left 916 detailed routing violations in the channel over column 2, and on the final RTL (flow-53) 5,532 (runs/26-drop-channel.rst). So the final drop has no top database, no top sign-off and no release; `make signoff` runs its steps after the base's (`signoff-final`) and stops there.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
