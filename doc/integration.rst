@@ -546,9 +546,10 @@ signoff/pending.
   cycle on AR (interface, section Signature skip), and every drop run of the
   bench passes, the skip workload at a write response delay of 24 at
   ``tile_cycles`` 152. The drop keeps the block outline and pins, and its
-  CRC pins stand on the slice's north edge. Its slice routes, but its top
-  does not (runs/26-drop-channel.rst), so there are no final top views
-  and no final sign-off, and only the base is delivered.
+  CRC pins stand on the slice's north edge. Its slice routes and passes its
+  whole sign-off (signoff-18), but its top does not route
+  (runs/26-drop-channel.rst), so there are no final top views and no final
+  top sign-off, and only the base is delivered.
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's

@@ -83,8 +83,13 @@ layout = mkdir -p $(call layout_results,$(1)) && \
     -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(foreach target,$(3),$(call layout_results,$(1))/$(target))
 
+# $(call install_copy,FROM,TO): a copy that replaces TO in one step. Under make -j
+# two sub-makes can reach the same stage, and a reader of TO must never see it
+# half written (a view writer stopped with a bus error in CI).
+install_copy = cp $(1) $(2).$$$$ && mv -f $(2).$$$$ $(2)
+
 # $(call save_stage,LEVEL,ORFS ODB,STABLE NAME): keeps the database and its DEF.
-save_stage = cp $(call layout_results,$(1))/$(2) $(BUILD)/$(1)/$(3).odb && \
+save_stage = $(call install_copy,$(call layout_results,$(1))/$(2),$(BUILD)/$(1)/$(3).odb) && \
   $(call write_def,$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/$(3).def,$(1))
 
 # The layout reads the functional constraints with scan_en left free, so that
@@ -123,11 +128,11 @@ route-slice: grt-slice
 
 final-slice: route-slice
 	$(call layout,tlsu_slice,$(SLICE_LAYOUT_SDC),6_final.gds)
-	cp $(call layout_results,tlsu_slice)/6_final.odb $(BUILD)/tlsu_slice/final.odb
-	cp $(call layout_results,tlsu_slice)/6_final.def $(BUILD)/tlsu_slice/final.def
-	cp $(call layout_results,tlsu_slice)/6_final.gds $(BUILD)/tlsu_slice/final.gds
-	cp $(call layout_results,tlsu_slice)/6_final.v $(BUILD)/tlsu_slice/final.v
-	cp $(call layout_results,tlsu_slice)/6_final.spef $(BUILD)/tlsu_slice/final.spef
+	$(call install_copy,$(call layout_results,tlsu_slice)/6_final.odb,$(BUILD)/tlsu_slice/final.odb)
+	$(call install_copy,$(call layout_results,tlsu_slice)/6_final.def,$(BUILD)/tlsu_slice/final.def)
+	$(call install_copy,$(call layout_results,tlsu_slice)/6_final.gds,$(BUILD)/tlsu_slice/final.gds)
+	$(call install_copy,$(call layout_results,tlsu_slice)/6_final.v,$(BUILD)/tlsu_slice/final.v)
+	$(call install_copy,$(call layout_results,tlsu_slice)/6_final.spef,$(BUILD)/tlsu_slice/final.spef)
 
 # The top is laid out on the routed slice's views, with scan_en free as in the
 # slice. Its setup is not timed in the layout: the functional mode holds it and
@@ -165,11 +170,11 @@ route-top: grt-top
 
 final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds)
-	cp $(call layout_results,tlsu_top)/6_final.odb $(BUILD)/tlsu_top/final.odb
-	cp $(call layout_results,tlsu_top)/6_final.def $(BUILD)/tlsu_top/final.def
-	cp $(call layout_results,tlsu_top)/6_final.gds $(BUILD)/tlsu_top/final.gds
-	cp $(call layout_results,tlsu_top)/6_final.v $(BUILD)/tlsu_top/final.v
-	cp $(call layout_results,tlsu_top)/6_final.spef $(BUILD)/tlsu_top/final.spef
+	$(call install_copy,$(call layout_results,tlsu_top)/6_final.odb,$(BUILD)/tlsu_top/final.odb)
+	$(call install_copy,$(call layout_results,tlsu_top)/6_final.def,$(BUILD)/tlsu_top/final.def)
+	$(call install_copy,$(call layout_results,tlsu_top)/6_final.gds,$(BUILD)/tlsu_top/final.gds)
+	$(call install_copy,$(call layout_results,tlsu_top)/6_final.v,$(BUILD)/tlsu_top/final.v)
+	$(call install_copy,$(call layout_results,tlsu_top)/6_final.spef,$(BUILD)/tlsu_top/final.spef)
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display
@@ -221,9 +226,11 @@ $(SLICE_VIEWS)/views.sdc: $(SLICE_SDC)
 $(SLICE_VIEWS)/tlsu_slice_%.lib: $(BUILD)/tlsu_slice/final.odb $(SLICE_VIEWS)/views.sdc flow/write_views.tcl
 	VIEW_LIB_FILES="$(strip $(call corner_libs,$(view_library_corner_$*)))" \
 	VIEW_DB=$(abspath $(BUILD))/tlsu_slice/final.odb VIEW_SPEF=$(abspath $(BUILD))/tlsu_slice/final.spef \
-	VIEW_SDC=$(abspath $(SLICE_VIEWS))/views.sdc VIEW_CELL=tlsu_slice VIEW_LIB=$(abspath $@) \
-	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(SLICE_VIEWS))/tlsu_slice.lef) \
+	VIEW_SDC=$(abspath $(SLICE_VIEWS))/views.sdc VIEW_CELL=tlsu_slice VIEW_LIB=$(abspath $@).$$PPID \
+	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(SLICE_VIEWS))/tlsu_slice.lef.$$PPID) \
 	  $(PNR_EXE) -exit $(FLOW_DIR)/write_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv -f $(abspath $@).$$PPID $(abspath $@)
+	$(if $(filter slow,$*),mv -f $(abspath $(SLICE_VIEWS))/tlsu_slice.lef.$$PPID $(abspath $(SLICE_VIEWS))/tlsu_slice.lef)
 
 $(SLICE_VIEWS)/tlsu_slice.gds: $(BUILD)/tlsu_slice/final.gds
 	mkdir -p $(@D)
@@ -260,6 +267,8 @@ $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 $(TOP_VIEWS)/tlsu_top_%.lib: $(BUILD)/tlsu_top/final.odb $(TOP_VIEWS)/views.sdc flow/write_views.tcl
 	VIEW_LIB_FILES="$(strip $(call corner_libs,$(view_library_corner_$*)) $(abspath $(SLICE_VIEWS))/tlsu_slice_$*.lib)" \
 	VIEW_DB=$(abspath $(BUILD))/tlsu_top/final.odb VIEW_SPEF=$(abspath $(BUILD))/tlsu_top/final.spef \
-	VIEW_SDC=$(abspath $(TOP_VIEWS))/views.sdc VIEW_CELL=tlsu_top VIEW_LIB=$(abspath $@) \
-	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(TOP_VIEWS))/tlsu_top.lef) \
+	VIEW_SDC=$(abspath $(TOP_VIEWS))/views.sdc VIEW_CELL=tlsu_top VIEW_LIB=$(abspath $@).$$PPID \
+	VIEW_LEF=$(if $(filter slow,$*),$(abspath $(TOP_VIEWS))/tlsu_top.lef.$$PPID) \
 	  $(PNR_EXE) -exit $(FLOW_DIR)/write_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv -f $(abspath $@).$$PPID $(abspath $@)
+	$(if $(filter slow,$*),mv -f $(abspath $(TOP_VIEWS))/tlsu_top.lef.$$PPID $(abspath $(TOP_VIEWS))/tlsu_top.lef)
