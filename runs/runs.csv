@@ -96,3 +96,6 @@ signoff-16,2026-12-25,8639555,tlsu_slice,sign-off,51.7,0.0,10.2,,0,20320,3463.9,
 signoff-17,2026-12-25,8639555,tlsu_top,sign-off,8.8,0.0,2.9,,0,46791,7376.5,"whole sign-off of the top in ms-05: SIGNOFF OPEN, 28 passed, open rtl (tool row); power 148.7 mW"
 checks-04,2026-12-25,8639555,both,own checks,,,,,,209351,,"own checks of ms-05 (make own-checks): four-state run PASS at seeds 1 to 4, scan shift PASS (20 and 200 chains), floorplan check PASS, flat timing PASS"
 signoff-18,2026-12-25,49dcd47,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice (CRC pins on the north edge) with its recorded figures: SIGNOFF PASS, 29 passed, frozen outline against ms-04's slice passes"
+ci-08,2026-12-25,8639555,both,global place,,,,,,,,"CI from a clean clone (.ci/run): 1 passed, 0 failed, 867 s"
+ci-09,2026-12-25,82e17f5,both,global place,,,,,,,,"CI from a clean clone: 0 passed, 1 failed, 634 s; the slice's fast view stopped with a bus error while a parallel sub-make copied final.odb over the file it read; fixed in 439cb44"
+ci-10,2026-12-25,439cb44,both,global place,,,,,,,,"CI from a clean clone: 1 passed, 0 failed, 818 s"
