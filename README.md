@@ -46,6 +46,20 @@ The late drop (tile signature skip) is specified and reviewed (specification sec
 | room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
 | cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
 
+The late drop against the same targets (final configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst and runs/27-drop-bench-and-slice.rst):
+
+| target | specification | measured | status | run |
+|---|---|---|---|---|
+| core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-18 (49dcd47) |
+| slice outline, drop | the base's outline | frozen comparison passes | met | signoff-18 |
+| drop top layout | routed, signed off, pins and outline of the base | does not route: 916 detailed routing violations left (flow-52), 5,532 on the final RTL (flow-53); no top sign-off, no frozen pin comparison | open | flow-52, flow-53, ms-05 |
+| tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | bench-01 (8639555) |
+| tile interval without skip | at most 160 cycles | 130 cycles | met | bench-01, signoff-18 |
+| blend read latency | 6 cycles | 6 cycles | met | bench-01 |
+| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,774 and top 31,456 cells as synthesized) | open | checks-05 |
+
+The drop top's congestion on its global routes is in runs/img/tlsu_top_drop_congestion.png (flow-53).
+
 The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
 Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it. The integration notes for chip integration are doc/integration.rst.
