@@ -101,3 +101,4 @@ ci-09,2026-12-25,82e17f5,both,global place,,,,,,,,"CI from a clean clone: 0 pass
 ci-10,2026-12-25,439cb44,both,global place,,,,,,,,"CI from a clean clone: 1 passed, 0 failed, 818 s"
 bench-01,2026-12-25,8639555,tlsu_top (drop),RTL bench,,,,,,31456,,"every drop run in Verilator on the paced RTL: all pass; workload +skip +write_delay=24 tile_cycles 152 (171.0 before), workload +skip 134, workload 130, blend_read_cycles 6; also in a coverage build and four states"
 checks-05,2026-12-25,439cb44,both (drop),own checks,,,,,,,,"floorplan check of the drop (flow-53 placed top, signoff-18's slice, --starting-range 53 57, --slice-north-pins crc_*): FAIL on starting utilization only, 57.2%; placed utilization 69.7%"
+ci-11,2026-12-25,fed79c6,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 863 s"
