@@ -24,6 +24,10 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: synth-slice synth-top place-slice place-top floorplan-slice floorplan-top
 
 # SYNTHESIS
+# Modules that the top's synthesis keeps apart: the register clock's divider,
+# whose instance path the constraints name.
+TOP_KEPT_MODULES := tlsu_clock_divider
+
 synth-slice: $(BUILD)/tlsu_slice/synth.v
 synth-top: $(BUILD)/tlsu_top/synth.v
 
@@ -34,7 +38,7 @@ $(BUILD)/tlsu_slice/synth.v: $(SLICE_RTL_FILES) $(SLICE_SDC) tools/synth.tcl too
 
 $(BUILD)/tlsu_top/synth.v: $(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk
 	mkdir -p $(@D)
-	$(call synthesize,tlsu_top,$(abspath $@),$(abspath $(TOP_SDC)),$(abspath $(RTL_FILES)),tlsu_slice,$(abspath $(@D)),tlsu_clock_divider)
+	$(call synthesize,tlsu_top,$(abspath $@),$(abspath $(TOP_SDC)),$(abspath $(RTL_FILES)),tlsu_slice,$(abspath $(@D)),$(TOP_KEPT_MODULES))
 	python3 scripts/floorplan.py --count $@ --top tlsu_top | tee $(@D)/synth_count.txt
 
 # OUTLINES
