@@ -55,7 +55,7 @@ equiv-top: synth-top
 	rm -rf $(EQUIV_TOP_FOLDER)
 	mkdir -p $(EQUIV_TOP_FOLDER)/in
 	$(call equiv_reference,tlsu_top,$(EQUIV_TOP_FOLDER),$(RTL_FILES),,tlsu_slice)
-	$(call equiv_stages,tlsu_top,$(EQUIV_TOP_FOLDER),$(TOP_SDC),$(RTL_FILES),tlsu_slice,tlsu_clock_divider)
+	$(call equiv_stages,tlsu_top,$(EQUIV_TOP_FOLDER),$(TOP_SDC),$(RTL_FILES),tlsu_slice,$(TOP_KEPT_MODULES))
 	cp $(BUILD)/tlsu_top/synth.v $(EQUIV_TOP_FOLDER)/in/synth.v
 	$(call equiv_job,equiv_top.yaml,$(EQUIV_TOP_FOLDER))
 	$(call equiv_run,$(EQUIV_TOP_FOLDER))

@@ -87,5 +87,5 @@ mutant-proof-load-engine:
 	$(call mutant_check,load_engine_rule,tlsu_load_engine_env,$(LOAD_ENGINE_ENV_FILES),$(abspath rtl/tlsu_load_engine.sv), \
 	  $(MUTANT_PROOFS)/load_engine_270.sed,,,,rst_n: 0,2,,$(MUTANT_PROOF_BUDGET),0)
 	$(call mutant_check,load_engine,tlsu_top,$(RTL_FILES),$(abspath rtl/tlsu_load_engine.sv), \
-	  $(MUTANT_PROOFS)/load_engine_270.sed,$(TOP_SDC),tlsu_slice,tlsu_clock_divider, \
+	  $(MUTANT_PROOFS)/load_engine_270.sed,$(TOP_SDC),tlsu_slice,$(TOP_KEPT_MODULES), \
 	  rst_n: 0$(comma) s_axil_aresetn: 0,8,scan_en: 0$(comma) test_mode: 0,$(MUTANT_PROOF_BUDGET),0)
