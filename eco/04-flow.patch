@@ -1,6 +1,21 @@
+diff -ruN a/flow/flow.mk b/flow/flow.mk
+--- a/flow/flow.mk	2026-12-25 04:04:36.993592725 +0000
++++ b/flow/flow.mk	2026-12-25 04:04:36.999283071 +0000
+@@ -25,8 +25,9 @@
+ 
+ # SYNTHESIS
+ # Modules that the top's synthesis keeps apart: the register clock's divider,
+-# whose instance path the constraints name.
+-TOP_KEPT_MODULES := tlsu_clock_divider
++# whose instance path the constraints name, and each row's signature captures
++# and word select, so that no gate mixes the near row's CRCs with the far row's.
++TOP_KEPT_MODULES := tlsu_clock_divider tlsu_signature_word
+ 
+ synth-slice: $(BUILD)/tlsu_slice/synth.v
+ synth-top: $(BUILD)/tlsu_top/synth.v
 diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
---- a/flow/tlsu_slice/pins.tcl	2026-12-24 23:39:14.470690794 +0000
-+++ b/flow/tlsu_slice/pins.tcl	2026-12-24 23:39:14.477982589 +0000
+--- a/flow/tlsu_slice/pins.tcl	2026-12-25 04:04:37.005744096 +0000
++++ b/flow/tlsu_slice/pins.tcl	2026-12-25 04:04:37.012641787 +0000
 @@ -4,6 +4,7 @@
  # units in the top's strip (gather at the west, distribution next, the blend
  # router in the middle). The blend groups sit at the east end, next to the SRAM
@@ -66,8 +81,8 @@ diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
 +}
 +puts "Placed $index pins on the north edge at a pitch of [format %.3f $north_pitch] um"
 diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
---- a/flow/tlsu_top/config.mk	2026-12-24 23:39:14.473621061 +0000
-+++ b/flow/tlsu_top/config.mk	2026-12-24 23:39:14.670752501 +0000
+--- a/flow/tlsu_top/config.mk	2026-12-25 04:04:37.018734627 +0000
++++ b/flow/tlsu_top/config.mk	2026-12-25 04:04:37.024636650 +0000
 @@ -84,6 +84,11 @@
  # slices (44,413 buffers in 37,598 nets), and the rerouting after it overflowed.
  # Only timing is repaired there instead.

@@ -40,7 +40,8 @@ top = "tlsu_tb"
 files = ["rtl/tlsu_blend_router.sv", "rtl/tlsu_clock_divider.sv", "rtl/tlsu_command_queue.sv",
          "rtl/tlsu_beat_map.sv", "rtl/tlsu_load_engine.sv", "rtl/tlsu_register_file.sv",
          "rtl/tlsu_skid_buffer.sv", "rtl/tlsu_sequencer.sv", "rtl/tlsu_status_counters.sv",
-         "rtl/tlsu_store_engine.sv", "rtl/tlsu_signature.sv", "rtl/tlsu_top.sv",
+         "rtl/tlsu_store_engine.sv", "rtl/tlsu_signature_word.sv", "rtl/tlsu_signature.sv",
+         "rtl/tlsu_top.sv",
          "tb/tlsu_tb_model.sv", "tb/tlsu_tb_l2.sv", "tb/tlsu_tb_command.sv", "tb/tlsu_tb_blend.sv",
          "tb/tlsu_tb_regs.sv", "tb/tlsu_tb.sv"]
 plusargs = ["+test=signature", "+test=signature_resets", "+test=workload +skip",
