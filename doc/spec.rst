@@ -1172,9 +1172,20 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
   On the final RTL (flow-53) every capture went into the strip, because
   synthesis mixes near and far captures in the first gates of the combine's
   word select, and the far row's CRCs then crossed the die (4,045 tracks
-  over, 5,532 violations left). The drop's top does not route yet
-  (runs/26-drop-channel.rst). The combine needs a near word and a far word
-  selected apart, the far one beside the north margin.
+  over, 5,532 violations left, runs/26-drop-channel.rst).
+* Each row's captures and the select of its 64-bit combine word therefore
+  stand in a module of their own (``tlsu_signature_word``) that synthesis
+  keeps, so that only the two selected words reach the combine in the strip.
+  The far row's captures then stand in the north margin, and the first global
+  route ends 3,235 tracks over, with 2,147 violations left by the detailed
+  router (flow-54), nearly all in the channel over column 2.
+* The channel over column 2 holds no more cells in the drop than in the base
+  (about 1,200), but 31% more wiring runs along it. The drop's top is placed
+  with cells swelling more steeply under routing congestion (inflation
+  exponent 4 against 2, at most five times the cell area against three), which
+  spreads the cells beside the channel and leaves room for the wires. The
+  first global route then ends 1,586 tracks over and the detailed router
+  leaves no violation (flow-64, runs/28-drop-top-routes.rst).
 * The synthesized drop adds about 14% of cells to the slice and 18% to the
   top, twice the estimate (section Size and floorplan of the late drop), and
   the starting utilization is 57.2% of the core against the base's 51.0%.
@@ -1744,7 +1755,7 @@ tile n: last data response on B                                 129 + D         
 tile n+1: first data W beat                                     d + 102 + D        160
 tile n: final entry's W beat taken                              141 + D            165
 tile n: final response on B                                     141 + 2D           189
-tile n: ``cpl_valid``                                           144 + 2D           192
+tile n: ``cpl_valid``                                           145 + 2D           193
 tile n+2: dispatched                                            160 + d            194
 ==============================================================  =================  =======
 
@@ -1755,7 +1766,9 @@ pulls to end a 4-beat burst, and a pull reaches the W pins seven cycles
 after it is decided, so the invalid value's beat gets 11 cycles from the
 compare result and the final entry's beat 12 from the last data response. A
 first data beat gets 18 cycles from the invalid value's response, through
-the slice setup, the first share and the pull.
+the slice setup, the first share and the pull. The completion gets 4 cycles
+from the final response, through the B input register, the store engine's
+completion register, the completion queue and the completion buffer.
 
 The signature beat at d + 68 assumes the read pacing and ``m_axi_rready``
 high. In a stream where every other tile matches, the matched tile holds
@@ -1817,7 +1830,10 @@ and it has not been broken down by unit.
 The captures belong beside the CRC pins, which are on the slice's north edge
 (section Room for the late drop): the far row's in the die's north margin
 and the near row's in the top rows of the strip. In flow-53 the placer put
-them all in the strip, which is the open fault of the drop's top. The combine, the compare,
+them all in the strip. Each row's captures and word select now stand in a
+kept module (``u_signature.u_near`` and ``u_signature.u_far``), and the far
+word's pick is registered beside it a cycle ahead, so the far captures stand
+in the north margin (flow-54). The combine, the compare,
 the AR and AW address muxes, the signature beat insert, the capture of ID 2
 beats, SIG_BASE_LO, SIG_BASE_HI, SIG_CONTROL, SKIP_COUNT and its snapshot are
 tied to logic at the pins and stand in the strip.
