@@ -102,3 +102,18 @@ ci-10,2026-12-25,439cb44,both,global place,,,,,,,,"CI from a clean clone: 1 pass
 bench-01,2026-12-25,8639555,tlsu_top (drop),RTL bench,,,,,,31456,,"every drop run in Verilator on the paced RTL: all pass; workload +skip +write_delay=24 tile_cycles 152 (171.0 before), workload +skip 134, workload 130, blend_read_cycles 6; also in a coverage build and four states"
 checks-05,2026-12-25,439cb44,both (drop),own checks,,,,,,,,"floorplan check of the drop (flow-53 placed top, signoff-18's slice, --starting-range 53 57, --slice-north-pins crc_*): FAIL on starting utilization only, 57.2%; placed utilization 69.7%"
 ci-11,2026-12-25,fed79c6,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 863 s"
+signoff-19,2026-12-25,8639555,tlsu_top,sign-off (rtl only),,,,,,,,"rtl check of ms-05's top retried with signoff 1.6d: OPEN, 5 of 6 items passed; 356 registers differ or lack a partner, the same bus-naming points as signoff-13 (tool: row stands)"
+flow-54,2026-12-25,fe4740f,tlsu_top (drop),detailed route,-24.8,-90.1,-0.8,3235,2147,31491,,"drop top with each row's captures and word select in a kept module: far captures in the north margin; final congestion report 6,994; 2,147 violations left, 1,236 in the channel over column 2"
+function-01,2026-12-25,fe4740f,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's lock, design, bench, coverage and mutants on the drop top: PASS (bench 15 of 15, coverage 3 of 3, mutants 2 of 2); survivors 23 and 30 (listed) and 95 (store engine line 615, completion one cycle late), 1,003 s for the mutants"
+xprop-01,2026-12-25,fe4740f,tlsu_top (drop),four-state RTL,,,,,,,,"four-state reset run on the drop RTL, seeds 1 to 4: XPROP PASS each"
+flow-55,2026-12-25,uncommitted,tlsu_top (drop),global route,-12.8,,-1.9,3761,,,,"flow-54 with placement seed 2: final congestion report 7,725"
+flow-56,2026-12-25,uncommitted,tlsu_top (drop),global route,-112.4,-7131.6,5.2,2637,,,,"flow-54 with density held to 0.75 while cells swell: final congestion report 5,334"
+flow-57,2026-12-25,uncommitted,tlsu_top (drop),global route,-64.7,-2138.9,5.7,3889,,,,"flow-54 with swelling aimed at 85% of routing capacity: final congestion report 8,922"
+flow-58,2026-12-25,uncommitted,tlsu_top (drop),global route,-317.3,-57285.4,-6.2,1766,,,,"flow-54 without timing-driven placement: final congestion report 1,956"
+flow-59,2026-12-25,uncommitted,tlsu_top (drop),global route,-159.1,,,1626,,,,"flow-54 with swelling exponent 3, at most four times: final congestion report 2,821"
+flow-60,2026-12-25,uncommitted,tlsu_top (drop),global route,-102.8,-2074.5,4.2,1586,,,,"flow-54 with swelling exponent 4, at most five times: final congestion report 2,383"
+flow-61,2026-12-25,uncommitted,tlsu_top (drop),global route,-55.3,,,2512,,,,"flow-60 with placement seed 2: final congestion report 5,577"
+flow-62,2026-12-25,uncommitted,tlsu_top (drop),global route,-37.2,,,1789,,,,"flow-54 with swelling exponent 5, at most six times: final congestion report 3,596"
+flow-63,2026-12-25,uncommitted,tlsu_top,global route,-127.8,-1747.0,10.1,347,,,,"the base (8639555) with flow-60's placement: final congestion report 371 against flow-44's 691; not adopted, setup -127.8 ps after the repair"
+flow-64,2026-12-25,uncommitted,tlsu_top (drop),final,-15.7,-30.9,3.7,1586,0,52144,,"flow-60 routed: detailed routing 36,272 violations at first, none left, none after the second call; 4 setup misses on the status counters at the final report"
+signoff-20,2026-12-25,uncommitted,tlsu_top (drop),sign-off (timing),-6.3,,-0.6,,,,,"slack, corners, parasitics, electrical, clocks and frozen of flow-64: frozen pins, pin order and outline pass; setup -6.3 ps (store_count), hold -0.55 ps in shift mode at FF (s_axil_awaddr[2]), one slew miss (0.538 ns behind a slew repair buffer)"
