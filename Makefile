@@ -75,14 +75,19 @@ signoff: signoff-slice signoff-top views-top own-checks signoff-final
 
 # OWN CHECKS
 # Scan shift through every chain, the four-state reset run, the floorplan check
-# and flat timing, on the routed databases and what sign-off exported.
-own-checks: xprop
-	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
+# and flat timing, on the routed databases and what sign-off exported. Every
+# check runs even when one before it fails, and the target fails at the end.
+own-checks:
+	status=0; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) scan-sim-slice SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt || status=1; \
 	$(MAKE) scan-sim-top SCAN_TOP_DB=$(BUILD)/tlsu_top/final.odb SCAN_SLICE_DB=$(BUILD)/tlsu_slice/final.odb \
-	  SCAN_TOP_CHAINS=$(BUILD)/tlsu_top/scan_chains_cts.txt SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt
+	  SCAN_TOP_CHAINS=$(BUILD)/tlsu_top/scan_chains_cts.txt SCAN_SLICE_CHAINS=$(BUILD)/tlsu_slice/scan_chains_cts.txt || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/final.def --top-def $(BUILD)/tlsu_top/final.def \
-	  $(FLOORPLAN_CHECK_ARGS)
-	$(MAKE) flat-timing-sessions
+	  $(FLOORPLAN_CHECK_ARGS) || status=1; \
+	$(MAKE) flat-timing-sessions || status=1; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL: see the failing check above"; fi; \
+	exit $$status
 
 # FINAL DROP
 # The late drop's RTL, model and bench changes are patches in eco/, applied in
