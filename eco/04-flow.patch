@@ -1,6 +1,6 @@
 diff -ruN a/flow/flow.mk b/flow/flow.mk
---- a/flow/flow.mk	2026-12-25 05:31:44.588341088 +0000
-+++ b/flow/flow.mk	2026-12-25 05:31:44.595056624 +0000
+--- a/flow/flow.mk	2026-12-25 05:47:20.159603575 +0000
++++ b/flow/flow.mk	2026-12-25 05:47:20.167607214 +0000
 @@ -25,8 +25,9 @@
  
  # SYNTHESIS
@@ -23,8 +23,8 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
  # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
  # The netlist and constraints are copied in by hand and given to make with -o,
 diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
---- a/flow/tlsu_slice/pins.tcl	2026-12-25 05:31:44.604440166 +0000
-+++ b/flow/tlsu_slice/pins.tcl	2026-12-25 05:31:44.611152836 +0000
+--- a/flow/tlsu_slice/pins.tcl	2026-12-25 05:47:20.172513141 +0000
++++ b/flow/tlsu_slice/pins.tcl	2026-12-25 05:47:20.179269173 +0000
 @@ -4,6 +4,7 @@
  # units in the top's strip (gather at the west, distribution next, the blend
  # router in the middle). The blend groups sit at the east end, next to the SRAM
@@ -90,8 +90,8 @@ diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
 +}
 +puts "Placed $index pins on the north edge at a pitch of [format %.3f $north_pitch] um"
 diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
---- a/flow/tlsu_top/config.mk	2026-12-25 05:31:44.617382192 +0000
-+++ b/flow/tlsu_top/config.mk	2026-12-25 05:31:44.623410681 +0000
+--- a/flow/tlsu_top/config.mk	2026-12-25 05:47:20.185401346 +0000
++++ b/flow/tlsu_top/config.mk	2026-12-25 05:47:20.191495969 +0000
 @@ -50,6 +50,13 @@
  
  # PLACEMENT
@@ -123,8 +123,8 @@ diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
  # The SRAMs inside the slice GDS have no layout of their own.
 diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 --- a/flow/tlsu_top/route_eco.tcl	1970-01-01 00:00:00.000000000 +0000
-+++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 05:31:44.629008344 +0000
-@@ -0,0 +1,129 @@
++++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 05:47:20.197575945 +0000
+@@ -0,0 +1,132 @@
 +# DETAILED ROUTING HOOK OF THE DROP
 +# The base's second call and slew repair, then one timing round on the routed top.
 +source $::env(FLOW_DIR)/tlsu_top/route_again.tcl
@@ -193,16 +193,10 @@ diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 +}
 +puts "Timing round: [dict size $slew_nets] nets over 288 ps"
 +
-+# The rows are filled for the setup repair. On open rows it priced every step
-+# on the status counters' carry chain as a loss (RSZ-9933) and left -15.7 ps;
-+# on filled rows it sized 12 cells in place and reached +12.5 ps.
-+filler_placement $::env(FILL_CELLS)
-+repair_timing -setup -setup_margin 12 -remap -skip_gate_cloning
-+remove_fillers
-+
-+# Shift mode times the register inputs from the core clock's mean arrival, which
-+# comes about 45 ps before the register clock's, so their hold is also repaired
-+# from the core clock's reference pin.
++# Hold is repaired with a small margin. Shift mode times the register inputs
++# from the core clock's mean arrival, which comes about 45 ps before the
++# register clock's, so their hold is also repaired from the core clock's
++# reference pin.
 +set constraints [read [open $::env(RESULTS_DIR)/5_1_grt.sdc]]
 +if { ![regexp {get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{cmd_valid\}\]} \
 +       $constraints -> core_reference] } {
@@ -211,7 +205,16 @@ diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 +set core_reference [string map {[ \\[ ] \\]} $core_reference]
 +set_input_delay 0 -clock [get_clocks clk] -min -add_delay -reference_pin [get_pins $core_reference] \
 +  [get_ports -filter "direction == input" s_axil_*]
-+repair_timing -hold -hold_margin 6 -setup_margin 0
++repair_timing -hold -hold_margin 2 -setup_margin 20
++
++# Setup comes last and keeps 20 ps: repaired first with 12, the status
++# counters' carry chain lost 35 ps to the hold repair and the routing after
++# it. The rows are filled for it, since on open rows it priced every step on
++# that chain as a loss (RSZ-9933) and left -15.7 ps, and on filled rows it
++# sized 12 cells in place and reached +12.5 ps.
++filler_placement $::env(FILL_CELLS)
++repair_timing -setup -setup_margin 20 -remap -skip_gate_cloning
++remove_fillers
 +
 +# Only new, resized or moved cells are legalized.
 +set locked {}
