@@ -1,6 +1,6 @@
 diff -ruN a/flow/flow.mk b/flow/flow.mk
---- a/flow/flow.mk	2026-12-25 05:47:20.159603575 +0000
-+++ b/flow/flow.mk	2026-12-25 05:47:20.167607214 +0000
+--- a/flow/flow.mk	2026-12-25 06:03:40.312726615 +0000
++++ b/flow/flow.mk	2026-12-25 06:03:40.319458862 +0000
 @@ -25,8 +25,9 @@
  
  # SYNTHESIS
@@ -23,8 +23,8 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
  # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
  # The netlist and constraints are copied in by hand and given to make with -o,
 diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
---- a/flow/tlsu_slice/pins.tcl	2026-12-25 05:47:20.172513141 +0000
-+++ b/flow/tlsu_slice/pins.tcl	2026-12-25 05:47:20.179269173 +0000
+--- a/flow/tlsu_slice/pins.tcl	2026-12-25 06:03:40.326119535 +0000
++++ b/flow/tlsu_slice/pins.tcl	2026-12-25 06:03:40.332238985 +0000
 @@ -4,6 +4,7 @@
  # units in the top's strip (gather at the west, distribution next, the blend
  # router in the middle). The blend groups sit at the east end, next to the SRAM
@@ -90,8 +90,8 @@ diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
 +}
 +puts "Placed $index pins on the north edge at a pitch of [format %.3f $north_pitch] um"
 diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
---- a/flow/tlsu_top/config.mk	2026-12-25 05:47:20.185401346 +0000
-+++ b/flow/tlsu_top/config.mk	2026-12-25 05:47:20.191495969 +0000
+--- a/flow/tlsu_top/config.mk	2026-12-25 06:03:40.338302159 +0000
++++ b/flow/tlsu_top/config.mk	2026-12-25 06:03:40.345049084 +0000
 @@ -50,6 +50,13 @@
  
  # PLACEMENT
@@ -123,8 +123,8 @@ diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
  # The SRAMs inside the slice GDS have no layout of their own.
 diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 --- a/flow/tlsu_top/route_eco.tcl	1970-01-01 00:00:00.000000000 +0000
-+++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 05:47:20.197575945 +0000
-@@ -0,0 +1,132 @@
++++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 06:03:40.351097571 +0000
+@@ -0,0 +1,121 @@
 +# DETAILED ROUTING HOOK OF THE DROP
 +# The base's second call and slew repair, then one timing round on the routed top.
 +source $::env(FLOW_DIR)/tlsu_top/route_again.tcl
@@ -216,21 +216,10 @@ diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 +repair_timing -setup -setup_margin 20 -remap -skip_gate_cloning
 +remove_fillers
 +
-+# Only new, resized or moved cells are legalized.
-+set locked {}
-+foreach inst [$block getInsts] {
-+  set name [$inst getName]
-+  if { [dict exists $cells_before $name]
-+       && [lindex [dict get $cells_before $name] 0] == [[$inst getMaster] getName]
-+       && [$inst getPlacementStatus] == "PLACED" } {
-+    $inst setPlacementStatus LOCKED
-+    lappend locked $inst
-+  }
-+}
++# Legalization shifts neighbours rather than sending a grown cell away: with
++# every unchanged cell locked, the status counters' first flop went to a free
++# site far from its loads and the chain ended 71 ps short.
 +detailed_placement
-+foreach inst $locked {
-+  $inst setPlacementStatus PLACED
-+}
 +check_placement -verbose
 +global_connect
 +
@@ -242,7 +231,7 @@ diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 +  }
 +  foreach iterm [$inst getITerms] {
 +    set net [$iterm getNet]
-+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
++    if { $net != "NULL" && [$net getSigType] in { SIGNAL CLOCK } } {
 +      dict set changed_nets [$net getName] $net
 +    }
 +  }
