@@ -1,6 +1,6 @@
 diff -ruN a/flow/flow.mk b/flow/flow.mk
---- a/flow/flow.mk	2026-12-25 06:03:40.312726615 +0000
-+++ b/flow/flow.mk	2026-12-25 06:03:40.319458862 +0000
+--- a/flow/flow.mk	2026-12-25 08:06:44.689062152 +0000
++++ b/flow/flow.mk	2026-12-25 08:06:44.694979272 +0000
 @@ -25,8 +25,9 @@
  
  # SYNTHESIS
@@ -23,8 +23,8 @@ diff -ruN a/flow/flow.mk b/flow/flow.mk
  # $(call layout,LEVEL,SDC,TARGETS): runs the stock flow on the level's netlist.
  # The netlist and constraints are copied in by hand and given to make with -o,
 diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
---- a/flow/tlsu_slice/pins.tcl	2026-12-25 06:03:40.326119535 +0000
-+++ b/flow/tlsu_slice/pins.tcl	2026-12-25 06:03:40.332238985 +0000
+--- a/flow/tlsu_slice/pins.tcl	2026-12-25 08:06:44.700733418 +0000
++++ b/flow/tlsu_slice/pins.tcl	2026-12-25 08:06:44.705830421 +0000
 @@ -4,6 +4,7 @@
  # units in the top's strip (gather at the west, distribution next, the blend
  # router in the middle). The blend groups sit at the east end, next to the SRAM
@@ -90,8 +90,8 @@ diff -ruN a/flow/tlsu_slice/pins.tcl b/flow/tlsu_slice/pins.tcl
 +}
 +puts "Placed $index pins on the north edge at a pitch of [format %.3f $north_pitch] um"
 diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
---- a/flow/tlsu_top/config.mk	2026-12-25 06:03:40.338302159 +0000
-+++ b/flow/tlsu_top/config.mk	2026-12-25 06:03:40.345049084 +0000
+--- a/flow/tlsu_top/config.mk	2026-12-25 08:06:44.712243683 +0000
++++ b/flow/tlsu_top/config.mk	2026-12-25 08:06:44.717865300 +0000
 @@ -50,6 +50,13 @@
  
  # PLACEMENT
@@ -123,7 +123,7 @@ diff -ruN a/flow/tlsu_top/config.mk b/flow/tlsu_top/config.mk
  # The SRAMs inside the slice GDS have no layout of their own.
 diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 --- a/flow/tlsu_top/route_eco.tcl	1970-01-01 00:00:00.000000000 +0000
-+++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 06:03:40.351097571 +0000
++++ b/flow/tlsu_top/route_eco.tcl	2026-12-25 08:06:44.722705294 +0000
 @@ -0,0 +1,121 @@
 +# DETAILED ROUTING HOOK OF THE DROP
 +# The base's second call and slew repair, then one timing round on the routed top.
@@ -210,10 +210,10 @@ diff -ruN a/flow/tlsu_top/route_eco.tcl b/flow/tlsu_top/route_eco.tcl
 +# Setup comes last and keeps 20 ps: repaired first with 12, the status
 +# counters' carry chain lost 35 ps to the hold repair and the routing after
 +# it. The rows are filled for it, since on open rows it priced every step on
-+# that chain as a loss (RSZ-9933) and left -15.7 ps, and on filled rows it
++# that chain as a loss and left -15.7 ps, and on filled rows it
 +# sized 12 cells in place and reached +12.5 ps.
 +filler_placement $::env(FILL_CELLS)
-+repair_timing -setup -setup_margin 20 -remap -skip_gate_cloning
++repair_timing -setup -setup_margin 20 -skip_gate_cloning
 +remove_fillers
 +
 +# Legalization shifts neighbours rather than sending a grown cell away: with
