@@ -88,8 +88,10 @@ abstract ``tlsu_slice.lef``, ``tlsu_slice.gds``, one timing model a corner,
 session from the functional SDC, without its driving cells and with
 ``scan_en`` left free, so they hold the scan arcs of the shift mode as well.
 
-The top's views were last written in a recorded run on flow-32 (checks-01)
-and are out of date. No run in the table has yet written them from flow-44.
+``make signoff`` writes these views for both levels of the base and, in the
+drop tree (``build/final/src/build/``), for both levels of the final drop
+(section Late drop). The base's were last written by the clean run ms-05, and the
+final's by ``make views-top`` in the drop tree on flow-70.
 
 Clocks
 ------
@@ -481,10 +483,9 @@ after the W output register.
   flow-44 (signoff-09).
 * The chain order after the tree is in ``scan_chains_cts.txt`` of each
   level's views. Pattern generation needs both files.
-* The shift simulation through every chain has not yet been run on
-  flow-44's databases in a recorded run. The last that shifted all 200
-  chains on routed databases was checks-01 on flow-32, whose chains had not
-  been restitched.
+* The shift simulation through every chain passes on the routed databases
+  of the base: all 20 chains of the slice and all 200 of the block
+  (checks-04 in the clean run ms-05).
 * In the shift mode the block's valids and data outputs toggle with the
   chains, so the neighbour must ignore them while ``test_mode`` is high.
 * Only ``func`` and ``shift`` are constrained. A capture with
@@ -508,6 +509,75 @@ the 3 mW per SRAM of the IR budget, and are estimates:
 Every slice port is registered, so no arc of the hand-off timing models
 passes through a macro. The GDS holds the macros as empty cells, and their
 layout must come with the real memories.
+
+Late drop
+---------
+
+The final drop (tile signature skip) is the same block to the integrator:
+the outline, the 1,208 signal pins, their order and layers, the supply pins,
+the clocks, resets, port budgets and scan ports are the base's, and sign-off
+compares the final top's pins, pin order and outline with the base's
+database (frozen check, passed in signoff-21 on flow-70). What changes is seen at the ports and
+in the registers, and is in the interface document, sections AXI4 master,
+Registers and Signature skip:
+
+* a store with skip enabled reads its signature entry on AR with ID 2 and
+  writes the invalid value and the new entry with AW ID 1, so the L2 must
+  accept IDs 0 to 2 on reads and 0 and 1 on writes
+* a store whose signature matches writes nothing and completes with status 3
+* SIG_BASE_LO, SIG_BASE_HI, SIG_CONTROL and SKIP_COUNT are added to the
+  register map; software must keep the signature table's rules of the
+  interface document
+* load reads are paced to one beat a cycle on AR
+
+Inside, the slices' CRC pins stand on their north edge, and the top's cells
+are placed with steeper swelling under routing congestion (runs/28-drop-top-routes.rst).
+Its views are written into ``build/final/src/build/tlsu_top/views/`` and
+``build/final/src/build/tlsu_slice/views/`` by ``make signoff`` and have the
+same files as the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Base
+     - Final
+   * - cells, top as synthesized
+     - 26,727
+     - 31,491
+   * - cells, slice as synthesized
+     - 16,541
+     - 18,795
+   * - starting utilization of the core
+     - 51.5%
+     - 57.2% (the requirements ask near 55%, open)
+   * - cells placed in the top
+     - 46,791 (flow-44)
+     - 52,342 (flow-70)
+   * - core used after routing, both levels
+     - within 70%
+     - 71.1% (checks-06, open)
+   * - setup, functional, SS
+     - +8.8 ps (signoff-12)
+     - +20.9 ps (signoff-21)
+   * - hold, FF
+     - +2.9 ps, shift (signoff-12)
+     - +4.6 ps, both modes (signoff-21)
+   * - clock arrival, ``clk`` / ``clk_reg`` means at SS
+     - 330.5 / 345.5 ps
+     - 366.7 / 399.9 ps (signoff-21, the top's own registers)
+   * - power, whole block, with 3 mW per SRAM
+     - 148.7 mW (signoff-09)
+     - 151.2 mW (signoff-21)
+   * - static IR drop, top
+     - 1.65% (signoff-09)
+     - 1.65% (signoff-21)
+
+The port budgets count from the mean clock arrival at the top's registers,
+which is 36 ps later in the final than in the base at SS, so the chip's
+tree must reach ``clk`` earlier by that much for the final, and the figure
+must be taken from the final's views.
 
 Open items
 ----------
@@ -538,18 +608,19 @@ signoff/pending.
   input delay of 0 ps, on the store engine's FIFO entries, on the R
   channel's registers and on the W output register
   (runs/23-blend-region.rst).
-* The late drop (tile signature skip) stands as RTL, model and bench
+* The late drop (tile signature skip) stands as RTL, model, bench and flow
   patches in ``eco/``. Its RTL follows the specification but for one
   departure, listed in the header of eco/01-rtl.patch: the slices are set
   up for the write pass in the cycle after the compare misses, not after
-  the invalid value's OKAY response. Its load reads are paced to one beat a
-  cycle on AR (interface, section Signature skip), and every drop run of the
-  bench passes, the skip workload at a write response delay of 24 at
-  ``tile_cycles`` 152. The drop keeps the block outline and pins, and its
-  CRC pins stand on the slice's north edge. Its slice routes and passes its
-  whole sign-off (signoff-18), but its top does not route
-  (runs/26-drop-channel.rst), so there are no final top views and no final
-  top sign-off, and only the base is delivered.
+  the invalid value's OKAY response. Both its levels are laid out in the
+  base's outline and pins: the drop slice passes its whole sign-off
+  (signoff-23), and the drop top's whole sign-off is OPEN on the RTL
+  comparison's ``tool:`` row alone (signoff-24), with flat timing, scan
+  shift and the four-state run passing (checks-06, xprop-01). Its starting
+  utilization (57.2%) and the core used after routing (71.1%) miss the
+  targets and stand in signoff/pending.
+* No clean ``make signoff`` of base and final together has yet run to its
+  end, so no commit is release 1.0 (README.md).
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's

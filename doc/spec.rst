@@ -1821,11 +1821,12 @@ base is about 8 x 21,700 + 15,700 = 189,300 cells and the final about
 estimates. The top as synthesized is near 27,000 cells
 (runs/top-restructure.rst), and its share of the drop is under 9% of that.
 
-As synthesized, the drop adds 2,233 cells to the slice (18,774 against
-16,541) and 4,729 to the top (31,456 against 26,727), twice the trial
+As synthesized, the drop adds 2,254 cells to the slice (18,795 against
+16,541) and 4,764 to the top (31,491 against 26,727), twice the trial
 estimate's 8%, and the starting utilization comes to 57.2% of the core
-against the base's 51.0%. The top's share is about twice the count above,
-and it has not been broken down by unit.
+against the base's 51.0%. Of the top's share, 1,242 are flops (965 in the
+signature unit, most of them the 512 CRC captures) and 3,522 are logic
+cells, among them the combine's XOR network (not counted apart).
 
 The captures belong beside the CRC pins, which are on the slice's north edge
 (section Room for the late drop): the far row's in the die's north margin

@@ -177,9 +177,83 @@ which the flow's functional timing does not see.
 Timing round on the routed top
 ------------------------------
 
-The drop's routing hook now adds one timing round after the base's second
-call and slew repair (``flow/tlsu_top/route_eco.tcl``): on its own
-extraction it repairs slew at 260 ps with a 10% margin, setup with a 12 ps
-margin, and hold with a 6 ps margin with the register inputs also timed from
-the core clock's reference pin, then legalizes only new, resized or moved
-cells and routes again only the nets whose pins changed.
+The drop's routing hook adds one timing round after the base's second call
+and slew repair (``flow/tlsu_top/route_eco.tcl``). It took five runs to
+settle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - round
+     - final report, setup / hold (ps)
+   * - flow-65
+     - repair_design at 260 ps on the routed top
+     - stopped: 10,500 buffers in 8,643 nets
+   * - flow-66
+     - a buffer halfway on each net over 288 ps, setup repair with a 12 ps
+       margin, hold with 6 ps, unchanged cells locked in legalization
+     - -15.9 / +8.0
+   * - flow-67
+     - flow-66 with the parasitics read for each corner and cones rebuilt
+     - -15.9 / +8.0
+   * - flow-68
+     - flow-67 with the rows filled for the setup repair
+     - -22.7 / +8.1
+   * - flow-69
+     - hold first (2 ps), setup last (20 ps)
+     - -71.0 / +3.7
+   * - flow-70
+     - flow-69 with neighbours free to shift in legalization
+     - +15.2 / +3.7
+
+* In flow-66 and flow-67 the setup repair made no move on the status
+  counters' 24-level carry chain, pricing every step as a loss.
+  The same call on the filled final database sized 12 cells in place and
+  reached +12.5 ps, and with the rows filled it does so in the round too.
+* In flow-68 the hold repair after it (810 cells resized, 309 buffers) and
+  the routing took 35 ps back. Hold now comes first with a 2 ps margin,
+  which is what sign-off's hold needed, and setup last with 20 ps.
+* In flow-69 the grown first flop of the counter, with its neighbours
+  locked, went to a free site far from its loads (24.6 fF on its output,
+  83.6 ps of clock slew), and the chain ended 71 ps short. Legalization now
+  shifts neighbours, and every net of a moved or changed cell, clock nets
+  included, is routed again (1,950 nets in flow-70).
+
+Flow-70's round buffered 1 net over 288 ps, added 197 hold buffers and
+resized 560 cells for hold, and sized 16 cells for setup (+19.7 ps in the
+round). Detailed routing of the changed nets went from 3,940 violations to
+none, and the final report gives setup +15.2 ps at SS and hold +3.7 ps at
+FF with no miss.
+
+Sign-off
+--------
+
+The whole sign-off of flow-70 (signoff-21, with ``--record``) passed 26
+checks, among them slack, electrical, frozen (pins, pin order and outline
+against the base's database), equiv, drc, lvs, power and ir, and failed
+three:
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed
+           fail final/test=formats: fails from seed1: %Error: tlsu_slice.sv:326: Assertion failed in tlsu_tb.dut.u_u_slice_5
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 512 of 11020 registers' next states differ from the RTL
+   FAIL  levels       0 of 1 items passed
+           fail tlsu_slice: no run of its own has judged this GDS
+
+* gatesim: the slice's assertion on CRC grants was held off only by the
+  slice's own reset register, which gate-level simulation starts at random,
+  and with the first seed it fired at the first edge, before any reset had
+  reached the slice. The final netlist's runs with all ones and the other
+  seeds passed, as did every run of the synthesized netlist. The assertion
+  now waits until a reset has reached the slice's stage, through a
+  simulation-only flag that synthesis drops (the slice's netlist is
+  unchanged). The gate-level runs then pass, 24 of 24 (signoff-22).
+* rtl: the naming fault of the base's ``tool:`` row, on the same buses and
+  on the signature's tile address [39:5] and its readers, listed as
+  ``tlsu_top_final:rtl``. The drop's synthesized top is proved equivalent to
+  its RTL (equiv-01).
+* levels: the drop tree held no sign-off run of its slice. The slice's
+  whole run in the same tree passes (signoff-23, SIGNOFF PASS, 29 passed).

@@ -117,3 +117,17 @@ flow-62,2026-12-25,uncommitted,tlsu_top (drop),global route,-37.2,,,1789,,,,"flo
 flow-63,2026-12-25,uncommitted,tlsu_top,global route,-127.8,-1747.0,10.1,347,,,,"the base (8639555) with flow-60's placement: final congestion report 371 against flow-44's 691; not adopted, setup -127.8 ps after the repair"
 flow-64,2026-12-25,uncommitted,tlsu_top (drop),final,-15.7,-30.9,3.7,1586,0,52144,,"flow-60 routed: detailed routing 36,272 violations at first, none left, none after the second call; 4 setup misses on the status counters at the final report"
 signoff-20,2026-12-25,uncommitted,tlsu_top (drop),sign-off (timing),-6.3,,-0.6,,,,,"slack, corners, parasitics, electrical, clocks and frozen of flow-64: frozen pins, pin order and outline pass; setup -6.3 ps (store_count), hold -0.55 ps in shift mode at FF (s_axil_awaddr[2]), one slew miss (0.538 ns behind a slew repair buffer)"
+equiv-01,2026-12-25,fe4740f,tlsu_top (drop),equivalence,,,,,,,,"make equiv-top in the drop tree: the drop's synthesized top against its RTL, EQUIVALENT, 11 s"
+flow-65,2026-12-25,uncommitted,tlsu_top (drop),detailed route,,,,1586,,,,"flow-64 with a first timing round that ran repair_design at 260 ps on the routed top: 10,500 buffers in 8,643 nets and 40,681 nets to route again; stopped"
+flow-66,2026-12-25,uncommitted,tlsu_top (drop),final,-15.9,-31.3,8.0,1586,0,52450,,"flow-64 with the timing round: 1 net over 288 ps buffered halfway, setup repair made no move (-15.7 ps on the status counters), hold repair 811 resized and 305 buffers, 1,960 nets routed again to no violation"
+flow-67,2026-12-25,0c4c5ae,tlsu_top (drop),final,-15.9,-31.3,8.0,1586,0,52450,,"flow-66 with the parasitics read for each corner and cones rebuilt in setup repair: the same result; the same repair on the filled final database sized 12 cells and reached +12.5 ps"
+flow-68,2026-12-25,68177b7,tlsu_top (drop),final,-22.7,-50.5,8.1,1586,0,52454,,"flow-67 with the rows filled for the setup repair: the round's setup repair sized 9 cells (+12.3 ps), then hold repair resized 810 cells and added 309 buffers, 2,004 nets routed again to no violation, and the final report read -22.7 ps on the status counters"
+flow-69,2026-12-25,f0e2600,tlsu_top (drop),final,-71.0,-817.4,3.7,1586,0,52342,,"flow-68 with hold first (margin 2 ps: 560 resized, 197 buffers) and setup last with a 20 ps margin (16 cells, +19.7 ps in the round); legalization with the unchanged cells locked sent the grown first flop of the status counters far from its loads, and the final report read -71.0 ps"
+flow-70,2026-12-25,f72f721,tlsu_top (drop),final,15.2,0.0,3.7,1586,0,52342,,"flow-69 with legalization free to shift neighbours and the moved cells' signal and clock nets routed again: 1,950 nets routed again to no violation; final report setup +15.2 ps, hold +3.7 ps at FF, no miss"
+signoff-21,2026-12-25,f72f721,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9,"whole sign-off of flow-70 with --record: SIGNOFF FAIL, 26 passed; failed gatesim (the slice's CRC grant assertion at the first edge of one random start, final netlist, seed 1), rtl (the naming fault of the tool: row) and levels (no slice run in that tree); frozen pins, pin order and outline pass; power 151.2 mW; 14 figures recorded"
+checks-06,2026-12-25,f72f721,both (drop),own checks,15.5,,4.6,,,,,"on flow-70 and the drop slice: flat timing PASS (func setup +15.5 ps SS, hold +4.6 ps FF, clk sinks 346.0 to 398.9 ps at SS, path skew 41.5 ps); scan shift 20 slice chains (263 to 264 flops) and 200 block chains (220 to 278 flops) PASS; floorplan check FAIL on placed utilization 71.1% (at most 70%) and starting utilization 57.2% (53 to 57%), 30 other items pass"
+signoff-22,2026-12-25,099462d,tlsu_top (drop),sign-off (gatesim),,,,,,,,"gatesim of flow-70 with the CRC grant assertion held off until a reset reaches the slice's stage: PASS, 24 of 24 (synthesized and final netlists, seeds 1 to 3 and all ones)"
+ms-06,2026-12-25,f72f721,both,make signoff (stopped),,,,,,,,"clean make signoff from clones of 4766286, 8108ecc, 68177b7 and f0e2600, each stopped within minutes for a fix of the drop's pending rows or timing round; the start from f0e2600 ended in a sign-off ERROR (a make left from the run before had written into the new build folder); the start from f72f721 was stopped in the slice's sign-off to give the machine to the drop's sign-off runs; no clean run of base and final together this round"
+signoff-23,2026-12-25,099462d,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice in the drop tree with the CRC grant assertion held off until reset: SIGNOFF PASS, 29 passed, record 16 of 16, frozen outline passes"
+signoff-24,2026-12-25,099462d,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9,"whole sign-off of flow-70 in the drop tree after signoff-23: SIGNOFF OPEN, 29 passed, open rtl only (tool: row tlsu_top_final:rtl); gatesim 24 of 24, levels, frozen, record 14 of 14 pass"
+flow-71,2026-12-25,c230108,tlsu_top (drop),final,15.2,0.0,3.7,1586,0,52342,,"flow-70 rerun from synthesis with the setup repair's cone rebuilding left out: final DEF and netlist the same as flow-70's"

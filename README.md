@@ -8,21 +8,15 @@ The picture is the routed top of run flow-44 (runs/runs.csv): the near row of sl
 
 ## Status
 
-The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The figures in the table come from the clean run ms-04 of commit d5a4f8c and the sign-off runs it made, named in the table, and from flow-44, the same top database built as committed at f195f45. The clean run ms-05 of commit 8639555 gave the same base figures (signoff-16, signoff-17, checks-04).
+The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The late drop (tile signature skip) goes into that outline as patches in eco/ (`make final-tree`).
 
-`make signoff` ran from a clean clone of d5a4f8c with build/ empty and an empty HOME (run ms-04, runs/runs.csv). It rebuilt both levels (the top's database is byte for byte flow-44's) and gave **SIGNOFF PASS for the slice** (signoff-11, 28 passed) and **SIGNOFF OPEN for the top** (signoff-12, 28 passed, open: rtl, the `tool:` row of `signoff/pending`). Every own check of the run passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. It ran again from a clean clone of 8639555 (ms-05), with the own checks in a target of their own and the late drop after them: the base came out the same (slice PASS in signoff-16, top OPEN on the rtl row only in signoff-17, the top's database byte for byte flow-44's, every own check passed), and the late drop's part stopped at the drop top's detailed routing, as flow-53. The commits after d5a4f8c change no file that the base's layout reads.
+Both the base and the final drop are laid out, and both slices pass their whole sign-off. Both tops stop at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS, and no commit is release 1.0: the release's clean `make signoff` of base and final together was started five times this round and stopped each time, for a fix of the drop's pending rows or timing round or to free the machine for the drop's sign-off runs, and none ran to its end (runs/runs.csv, ms-06). The final drop's figures come from runs in a drop tree made by `make final-tree` and laid out by its own make targets, named in its table; its top database (flow-70) is the same, byte for byte in DEF and netlist, as the rerun from the flow of c230108 (flow-71).
 
-The slice `tlsu_slice` is **signed off**: SIGNOFF PASS in signoff-11. Its chains are restitched after the tree; the first clean run (ms-03, signoff-10) failed only the record check on the cell area and wire length that the restitch moved, and the recorded figures were renewed (6deb74d).
+### Base
 
-The top `tlsu_top` passes every check in signoff-12 but the RTL comparison, which stays open as a `tool:` row in `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. The closure is in runs/23-blend-region.rst:
+`make signoff` from a clean clone with build/ empty and an empty HOME gave **SIGNOFF PASS for the slice** and **SIGNOFF OPEN for the top**, whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The runs were ms-04 (d5a4f8c) and ms-05 (8639555); the top's database is byte for byte flow-44's in both. The figures in the base table come from ms-04 and its sign-off runs, named in the table.
 
-* the blend router's column input registers are held in a region along the blend pins, which took the miss from `rst_n` to their clock gates (-125.7 ps) away;
-* the divider flop is sized up and tapped from the core clock's tree by measurement, so that the register clock lands 15 ps after the core clock's top flops (166 ps in flow-32);
-* the restitch after the tree no longer moves buffers that also feed logic, and it now stops when any functional pin changes its net.
-
-Still open: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three more attempts this round (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst). The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-13) and gave the same points. `signoff/pending` lists every open item with its figure: the RTL comparison's `tool:` row, the global route overflow, the drop top's layout and the drop's utilization.
-
-The late drop (tile signature skip) is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/ (`make final-tree`). Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Its load reads are paced to one beat a cycle on AR, so that signature reads return within the budget, and every drop run of the bench passes in Verilator, the skip workload at a write response delay of 24 at `tile_cycles` 152 (171.0 before the pacing). The drop is synthesized (slice 18,774 cells, top 31,456, about 14% and 18% more than the base, against the planned 8%; starting utilization 57.2%). `make final-drop` lays it out on the base's floorplan with the slice's CRC pins on its north edge: the drop slice routes with no violation, keeps its outline and is **signed off** (SIGNOFF PASS in signoff-18, 29 passed; picture in runs/img/tlsu_slice_drop_route.png), but the drop top does not route. Its best layout (flow-52) left 916 detailed routing violations in the channel over column 2, and on the final RTL (flow-53) 5,532 (runs/26-drop-channel.rst). So the final drop has no top database, no top sign-off and no release; `make signoff` runs its steps after the base's (`signoff-final`) and stops there.
+Still open in the base: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19) and gave the same points.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
@@ -41,28 +35,41 @@ The late drop (tile signature skip) is specified and reviewed (specification sec
 | slew and capacitance | the kit's limits | no pin over at either level | met | signoff-11, signoff-12 |
 | equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-12, ci-07 |
 | coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-11, signoff-12 |
-| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; three further attempts missed (runs/25-channel-congestion.rst) | open | flow-44, flow-47 to flow-49 |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | flow-44, flow-47 to flow-49, flow-63 |
 | hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open, see runs/23-blend-region.rst | flow-44 |
 | room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
 | cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
 
-The late drop against the same targets (final configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst and runs/27-drop-bench-and-slice.rst):
+### Late drop
+
+The drop is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/. Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Load reads are paced to one beat a cycle on AR, so that signature reads return within the budget. Every drop run of the bench passes, and each writing store's completion is held to the budget's 4 cycles after its final response, which kills the one new surviving mutant (tb/README.rst). Each row's CRC captures and combine word select stand in a module that synthesis keeps, so that the far row's captures stand by the die's north margin (runs/28-drop-top-routes.rst).
+
+`make signoff` lays the drop out on the base's floorplan (`make final-drop`): the slice's CRC pins stand on its north edge, and the top is placed with cells swelling more steeply under routing congestion, which took its first global route from 3,235 to 1,586 tracks over and detailed routing from 2,147 violations to none. A timing round on the routed top repairs slew, setup and the shift mode's register-input hold with margins (flow/tlsu_top/route_eco.tcl in eco/04-flow.patch).
+
+The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-24; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-23). The drop's own checks: scan shift of all 20 slice and 200 block chains passes, flat timing across both levels passes (checks-06: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-06). Pictures: runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
+
+The late drop against the same targets (configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst, runs/27-drop-bench-and-slice.rst and runs/28-drop-top-routes.rst):
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-18 (49dcd47) |
-| slice outline, drop | the base's outline | frozen comparison passes | met | signoff-18 |
-| drop top layout | routed, signed off, pins and outline of the base | does not route: 916 detailed routing violations left (flow-52), 5,532 on the final RTL (flow-53); no top sign-off, no frozen pin comparison | open | flow-52, flow-53, ms-05 |
+| core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-23 (099462d) |
+| core clock, drop top | 943 ps | setup +20.9 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-21, signoff-24 |
+| drop top layout | routed, signed off, pins and outline of the base | routed with no violation (36,272 at the first pass); frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | flow-70, signoff-24 |
+| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open, as the base | flow-60, flow-70 |
+| equivalence of the drop top with its RTL | proved | sign-off's equiv passes; make equiv-top in the drop tree passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-24, equiv-01 |
+| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound) | met | signoff-21, function-01 |
 | tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | bench-01 (8639555) |
-| tile interval without skip | at most 160 cycles | 130 cycles | met | bench-01, signoff-18 |
-| blend read latency | 6 cycles | 6 cycles | met | bench-01 |
-| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,774 and top 31,456 cells as synthesized) | open | checks-05 |
+| tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-21 |
+| blend read latency | 6 cycles | 6 cycles | met | signoff-21 |
+| static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-21 |
+| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,795 and top 31,491 cells as synthesized) | open | checks-06 |
+| core used after routing | at most 70% (own target) | 71.1% | open | checks-06 |
+| scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 264, top 40 of at most 278; all 200 shift | met | checks-06 |
+| flat timing, drop | no miss; every clock sink within the clock plan | func setup +15.5 ps, hold +4.6 ps (FF); `clk` sinks 346.0 to 398.9 ps at SS (mean 366.2), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-06 |
 
-The drop top's congestion on its global routes is in runs/img/tlsu_top_drop_congestion.png (flow-53).
+The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). The drop adds twice the planned 8% of logic, so its starting utilization misses the requirements' near 55% (57.2%, pending `final_utilization`). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
-The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
-
-Own checks besides `signoff`, all run by `make signoff`: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets with the room left for the late drop (scripts/check_floorplan.py). The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it. The integration notes for chip integration are doc/integration.rst.
+Own checks besides `signoff`, all run by `make signoff` for base and final: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets (scripts/check_floorplan.py). Each runs even when one before it fails. The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it. The integration notes for chip integration are doc/integration.rst.
 
 ## Layout of the repository
 
