@@ -131,3 +131,4 @@ ms-06,2026-12-25,f72f721,both,make signoff (stopped),,,,,,,,"clean make signoff 
 signoff-23,2026-12-25,099462d,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,23015,3973.3,"whole sign-off of the drop slice in the drop tree with the CRC grant assertion held off until reset: SIGNOFF PASS, 29 passed, record 16 of 16, frozen outline passes"
 signoff-24,2026-12-25,099462d,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9,"whole sign-off of flow-70 in the drop tree after signoff-23: SIGNOFF OPEN, 29 passed, open rtl only (tool: row tlsu_top_final:rtl); gatesim 24 of 24, levels, frozen, record 14 of 14 pass"
 flow-71,2026-12-25,c230108,tlsu_top (drop),final,15.2,0.0,3.7,1586,0,52342,,"flow-70 rerun from synthesis with the setup repair's cone rebuilding left out: final DEF and netlist the same as flow-70's"
+ci-12,2026-12-25,6d61ab2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 655 s"
