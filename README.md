@@ -14,7 +14,7 @@ Both the base and the final drop are laid out, and both slices pass their whole 
 
 ### Base
 
-`make signoff` from a clean clone with build/ empty and an empty HOME gave **SIGNOFF PASS for the slice** and **SIGNOFF OPEN for the top**, whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The runs were ms-04 (d5a4f8c) and ms-05 (8639555); the top's database is byte for byte flow-44's in both. The figures in the base table come from ms-04 and its sign-off runs, named in the table.
+`make signoff` from a clean clone with build/ empty and an empty HOME gave **SIGNOFF PASS for the slice** and **SIGNOFF OPEN for the top**, whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The runs were ms-04 (d5a4f8c), ms-05 (8639555) and the base part of ms-07 (3e60a74, the same netlists as ms-05); the top's database is byte for byte flow-44's in each. The figures in the base table come from ms-04 and its sign-off runs, named in the table.
 
 Still open in the base: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19) and gave the same points.
 
