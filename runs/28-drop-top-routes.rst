@@ -257,3 +257,65 @@ three:
   its RTL (equiv-01).
 * levels: the drop tree held no sign-off run of its slice. The slice's
   whole run in the same tree passes (signoff-23, SIGNOFF PASS, 29 passed).
+
+After the fix, the drop slice's whole run and then the top's, in the same
+tree:
+
+.. code-block:: text
+
+   signoff-23  PASS  frozen       1 of 1 items passed
+               PASS  slack        36 of 36 items passed
+               PASS  record       16 of 16 items passed
+               SIGNOFF PASS tlsu_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   signoff-24  PASS  slack        36 of 36 items passed
+               PASS  frozen       3 of 3 items passed
+               PASS  gatesim      24 of 24 items passed
+               OPEN  rtl          5 of 6 items passed
+                       fail registers: 512 of 11020 registers' next states differ from the RTL
+               PASS  levels       1 of 1 items passed
+               PASS  record       16 of 16 items passed
+               SIGNOFF OPEN tlsu_top_final (not signed off): 29 passed; open: rtl; not applicable: lock, antenna, rebuilt, faults
+
+Flat timing of both drop levels from these runs passes (checks-06): func
+setup +15.5 ps at SS and hold +4.6 ps at FF, the core clock's registers and
+SRAMs from 346.0 to 398.9 ps at SS (the plan's window is 320 to 414 ps), the
+register clock's at 400.0 ps, and path skew at most 41.5 ps against 47.
+
+Flow-71 ran the committed flow again from synthesis, with the setup
+repair's rebuilding of logic cones left out; its final DEF and netlist are
+the same as flow-70's, so these sign-off runs hold for it.
+
+Completion bound
+----------------
+
+Sign-off's mutant analysis of the drop top (function-01) left one new
+survivor: the store engine's ``done_now | done_final`` held at 0, which
+completes every writing store one cycle later, 5 cycles after its last B
+instead of 4. The specification's budget gave the completion 3 cycles, one
+less than the RTL takes, so the budget row was corrected to the RTL's 4
+(145 + 2D) and the drop bench now bounds every writing store's completion
+by it (bench-02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - mutant
+   * - ``+test=signature``
+     - PASS
+     - FAIL, 5 cycles after its B
+   * - ``+test=signature_resets``
+     - PASS
+     - FAIL, 5 cycles after its B
+   * - ``+test=workload +skip``
+     - PASS, ``tile_cycles`` 134
+     - FAIL, 5 cycles after its B
+   * - ``+test=workload +skip +write_delay=24``
+     - PASS, ``tile_cycles`` 152
+     - FAIL, 5 cycles after its B
+
+Signoff-21 and signoff-24 list only the base's two survivors (23 and 30).
+Skipped stores and stores whose invalid value fails are not bounded, since
+the specification gives them no allowance.

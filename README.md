@@ -36,7 +36,7 @@ Still open in the base: the global route starts with 691 tracks over (flow-44), 
 | equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-12, ci-07 |
 | coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-11, signoff-12 |
 | global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | flow-44, flow-47 to flow-49, flow-63 |
-| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open, see runs/23-blend-region.rst | flow-44 |
+| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open (`hold_buffers`), see runs/23-blend-region.rst | flow-44 |
 | room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
 | cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
 
@@ -55,10 +55,10 @@ The late drop against the same targets (configurations `tlsu_slice_final` and `t
 | core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-23 (099462d) |
 | core clock, drop top | 943 ps | setup +20.9 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-21, signoff-24 |
 | drop top layout | routed, signed off, pins and outline of the base | routed with no violation (36,272 at the first pass); frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | flow-70, signoff-24 |
-| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open, as the base | flow-60, flow-70 |
+| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open (`final_global_route`) | flow-60, flow-70 |
 | equivalence of the drop top with its RTL | proved | sign-off's equiv passes; make equiv-top in the drop tree passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-24, equiv-01 |
 | coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound) | met | signoff-21, function-01 |
-| tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | bench-01 (8639555) |
+| tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | bench-02 (425b20b) |
 | tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-21 |
 | blend read latency | 6 cycles | 6 cycles | met | signoff-21 |
 | static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-21 |
