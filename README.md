@@ -10,7 +10,7 @@ The picture is the routed top of run flow-44 (runs/runs.csv): the near row of sl
 
 The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The late drop (tile signature skip) goes into that outline as patches in eco/ (`make final-tree`).
 
-Both the base and the final drop are laid out, and both slices pass their whole sign-off. Both tops stop at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS, and no commit is release 1.0: the release's clean `make signoff` of base and final together was started five times this round and stopped each time, for a fix of the drop's pending rows or timing round or to free the machine for the drop's sign-off runs, and none ran to its end (runs/runs.csv, ms-06). The final drop's figures come from runs in a drop tree made by `make final-tree` and laid out by its own make targets, named in its table; its top database (flow-70) is the same, byte for byte in DEF and netlist, as the rerun from the flow of c230108 (flow-71).
+Both the base and the final drop are laid out, and both slices pass their whole sign-off. Both tops stop at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS, and no commit is release 1.0: the release's clean `make signoff` of base and final together was started five times this round and stopped each time, for a fix of the drop's pending rows or timing round or to free the machine for the drop's sign-off runs, and none ran to its end (runs/runs.csv, ms-06). Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), the base's hold buffers (`hold_buffers`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The final drop's figures come from runs in a drop tree made by `make final-tree` and laid out by its own make targets, named in its table; its top database (flow-70) is the same, byte for byte in DEF and netlist, as the rerun from the flow of c230108 (flow-71).
 
 ### Base
 
