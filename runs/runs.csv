@@ -134,3 +134,4 @@ flow-71,2026-12-25,c230108,tlsu_top (drop),final,15.2,0.0,3.7,1586,0,52342,,"flo
 ci-12,2026-12-25,6d61ab2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 655 s"
 ms-07,2026-12-25,3e60a74,both,make signoff (base part),8.8,,2.9,,0,,,"clean make signoff from a clone of 3e60a74 with an empty build and HOME: base slice SIGNOFF PASS (28 passed), base top SIGNOFF OPEN on the rtl tool: row only (28 passed), both netlists the same as ms-05's, own checks PASS (four-state run at 4 seeds, scan shift 20 and 200 chains, floorplan 0 failed, flat timing); the drop's part had started when this row was written and was not expected to end within the session"
 bench-02,2026-12-25,425b20b,tlsu_top (drop),RTL bench,,,,,,,,"the four drop runs in Verilator with the completion bound, design and mutant 95: design BENCH PASS each (tile_cycles 134 with skip, 152 at write delay 24, blend_read_cycles 6, latest completion 4 cycles after the last B); the mutant fails all four (5 cycles after the B) and 11 of the 12 base runs"
+ci-13,2026-12-25,da68f49,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 855 s"
