@@ -135,3 +135,5 @@ ci-12,2026-12-25,6d61ab2,both,global place,,,,,,,,"CI from a clean clone with an
 ms-07,2026-12-25,3e60a74,both,make signoff (base part),8.8,,2.9,,0,,,"clean make signoff from a clone of 3e60a74 with an empty build and HOME: base slice SIGNOFF PASS (28 passed), base top SIGNOFF OPEN on the rtl tool: row only (28 passed), both netlists the same as ms-05's, own checks PASS (four-state run at 4 seeds, scan shift 20 and 200 chains, floorplan 0 failed, flat timing); the drop's part had started when this row was written and was not expected to end within the session"
 bench-02,2026-12-25,425b20b,tlsu_top (drop),RTL bench,,,,,,,,"the four drop runs in Verilator with the completion bound, design and mutant 95: design BENCH PASS each (tile_cycles 134 with skip, 152 at write delay 24, blend_read_cycles 6, latest completion 4 cycles after the last B); the mutant fails all four (5 cycles after the B) and 11 of the 12 base runs"
 ci-13,2026-12-25,da68f49,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 855 s"
+flow-72,2026-12-25,uncommitted,tlsu_top (drop),detailed route (stopped),,,,3593,,,8768.1,"flow-70's netlists and floorplan with timing-driven global placement leaving the netlist alone (GPL_KEEP_OVERFLOW = 0): placement's resize step inserted 9,487 buffers in 4,233 nets (2,571 in 1,458), the tree stage 3,518 hold buffers (3,038); top cells at global routing 8,768.1 um2 against 8,557.3; first global route 3,593 tracks over (1,586); 2,051 violations in the sixth detailed routing iteration, stopped (runs/29-drop-utilization.rst)"
+flow-73,2026-12-25,uncommitted,tlsu_top (drop),detailed route (stopped),,,,1898,,,8686.1,"flow-70's netlists and floorplan with placement's area price for period at 0.5 during global placement only: placement's repair area 1,195 um2 (1,198), spent on slew, load and fanout limits; top cells at global routing 8,686.1 um2 against 8,557.3; first global route 1,898 tracks over; stopped in detailed routing (runs/29-drop-utilization.rst)"
