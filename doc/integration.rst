@@ -553,26 +553,26 @@ same files as the base's.
      - 51.5%
      - 57.2% (the requirements ask near 55%, open)
    * - cells placed in the top
-     - 46,791 (flow-44)
-     - 52,342 (flow-70)
+     - 46,791 (ms-08, as flow-44)
+     - 52,342 (ms-08, as flow-70)
    * - core used after routing, both levels
-     - within 70%
-     - 71.1% (checks-06, open)
+     - 64.3% (checks-07)
+     - 71.1% (checks-08, open)
    * - setup, functional, SS
-     - +8.8 ps (signoff-12)
-     - +20.9 ps (signoff-21)
+     - +8.8 ps (signoff-26)
+     - +20.9 ps (signoff-28)
    * - hold, FF
-     - +2.9 ps, shift (signoff-12)
-     - +4.6 ps, both modes (signoff-21)
+     - +2.9 ps, shift (signoff-26)
+     - +4.6 ps, both modes (signoff-28)
    * - clock arrival, ``clk`` / ``clk_reg`` means at SS
      - 330.5 / 345.5 ps
-     - 366.7 / 399.9 ps (signoff-21, the top's own registers)
+     - 366.7 / 399.9 ps (signoff-21 and signoff-28, the top's own registers)
    * - power, whole block, with 3 mW per SRAM
-     - 148.7 mW (signoff-09)
-     - 151.2 mW (signoff-21)
+     - 148.7 mW (signoff-26)
+     - 151.2 mW (signoff-28)
    * - static IR drop, top
-     - 1.65% (signoff-09)
-     - 1.65% (signoff-21)
+     - 1.65% (signoff-26)
+     - 1.65% (signoff-28)
 
 The port budgets count from the mean clock arrival at the top's registers,
 which is 36 ps later in the final than in the base at SS, so the chip's
@@ -614,13 +614,17 @@ signoff/pending.
   up for the write pass in the cycle after the compare misses, not after
   the invalid value's OKAY response. Both its levels are laid out in the
   base's outline and pins: the drop slice passes its whole sign-off
-  (signoff-23), and the drop top's whole sign-off is OPEN on the RTL
-  comparison's ``tool:`` row alone (signoff-24), with flat timing, scan
-  shift and the four-state run passing (checks-06, xprop-01). Its starting
+  (signoff-27 in the release run ms-08, as signoff-23), and the drop top's
+  whole sign-off is OPEN on the RTL comparison's ``tool:`` row alone
+  (signoff-28, as signoff-24), with flat timing, scan shift and the
+  four-state run passing (checks-08). Its starting
   utilization (57.2%) and the core used after routing (71.1%) miss the
   targets and stand in signoff/pending.
-* No clean ``make signoff`` of base and final together has yet run to its
-  end, so no commit is release 1.0 (README.md).
+* Release 1.0 is commit eff57e8: one clean ``make signoff`` of it (run
+  ms-08) built and signed off base and final together. Both slices pass;
+  both tops are OPEN on the RTL comparison's ``tool:`` row alone; the
+  base's own checks pass and the drop's floorplan check fails on its two
+  utilization items (README.md).
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's

@@ -137,3 +137,10 @@ bench-02,2026-12-25,425b20b,tlsu_top (drop),RTL bench,,,,,,,,"the four drop runs
 ci-13,2026-12-25,da68f49,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 855 s"
 flow-72,2026-12-25,uncommitted,tlsu_top (drop),detailed route (stopped),,,,3593,,,8768.1,"flow-70's netlists and floorplan with timing-driven global placement leaving the netlist alone (GPL_KEEP_OVERFLOW = 0): placement's resize step inserted 9,487 buffers in 4,233 nets (2,571 in 1,458), the tree stage 3,518 hold buffers (3,038); top cells at global routing 8,768.1 um2 against 8,557.3; first global route 3,593 tracks over (1,586); 2,051 violations in the sixth detailed routing iteration, stopped (runs/29-drop-utilization.rst)"
 flow-73,2026-12-25,uncommitted,tlsu_top (drop),detailed route (stopped),,,,1898,,,8686.1,"flow-70's netlists and floorplan with placement's area price for period at 0.5 during global placement only: placement's repair area 1,195 um2 (1,198), spent on slew, load and fanout limits; top cells at global routing 8,686.1 um2 against 8,557.3; first global route 1,898 tracks over; stopped in detailed routing (runs/29-drop-utilization.rst)"
+signoff-25,2026-12-25,eff57e8,tlsu_slice,sign-off,51.7,0.0,10.2,,0,16541,3463.9,"whole sign-off of the base slice in ms-08: SIGNOFF PASS, 28 passed; figures as signoff-11 and signoff-16"
+signoff-26,2026-12-25,eff57e8,tlsu_top,sign-off,8.8,0.0,2.9,,0,26727,7376.5,"whole sign-off of the base top in ms-08: SIGNOFF OPEN, 28 passed, open rtl only (tool: row tlsu_top:rtl, the same 330 differing, 26 unmatched, 68 one-sided and 3 undecided points as signoff-19); power 148.7 mW, IR 1.65%, mutants 28 of 30 and 20 of 20"
+checks-07,2026-12-25,eff57e8,both,own checks,6.6,,9.0,,,209351,,"own checks of the base in ms-08: four-state run PASS at 4 seeds, scan shift 20 slice and 200 top chains PASS, floorplan check PASS (0 failed; placed 64.3%, starting 51.5%), flat timing PASS (func setup +6.6 ps SS, hold +9.0 ps FF, clk top flops 309.7 to 355.3 ps at SS, clk_reg 345.5 mean, path skew 28.1 ps)"
+signoff-27,2026-12-25,eff57e8,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,18795,3973.3,"whole sign-off of the drop slice in ms-08's drop tree: SIGNOFF PASS, 29 passed, frozen outline passes; figures as signoff-23"
+signoff-28,2026-12-25,eff57e8,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9,"whole sign-off of the drop top in ms-08's drop tree: SIGNOFF OPEN, 29 passed, open rtl only (tool: row tlsu_top_final:rtl, the same points as signoff-24: 390 differing, 122 unmatched, 78 one-sided, 2 undecided); frozen pins, pin order and outline pass; power 151.2 mW"
+checks-08,2026-12-25,eff57e8,both (drop),own checks,15.5,,4.6,,,236462,,"own checks of the drop in ms-08: four-state run PASS at 4 seeds, scan shift 20 slice and 200 block chains PASS, flat timing PASS (func setup +15.5 ps SS, hold +4.6 ps FF, path skew 41.5 ps), floorplan check FAIL on placed utilization 71.1% (at most 70%) and starting utilization 57.2% (53 to 57%), 30 other items pass; before the scan shift the block's place target ran the drop top's stages from synthesis to global placement again with the base's floorplan settings, since the slice views had been written again, and wrote over the drop tree's floorplan and placement stages (the routed databases, which the checks read, stayed as they were)"
+ms-08,2026-12-25,eff57e8,both,signoff,8.8,0.0,2.9,,0,209351,,"release 1.0: make signoff from a clean clone of eff57e8 (build empty, empty HOME), 3 h 32 min (10:20 to 13:52): base slice SIGNOFF PASS (signoff-25), base top SIGNOFF OPEN on the rtl tool: row only (signoff-26), base own checks PASS (checks-07); drop slice SIGNOFF PASS (signoff-27), drop top SIGNOFF OPEN on the rtl tool: row only (signoff-28), drop own checks FAIL on the two utilization items of the floorplan check (checks-08); make exit 2; base netlists and DEFs the same as ms-05's and flow-44's, drop top and slice the same as flow-70's and signoff-23's"

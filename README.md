@@ -10,35 +10,35 @@ The picture is the routed top of run flow-44 (runs/runs.csv): the near row of sl
 
 The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The late drop (tile signature skip) goes into that outline as patches in eco/ (`make final-tree`).
 
-Both the base and the final drop are laid out, and both slices pass their whole sign-off. Both tops stop at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS, and no commit is release 1.0: the release's clean `make signoff` of base and final together was started five times this round and stopped each time, for a fix of the drop's pending rows or timing round or to free the machine for the drop's sign-off runs, and none ran to its end (runs/runs.csv, ms-06). Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), the base's hold buffers (`hold_buffers`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The final drop's figures come from runs in a drop tree made by `make final-tree` and laid out by its own make targets, named in its table; its top database (flow-70) is the same, byte for byte in DEF and netlist, as the rerun from the flow of c230108 (flow-71).
+**Release 1.0 is commit eff57e8.** One `make signoff` of that commit from a clean clone, with build/ empty and an empty HOME (run ms-08, runs/runs.csv), built base and final from committed files, signed off all four levels and ran the own checks on both, and its output was compared with this README: every figure in the two target tables below comes from ms-08 and names its sign-off or own-check run. Both slices are signed off (SIGNOFF PASS). Both tops end at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS. The base's own checks pass; the drop's floorplan check fails on its two utilization items, so `make signoff` ends with OWN CHECKS FAIL and a nonzero exit. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), the base's hold buffers (`hold_buffers`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The databases of ms-08 are byte for byte those of the earlier runs (base top and slice netlists and DEFs as ms-05 and flow-44; drop top and slice as flow-70 and the drop tree of signoff-23 and signoff-24). Commits after eff57e8 change only records and documents (runs/, README.md, doc/, and the reasons in signoff/pending).
 
 ### Base
 
-`make signoff` from a clean clone with build/ empty and an empty HOME gave **SIGNOFF PASS for the slice** and **SIGNOFF OPEN for the top**, whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed: flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. The runs were ms-04 (d5a4f8c), ms-05 (8639555) and the base part of ms-07 (3e60a74, the same netlists as ms-05); the top's database is byte for byte flow-44's in each. The figures in the base table come from ms-04 and its sign-off runs, named in the table.
+In ms-08 (eff57e8) the base slice gave **SIGNOFF PASS** (signoff-25, 28 passed) and the base top **SIGNOFF OPEN** (signoff-26, 28 passed), whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, the same 330 differing, 26 unmatched, 68 one-sided and 3 undecided points as in signoff-19, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed (checks-07): flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. Earlier clean runs of the base, ms-04 (d5a4f8c), ms-05 (8639555) and the base part of ms-07 (3e60a74), gave the same databases and figures.
 
-Still open in the base: the global route starts with 691 tracks over (flow-44), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19) and gave the same points.
+Still open in the base: the global route starts with 691 tracks over (flow-44, again in ms-08), which the router clears with no violation, and 5,642 hold buffers remain, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19) and gave the same points.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-11 (ms-04, d5a4f8c) |
-| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-12 (ms-04, d5a4f8c) |
-| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | ms-04 (d5a4f8c) |
-| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps, hold +18.3 ps; every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | ms-04 (d5a4f8c) |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-12 |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-12, flat timing of ms-04 |
-| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | floorplan check of ms-04 |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-12 |
-| starting utilization | 51% with the base netlist | 51.5% of the core | met | floorplan check of ms-04 |
-| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | floorplan check of ms-04 |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | floorplan check and scan shift of ms-04 |
-| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-11, signoff-12 |
-| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-11, signoff-12 |
-| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-12, ci-07 |
-| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-11, signoff-12 |
-| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | flow-44, flow-47 to flow-49, flow-63 |
-| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open (`hold_buffers`), see runs/23-blend-region.rst | flow-44 |
-| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | floorplan check of ms-04 |
-| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | floorplan check of ms-04 |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-25 (ms-08, eff57e8) |
+| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-26 (ms-08, eff57e8) |
+| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | checks-07 (ms-08, eff57e8) |
+| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps (SS), hold +9.0 ps (FF); every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | checks-07 (ms-08, eff57e8) |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-26 (ms-08, eff57e8) |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-26 and checks-07 (ms-08, eff57e8) |
+| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | checks-07 (ms-08, eff57e8) |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-26 (ms-08, eff57e8) |
+| starting utilization | 51% with the base netlist | 51.5% of the core | met | checks-07 (ms-08, eff57e8) |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | checks-07 (ms-08, eff57e8) |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | checks-07 (ms-08, eff57e8) |
+| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-25, signoff-26 (ms-08, eff57e8) |
+| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-25, signoff-26 (ms-08, eff57e8) |
+| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-26 (ms-08, eff57e8); make equiv-top in ci-13 (da68f49, the same RTL and synthesis) |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-25, signoff-26 (ms-08, eff57e8) |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | ms-08 (eff57e8, the database of flow-44); attempts flow-47 to flow-49, flow-63 |
+| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing (10,257 in flow-32) | open (`hold_buffers`), see runs/23-blend-region.rst | ms-08 (eff57e8, the database of flow-44) |
+| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | checks-07 (ms-08, eff57e8) |
+| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | checks-07 (ms-08, eff57e8) |
 
 ### Late drop
 
@@ -46,26 +46,26 @@ The drop is specified and reviewed (specification section Late drop, doc/design_
 
 `make signoff` lays the drop out on the base's floorplan (`make final-drop`): the slice's CRC pins stand on its north edge, and the top is placed with cells swelling more steeply under routing congestion, which took its first global route from 3,235 to 1,586 tracks over and detailed routing from 2,147 violations to none. A timing round on the routed top repairs slew, setup and the shift mode's register-input hold with margins (flow/tlsu_top/route_eco.tcl in eco/04-flow.patch).
 
-The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-24; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-23). The drop's own checks: scan shift of all 20 slice and 200 block chains passes, flat timing across both levels passes (checks-06: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-06). Pictures: runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
+The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-28 in the release run ms-08, as signoff-24 before it; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-27 in ms-08, as signoff-23). The drop's own checks in ms-08: the four-state run at four seeds and scan shift of all 20 slice and 200 block chains pass, flat timing across both levels passes (checks-08: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-08; runs/29-drop-utilization.rst counts the area by class and records two placement attempts that added area). Pictures: runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
 
 The late drop against the same targets (configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst, runs/27-drop-bench-and-slice.rst and runs/28-drop-top-routes.rst):
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-23 (099462d) |
-| core clock, drop top | 943 ps | setup +20.9 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-21, signoff-24 |
-| drop top layout | routed, signed off, pins and outline of the base | routed with no violation (36,272 at the first pass); frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | flow-70, signoff-24 |
-| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open (`final_global_route`) | flow-60, flow-70 |
-| equivalence of the drop top with its RTL | proved | sign-off's equiv passes; make equiv-top in the drop tree passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-24, equiv-01 |
-| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound) | met | signoff-21, function-01 |
-| tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | bench-02 (425b20b) |
-| tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-21 |
-| blend read latency | 6 cycles | 6 cycles | met | signoff-21 |
-| static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-21 |
-| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,795 and top 31,491 cells as synthesized) | open | checks-06 |
-| core used after routing | at most 70% (own target) | 71.1% | open | checks-06 |
-| scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 264, top 40 of at most 278; all 200 shift | met | checks-06 |
-| flat timing, drop | no miss; every clock sink within the clock plan | func setup +15.5 ps, hold +4.6 ps (FF); `clk` sinks 346.0 to 398.9 ps at SS (mean 366.2), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-06 |
+| core clock, drop slice | 943 ps | setup +59.8 ps, hold +11.0 ps, whole sign-off SIGNOFF PASS | met | signoff-27 (ms-08, eff57e8) |
+| core clock, drop top | 943 ps | setup +20.9 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-28 (ms-08, eff57e8) |
+| drop top layout | routed, signed off, pins and outline of the base | routed with no violation (36,272 at the first pass); frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | signoff-28 (ms-08, eff57e8; the database of flow-70) |
+| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open (`final_global_route`) | ms-08 (eff57e8; the database of flow-70); flow-60 |
+| equivalence of the drop top with its RTL | proved | sign-off's equiv passes; make equiv-top in the drop tree passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-28 (ms-08, eff57e8); make equiv-top in the drop tree, equiv-01 (fe4740f, the same top RTL and synthesis) |
+| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound) | met | signoff-28 (ms-08, eff57e8) |
+| tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | the drop bench's design runs in signoff-28 (ms-08, eff57e8), as bench-02 |
+| tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-28 (ms-08, eff57e8) |
+| blend read latency | 6 cycles | 6 cycles | met | signoff-28 (ms-08, eff57e8) |
+| static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-28 (ms-08, eff57e8) |
+| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,795 and top 31,491 cells as synthesized) | open | checks-08 (ms-08, eff57e8) |
+| core used after routing | at most 70% (own target) | 71.1% | open | checks-08 (ms-08, eff57e8) |
+| scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 264, top 40 of at most 278; all 200 shift | met | checks-08 (ms-08, eff57e8) |
+| flat timing, drop | no miss; every clock sink within the clock plan | func setup +15.5 ps, hold +4.6 ps (FF); `clk` sinks 346.0 to 398.9 ps at SS (mean 366.2), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-08 (ms-08, eff57e8) |
 
 The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and `STAGE_ROWS` is set to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). The drop adds twice the planned 8% of logic, so its starting utilization misses the requirements' near 55% (57.2%, pending `final_utilization`). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
