@@ -89,8 +89,11 @@ layout = mkdir -p $(call layout_results,$(1)) && \
 
 # $(call install_copy,FROM,TO): a copy that replaces TO in one step. Under make -j
 # two sub-makes can reach the same stage, and a reader of TO must never see it
-# half written (a view writer stopped with a bus error in CI).
-install_copy = cp $(1) $(2).$$$$ && mv -f $(2).$$$$ $(2)
+# half written (a view writer stopped with a bus error in CI). TO is left alone
+# when it already holds the same bytes, so that a later make call sees no newer
+# database: the drop's separate make calls otherwise wrote the slice's views
+# again, and the top's placement then ran again from synthesis.
+install_copy = { cmp -s $(1) $(2) || { cp $(1) $(2).$$$$ && mv -f $(2).$$$$ $(2); }; }
 
 # $(call save_stage,LEVEL,ORFS ODB,STABLE NAME): keeps the database and its DEF.
 save_stage = $(call install_copy,$(call layout_results,$(1))/$(2),$(BUILD)/$(1)/$(3).odb) && \
