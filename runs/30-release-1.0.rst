@@ -85,4 +85,9 @@ the tree, which were not touched, so the figures stand. Commit c5596c2
 copies a stage's database only when its bytes change; on ms-08's drop tree,
 one more ``make views-slice`` with the rule of eff57e8 wrote the slice's
 timing views again, and two with c5596c2's rule wrote none. That commit
-comes after release 1.0 and has not run in a whole ``make signoff``.
+comes after release 1.0 and has not run in a whole ``make signoff``. With
+it, ``make final-drop`` and then the drop tree's own checks ran on ms-08's
+tree (checks-09): the drop levels were laid out again (``final-tree`` gives
+the patched files new dates) to the same final DEFs and netlists, and the
+own checks then found every place target up to date, ran no stage of the
+flow and gave checks-08's results.
