@@ -585,15 +585,16 @@ Open items
 The items below stand in the repository's status (README.md) and in
 signoff/pending.
 
-* A clean ``make signoff`` from a new checkout of d5a4f8c (ms-04) gave
-  SIGNOFF PASS for the slice (signoff-11) and SIGNOFF OPEN for the top
-  (signoff-12), whose only open check is the RTL comparison below; its top
-  database is flow-44's, and the project's own checks passed on it. The
-  top is therefore not signed off in the sense of SIGNOFF PASS.
+* The release run ms-08, a clean ``make signoff`` of eff57e8, gave SIGNOFF
+  PASS for the base slice (signoff-25) and SIGNOFF OPEN for the base top
+  (signoff-26), whose only open check is the RTL comparison below; its top
+  database is flow-44's, and the project's own checks passed on it
+  (checks-07, as ms-04 before). The top is therefore not signed off in the
+  sense of SIGNOFF PASS.
 * Sign-off's comparison of the final netlist with the RTL stays open as a
   ``tool:`` row. It names the bits of every bus from 0 whatever the
   declared range, so registers declared with a nonzero low bit meet the
-  wrong partner. In signoff-12 the outputs, clocks, resets and macro inputs
+  wrong partner. In signoff-12 and signoff-26 the outputs, clocks, resets and macro inputs
   pass, and 356 of 9,794 registers' next states differ, all of them bits of
   such buses or registers that read them. The equivalence of the
   synthesized top with the RTL (``make equiv-top``, in CI) and sign-off's
@@ -601,8 +602,9 @@ signoff/pending.
 * The first global route of the top starts with 691 tracks over (flow-44,
   14,264 in flow-32). The router clears them, and detailed routing ends
   with no violation.
-* The top carries 5,642 hold buffers, 2,357 from the tree stage and 3,285
-  from global routing (flow-44, 10,257 in flow-32). In flow-43 almost all
+* Not a pending item, for the integrator's information: the top carries
+  5,642 hold buffers, 2,357 from the tree stage and 3,285 from global
+  routing (flow-44 and ms-08, 10,257 in flow-32). In flow-43 almost all
   ended on data inputs of flops, and the largest groups were on the blend
   column input registers, whose data come from the pins with a minimum
   input delay of 0 ps, on the store engine's FIFO entries, on the R
