@@ -146,3 +146,4 @@ checks-08,2026-12-25,eff57e8,both (drop),own checks,15.5,,4.6,,,236462,,"own che
 ms-08,2026-12-25,eff57e8,both,signoff,8.8,0.0,2.9,,0,209351,,"release 1.0: make signoff from a clean clone of eff57e8 (build empty, empty HOME), 3 h 32 min (10:20 to 13:52): base slice SIGNOFF PASS (signoff-25), base top SIGNOFF OPEN on the rtl tool: row only (signoff-26), base own checks PASS (checks-07); drop slice SIGNOFF PASS (signoff-27), drop top SIGNOFF OPEN on the rtl tool: row only (signoff-28), drop own checks FAIL on the two utilization items of the floorplan check (checks-08); make exit 2; base netlists and DEFs the same as ms-05's and flow-44's, drop top and slice the same as flow-70's and signoff-23's"
 ci-14,2026-12-25,c5596c2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 720 s; first with the content rule of c5596c2 for stage copies"
 checks-09,2026-12-25,e71c465,both (drop),own checks,15.5,,4.6,,,236462,,"make final-drop and then the drop tree's own checks with the content rule of c5596c2, on ms-08's tree: final-tree gave the patched files new dates, so both drop levels were laid out again (final DEFs and netlists the same as flow-70's and signoff-23's); the own checks then ran no stage of the flow (every place target up to date, the slice views left as they were) and gave the same results as checks-08: four-state run, scan shift and flat timing PASS, floorplan FAIL on the two utilization items"
+ci-15,2026-12-25,11d9e65,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 786 s"
