@@ -26,13 +26,15 @@ sdc = ["constraints/tlsu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tlsu_top.shift.sdc"]
 
-# DROP RUNS
-# The design's bench lists the base's runs only.
+# MORE RUNS
+# The drop's design bench takes its three signature runs in place of three
+# stall seeds, because a design bench holds twelve runs and only that bench
+# counts at a release. The seeds and the slow write response run here.
 [[extra_bench]]
 top = "tlsu_tb"
 files = ["tb/tlsu_tb_model.sv", "tb/tlsu_tb_l2.sv", "tb/tlsu_tb_command.sv", "tb/tlsu_tb_blend.sv",
          "tb/tlsu_tb_regs.sv", "tb/tlsu_tb.sv"]
-plusargs = ["+test=signature", "+test=signature_resets", "+test=workload +skip",
+plusargs = ["+test=stalls +seed=2", "+test=stalls +seed=3", "+test=stalls +seed=4",
             "+test=workload +skip +write_delay=24"]
 
 [[macro]]
