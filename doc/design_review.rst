@@ -267,8 +267,8 @@ skip model) added its own items, which the specification carries.
      - high
      - Open. In-order dispatch stays in this drop, and the specification
        states the cost (section Throughput with skip).
-     - the alternating stream of ``+test=workload +skip``, not yet
-       covered
+     - the alternating stream of ``+test=workload +skip`` (222.1 cycles
+       a store at D = 1, function-04)
    * - 4
      - Two store-engine tiles cover three serial write round trips only
        for a write response delay D of 24 or less. At D = 40 tile n+1's
@@ -278,7 +278,8 @@ skip model) added its own items, which the specification carries.
        response, and D of 24 or less is stated as a requirement on the L2
        for the 160-cycle target (interface document, section Requirements
        on the L2 and its relay).
-     - ``+test=workload +skip`` at D = 24, not yet covered
+     - ``+test=workload +skip +write_delay=24`` (``tile_cycles`` 152,
+       bench-02)
    * - 5
      - The budget relied on an unstated AW rule. With data AWs issued as
        early as allowed, at D = 1 the next tile's 32 AWs went out ahead
@@ -338,7 +339,8 @@ skip model) added its own items, which the specification carries.
        steps, a held entry and a registered compare. The top's share is
        recounted at about 2,300 cells.
      - the two worked examples in the model's tests, and the final drop's
-       synthesis and timing of the top, not yet run
+       synthesis (31,491 cells at the top) and its top's timing in
+       sign-off (signoff-28)
    * - 10
      - About 140 flops and 300 gates of the drop are tied to the pins and
        cannot go into the channel, which takes the strip from 88.5% to
@@ -346,8 +348,8 @@ skip model) added its own items, which the specification carries.
      - low
      - The strip-bound part is listed in the specification, section Size
        and floorplan, with the room to be made for it.
-     - scripts/check_floorplan.py on the final drop's placement, not yet
-       run
+     - scripts/check_floorplan.py on the final drop's placement (checks-08:
+       the strip is 73.6% used after routing)
    * - 11
      - The CRC allowance of 60 cycles was called twice the 32-cycle
        minimum. The size sums kept the uncorrected slice. The worked

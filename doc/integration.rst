@@ -621,7 +621,8 @@ signoff/pending.
   (signoff-28, as signoff-24), with flat timing, scan shift and the
   four-state run passing (checks-08). Its starting
   utilization (57.2%) and the core used after routing (71.1%) miss the
-  targets and stand in signoff/pending.
+  targets and stand in signoff/pending. At 6 staging rows both would be met,
+  but the drop top at that depth did not route (runs/31-drop-stage-rows.rst).
 * Release 1.0 is commit eff57e8: one clean ``make signoff`` of it (run
   ms-08) built and signed off base and final together. Both slices pass;
   both tops are OPEN on the RTL comparison's ``tool:`` row alone; the

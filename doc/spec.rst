@@ -1828,6 +1828,15 @@ against the base's 51.0%. Of the top's share, 1,242 are flops (965 in the
 signature unit, most of them the 512 CRC captures) and 3,522 are logic
 cells, among them the combine's XOR network (not counted apart).
 
+``STAGE_ROWS`` is the parameter that would bring the drop to 55%. At 6 rows
+the slice synthesizes to 17,766 cells, the drop starts at 55.2% and is
+placed at 68.8%, and the workload gives 130 cycles a tile, 136 with skip and
+153 with skip at D = 24. At 5 rows it would start at 53.0%. The drop keeps
+7 rows all the same, because its top, synthesized and placed anew at 6 rows,
+ended the first global route 3,550 tracks over in the channel over column 2
+and no routing call closed it (runs/31-drop-stage-rows.rst), while the top
+at 7 rows routes with no violation.
+
 The captures belong beside the CRC pins, which are on the slice's north edge
 (section Room for the late drop): the far row's in the die's north margin
 and the near row's in the top rows of the strip. In flow-53 the placer put

@@ -147,3 +147,12 @@ ms-08,2026-12-25,eff57e8,both,signoff,8.8,0.0,2.9,,0,209351,,"release 1.0: make 
 ci-14,2026-12-25,c5596c2,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 720 s; first with the content rule of c5596c2 for stage copies"
 checks-09,2026-12-25,e71c465,both (drop),own checks,15.5,,4.6,,,236462,,"make final-drop and then the drop tree's own checks with the content rule of c5596c2, on ms-08's tree: final-tree gave the patched files new dates, so both drop levels were laid out again (final DEFs and netlists the same as flow-70's and signoff-23's); the own checks then ran no stage of the flow (every place target up to date, the slice views left as they were) and gave the same results as checks-08: four-state run, scan shift and flat timing PASS, floorplan FAIL on the two utilization items"
 ci-15,2026-12-25,11d9e65,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 786 s"
+bench-03,2026-12-25,e5d5a1d,tlsu_top (drop),RTL bench,,,,,,31698,,"the drop at STAGE_ROWS = 6 in Verilator, every run of the base's design bench, both signature runs and the three workload runs: all BENCH PASS; tile_cycles 130, 136 with skip (compressed load stream 135.6 a tile), 153 with skip at write delay 24; blend_read_cycles 6; alternating stream 222.1 cycles a store; synthesis: slice 17,766 cells (2,980.0 um2), top 31,698, starting utilization 55.2%"
+exp-03,2026-12-25,uncommitted,tlsu_slice (drop),synthesis,,,,,,16369,2776.8,"the drop slice synthesized at STAGE_ROWS = 5 in a scratch copy: 16,369 cells, 2,776.8 um2; with the 6-row top the starting utilization would be 53.0% against 55.2% at 6 rows and 57.2% at 7, so 6 is the depth nearest 55% (runs/31-drop-stage-rows.rst)"
+function-02,2026-12-25,350a881,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's design, bench and coverage on the drop top with the signature runs in the design bench (eco/06-bench-runs.patch): PASS; the design bench alone covers 100.0% of lines and 99.3% of branches (89.7% and 86.5% before); bench_tile_cycles 130"
+function-03,2026-12-25,350a881,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's mutants on the drop top with the signature runs in the design bench: PASS, 859 s; by the design bench alone 93.3% of all drawn mutants and 100.0% in control logic (76.7% and 70.0% before); survivors 23 and 30 as listed"
+flow-74,2026-12-25,e5d5a1d,tlsu_top (drop),detailed route (failed),,,,3550,41,,8663,"make final-drop at STAGE_ROWS = 6 on ms-08's base floorplan, 4 threads: drop slice routed (17,766 cells synthesized); top first global route 3,550 tracks over (1,586 in flow-70), placed utilization 68.8% and starting 55.2% by the floorplan check on the global-routed top; the first routing call left 69 violations after 20 rounds, the second 41 (33 M7 shorts at the near row's north edge over u_slice_2), and extraction refused the layout (RCX-0577, 69 faults) (runs/31-drop-stage-rows.rst)"
+flow-75,2026-12-25,0de740d,tlsu_top (drop),detailed route (failed),,,,3550,792,,,"flow-74's global-routed top with up to four further routing calls after the base's two: 41, 39 (73 nets of the violations routed again), 39 and 792 (60 nets routed again) violations; extraction refused the layout (RCX-0577, 261 faults); the drop returns to 7 rows (e0a96d3, runs/31-drop-stage-rows.rst)"
+flow-76,2026-12-25,uncommitted,tlsu_top (drop),global route,,,,6226,,,,"flow-74's netlists with the blend read gather's OR of the four columns (389 cells as synthesized) added to the blend pin region in the strip: first global route 6,226 tracks over (3,550 in flow-74), since all four columns' gathers then cross the near row; not routed further (runs/31-drop-stage-rows.rst)"
+flow-77,2026-12-25,uncommitted,tlsu_top (drop),global route,,,,4908,,,,"flow-74's netlists with the blend read gather's OR (389 cells) held to the gap between the near row's columns 2 and 3, where flow-70 had placed most of it: first global route 4,908 tracks over (3,550 in flow-74); not routed further (runs/31-drop-stage-rows.rst)"
+function-04,2026-12-25,e0a96d3,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's design, bench, coverage, gatesim and mutants on the 7-row drop top with the signature runs in the design bench, on the netlists of ms-08's drop tree (flow-70): PASS, 5 of 5; by the design bench alone 100.0% of lines, 99.3% of branches, 93.3% of all drawn mutants and 100.0% in control logic; gatesim 24 of 24 (every design run on synthesis and the final netlist); tile_cycles 134 with skip, alternating stream 222.1 cycles a store; survivors 23 and 30 as listed"
