@@ -156,3 +156,5 @@ flow-75,2026-12-25,0de740d,tlsu_top (drop),detailed route (failed),,,,3550,792,,
 flow-76,2026-12-25,uncommitted,tlsu_top (drop),global route,,,,6226,,,,"flow-74's netlists with the blend read gather's OR of the four columns (389 cells as synthesized) added to the blend pin region in the strip: first global route 6,226 tracks over (3,550 in flow-74), since all four columns' gathers then cross the near row; not routed further (runs/31-drop-stage-rows.rst)"
 flow-77,2026-12-25,uncommitted,tlsu_top (drop),global route,,,,4908,,,,"flow-74's netlists with the blend read gather's OR (389 cells) held to the gap between the near row's columns 2 and 3, where flow-70 had placed most of it: first global route 4,908 tracks over (3,550 in flow-74); not routed further (runs/31-drop-stage-rows.rst)"
 function-04,2026-12-25,e0a96d3,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's design, bench, coverage, gatesim and mutants on the 7-row drop top with the signature runs in the design bench, on the netlists of ms-08's drop tree (flow-70): PASS, 5 of 5; by the design bench alone 100.0% of lines, 99.3% of branches, 93.3% of all drawn mutants and 100.0% in control logic; gatesim 24 of 24 (every design run on synthesis and the final netlist); tile_cycles 134 with skip, alternating stream 222.1 cycles a store; survivors 23 and 30 as listed"
+ci-16,2026-12-25,0de740d,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 760 s; the base is as at e0a96d3"
+views-01,2026-12-25,eff57e8,tlsu_slice,views,,,,,,,,"the slice's three timing views of ms-08, each written in a session of its own corner, read back: clock to bl_rd_data[0] at the smallest load 293.7 ps slow, 213.8 ps typical, 168.8 ps fast, so the fast view carries the fast corner's delays and not the slow corner's"
