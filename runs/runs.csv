@@ -158,3 +158,10 @@ flow-77,2026-12-25,uncommitted,tlsu_top (drop),global route,,,,4908,,,,"flow-74'
 function-04,2026-12-25,e0a96d3,tlsu_top (drop),RTL bench,,,,,,,,"sign-off's design, bench, coverage, gatesim and mutants on the 7-row drop top with the signature runs in the design bench, on the netlists of ms-08's drop tree (flow-70): PASS, 5 of 5; by the design bench alone 100.0% of lines, 99.3% of branches, 93.3% of all drawn mutants and 100.0% in control logic; gatesim 24 of 24 (every design run on synthesis and the final netlist); tile_cycles 134 with skip, alternating stream 222.1 cycles a store; survivors 23 and 30 as listed"
 ci-16,2026-12-25,0de740d,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 760 s; the base is as at e0a96d3"
 views-01,2026-12-25,eff57e8,tlsu_slice,views,,,,,,,,"the slice's three timing views of ms-08, each written in a session of its own corner, read back: clock to bl_rd_data[0] at the smallest load 293.7 ps slow, 213.8 ps typical, 168.8 ps fast, so the fast view carries the fast corner's delays and not the slow corner's"
+signoff-29,2026-12-25,d576fa7,tlsu_top,sign-off (rtl only),,,,,,,,"sign-off's rtl check alone, tried again on ms-08's base top (flow-44's database) with signoff 1.6d: OPEN on the tool: row, the same points as signoff-26 (330 differing, 26 unmatched, 68 one-sided, 3 undecided: u_load_engine.ar_raw, r_mode[1:0])"
+ms-09,2026-12-25,e5d5a1d,both,signoff (stopped),,,,,,,,"make signoff from a clean clone of e5d5a1d (drop at 6 rows), stopped after 10 minutes to take in the drop's design bench change (350a881)"
+ms-10,2026-12-25,0de740d,both,signoff (stopped),,,,,,,,"make signoff from a clean clone of 0de740d (drop at 6 rows, further routing calls), stopped during the base's sign-off once flow-75 showed that the drop top at 6 rows does not route"
+signoff-30,2026-12-25,d576fa7,tlsu_slice (drop),sign-off,59.8,0.0,11.0,,0,18795,3973.3,"whole sign-off of the drop slice in ms-11: SIGNOFF PASS, 29 passed, frozen outline passes; final DEF and synthesis netlist the same as signoff-27's, figures the same"
+signoff-31,2026-12-25,d576fa7,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9,"whole sign-off of the drop top in ms-11 with the drop's design bench of eco/06: SIGNOFF OPEN, 29 passed, open rtl only (tool: row tlsu_top_final:rtl, the same points as signoff-28: 390 differing, 122 unmatched, 78 one-sided, 2 undecided); final DEF and netlists the same as signoff-28's, every figure the same but bench_max_tile_cycles 134 (the skip run now in the design bench); gatesim 24 of 24 with the signature runs; by the design bench alone 100.0% lines, 99.3% branches, 93.3% mutants, 100.0% control mutants"
+checks-10,2026-12-25,d576fa7,both (drop),own checks,15.5,,4.6,,,236462,,"own checks of the drop in ms-11: four-state run PASS at 4 seeds, scan shift 20 slice and 200 block chains PASS, flat timing PASS (func setup +15.5 ps SS, hold +4.6 ps FF, path skew 41.5 ps), floorplan check FAIL on placed utilization 71.1% and starting utilization 57.2%, the other items pass; no stage of the flow ran again during the checks (c5596c2)"
+ms-11,2026-12-25,d576fa7,both (drop),signoff-final,20.9,,4.6,,0,236462,,"make signoff-final in ms-08's tree moved to d576fa7 (base build of ms-08 kept; empty HOME), 1 h 36 min (17:33 to 19:09): the drop tree laid both levels out again to the same databases, drop slice SIGNOFF PASS (signoff-30), drop top SIGNOFF OPEN on the rtl tool: row only (signoff-31), drop own checks FAIL on the two utilization items only (checks-10); make exit 2"
