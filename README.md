@@ -12,13 +12,13 @@ The RTL is **frozen** (commit ae29249, specification section RTL freeze), with t
 
 **Release 1.0 is commit eff57e8.** One `make signoff` of that commit from a clean clone, with build/ empty and an empty HOME (run ms-08, runs/runs.csv), built base and final from committed files, signed off all four levels and ran the own checks on both, and its output was compared with this README: every figure in the two target tables below comes from ms-08 and names its sign-off or own-check run. Both slices are signed off (SIGNOFF PASS). Both tops end at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS. The base's own checks pass; the drop's floorplan check fails on its two utilization items, so `make signoff` ends with OWN CHECKS FAIL and a nonzero exit. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The databases of ms-08 are byte for byte those of the earlier runs (base top and slice netlists and DEFs as ms-05 and flow-44; drop top and slice as flow-70 and the drop tree of signoff-23 and signoff-24). Commits after eff57e8 change records and documents (runs/, README.md, doc/, and the reasons in signoff/pending), one build rule, c5596c2, below, and the drop top's design bench (eco/06-bench-runs.patch, section Late drop); no database changes with them.
 
-Found in the release run and mended after it: in the drop tree, the own checks' scan shift asks for the top's placement, and since the drop's separate make calls had written the slice's views again, the drop top's stages from synthesis to global placement ran again with the base's floorplan settings and replaced the drop tree's floorplan and placement stages. The routed databases, which every check and view reads, were not touched, and the figures stand (checks-08 in runs/runs.csv). Commit c5596c2 copies a stage's database into the build folder only when its bytes change, which keeps the views as they are: tried on ms-08's drop tree, where the rule of eff57e8 wrote the slice's views again on one more call and c5596c2 wrote nothing on two. It is not part of release 1.0 and has not yet run in a whole `make signoff`; `make final-drop` and the drop's own checks with it, on ms-08's tree, laid both drop levels out again to the same databases and then ran the own checks with no stage of the flow run again (checks-09). Stage reruns are still decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again.
+Found in the release run and mended after it: in the drop tree, the own checks' scan shift asks for the top's placement, and since the drop's separate make calls had written the slice's views again, the drop top's stages from synthesis to global placement ran again with the base's floorplan settings and replaced the drop tree's floorplan and placement stages. The routed databases, which every check and view reads, were not touched, and the figures stand (checks-08 in runs/runs.csv). Commit c5596c2 copies a stage's database into the build folder only when its bytes change, which keeps the views as they are: tried on ms-08's drop tree, where the rule of eff57e8 wrote the slice's views again on one more call and c5596c2 wrote nothing on two. It is not part of release 1.0. `make final-drop` and the drop's own checks with it, on ms-08's tree, laid both drop levels out again to the same databases and then ran the own checks with no stage of the flow run again (checks-09), and so did the drop's whole half of `make signoff` (`make signoff-final`) at d576fa7 in that tree (run ms-11: signoff-30, signoff-31 and checks-10, with every database and figure as in ms-08). The base's half has not run with it. Stage reruns are still decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again.
 
 ### Base
 
 In ms-08 (eff57e8) the base slice gave **SIGNOFF PASS** (signoff-25, 28 passed) and the base top **SIGNOFF OPEN** (signoff-26, 28 passed), whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, the same 330 differing, 26 unmatched, 68 one-sided and 3 undecided points as in signoff-19, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed (checks-07): flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. Earlier clean runs of the base, ms-04 (d5a4f8c), ms-05 (8639555) and the base part of ms-07 (3e60a74), gave the same databases and figures.
 
-Still open in the base: the global route starts with 691 tracks over (flow-44, again in ms-08), which the router clears with no violation. The hold buffers are what remains after the chains were restitched by leaf buffer, 5,642 against 10,257 before, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries; no check limits them, so they stand as a figure, not a pending row. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19) and gave the same points.
+Still open in the base: the global route starts with 691 tracks over (flow-44, again in ms-08), which the router clears with no violation. The hold buffers are what remains after the chains were restitched by leaf buffer, 5,642 against 10,257 before, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries; no check limits them, so they stand as a figure, not a pending row. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19, signoff-26, and alone in signoff-29) and gave the same points.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
@@ -50,7 +50,7 @@ The drop is specified and reviewed (specification section Late drop, doc/design_
 
 After the release, the sizing parameter was tried on the drop's utilization (runs/31-drop-stage-rows.rst). At `STAGE_ROWS` = 6 the drop starts at 55.2% and is placed at 68.8%, and every bench run passes (`tile_cycles` 130, 136 with skip, 153 at a write response delay of 24), but its top, synthesized and placed anew, ends the first global route 3,550 tracks over in the channel over column 2, and neither the two routing calls nor four further ones close the route (flow-74, flow-75). Most of the added demand is the blend read gather's OR of the four columns, which stood in the row channel over column 2; two placements of it, beside the output register and in the gap between columns 2 and 3, raised the first global route's overflow (flow-76, flow-77). The drop therefore keeps 7 rows and flow-70's routed top, and both utilization items stay open. The drop's design bench now holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release: by itself it covers 100% of the drop top's lines and 99.3% of its branches and catches 28 of 30 mutants (89.7%, 86.5% and 76.7% before; function-02, function-03 and function-04).
 
-The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-28 in the release run ms-08, as signoff-24 before it; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-27 in ms-08, as signoff-23). The drop's own checks in ms-08: the four-state run at four seeds and scan shift of all 20 slice and 200 block chains pass, flat timing across both levels passes (checks-08: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-08; runs/29-drop-utilization.rst counts the area by class and records two placement attempts that added area). Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
+The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-28 in the release run ms-08, as signoff-24 before it, and signoff-31 in ms-11 with the drop's design bench of eco/06; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-27 in ms-08, as signoff-23). The drop's own checks in ms-08: the four-state run at four seeds and scan shift of all 20 slice and 200 block chains pass, flat timing across both levels passes (checks-08: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-08; runs/29-drop-utilization.rst counts the area by class and records two placement attempts that added area). Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
 
 The late drop against the same targets (configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst, runs/27-drop-bench-and-slice.rst and runs/28-drop-top-routes.rst):
 
