@@ -10,7 +10,7 @@ The picture is the routed top of run flow-44 (runs/runs.csv): the near row of sl
 
 The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The late drop (tile signature skip) goes into that outline as patches in eco/ (`make final-tree`).
 
-**Release 1.0 is commit eff57e8.** One `make signoff` of that commit from a clean clone, with build/ empty and an empty HOME (run ms-08, runs/runs.csv), built base and final from committed files, signed off all four levels and ran the own checks on both, and its output was compared with this README: every figure in the two target tables below comes from ms-08 and names its sign-off or own-check run. Both slices are signed off (SIGNOFF PASS). Both tops end at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS. The base's own checks pass; the drop's floorplan check fails on its two utilization items, so `make signoff` ends with OWN CHECKS FAIL and a nonzero exit. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The databases of ms-08 are byte for byte those of the earlier runs (base top and slice netlists and DEFs as ms-05 and flow-44; drop top and slice as flow-70 and the drop tree of signoff-23 and signoff-24). Commits after eff57e8 change records and documents (runs/, README.md, doc/, and the reasons in signoff/pending), one build rule, c5596c2, below, and the drop top's design bench (eco/06-bench-runs.patch, section Late drop); no database changes with them.
+**Release 1.0 is commit eff57e8.** One `make signoff` of that commit from a clean clone, with build/ empty and an empty HOME (run ms-08, runs/runs.csv), built base and final from committed files, signed off all four levels and ran the own checks on both, and its output was compared with this README: every figure in the two target tables below comes from ms-08 and names its sign-off or own-check run, but for three added after it in the drop's table (the 6-row attempt's utilization and the design bench's coverage alone), which name their own runs. Both slices are signed off (SIGNOFF PASS). Both tops end at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS. The base's own checks pass; the drop's floorplan check fails on its two utilization items, so `make signoff` ends with OWN CHECKS FAIL and a nonzero exit. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The databases of ms-08 are byte for byte those of the earlier runs (base top and slice netlists and DEFs as ms-05 and flow-44; drop top and slice as flow-70 and the drop tree of signoff-23 and signoff-24). Commits after eff57e8 change records and documents (runs/, README.md, doc/, and the reasons in signoff/pending), one build rule, c5596c2, below, and the drop top's design bench (eco/06-bench-runs.patch, section Late drop); no database changes with them.
 
 Found in the release run and mended after it: in the drop tree, the own checks' scan shift asks for the top's placement, and since the drop's separate make calls had written the slice's views again, the drop top's stages from synthesis to global placement ran again with the base's floorplan settings and replaced the drop tree's floorplan and placement stages. The routed databases, which every check and view reads, were not touched, and the figures stand (checks-08 in runs/runs.csv). Commit c5596c2 copies a stage's database into the build folder only when its bytes change, which keeps the views as they are: tried on ms-08's drop tree, where the rule of eff57e8 wrote the slice's views again on one more call and c5596c2 wrote nothing on two. It is not part of release 1.0. `make final-drop` and the drop's own checks with it, on ms-08's tree, laid both drop levels out again to the same databases and then ran the own checks with no stage of the flow run again (checks-09), and so did the drop's whole half of `make signoff` (`make signoff-final`) at d576fa7 in that tree (run ms-11: signoff-30, signoff-31 and checks-10, with every database and figure as in ms-08). The base's half has not run with it. Stage reruns are still decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again.
 
