@@ -76,6 +76,12 @@ in flow-70, nearly all of the difference in the channel over column 2:
      - 237
      - 356
 
+runs/img/tlsu_top_drop6_congestion.png shows M6 and M7 of flow-74's first
+global route, with the tracks over in red along the row channel over columns
+1 and 2 (made by ``scripts/congestion_image.py`` from the grid that
+``flow/congestion_grid.tcl`` writes; runs/img/tlsu_top_drop_congestion.png is
+flow-70's).
+
 The cells in that stretch of the channel were about as many (2,752 and
 2,707) and took about the same area, so the extra demand comes from nets
 that pass along the channel. The two routing calls of the base's hook left

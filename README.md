@@ -12,7 +12,7 @@ The RTL is **frozen** (commit ae29249, specification section RTL freeze), with t
 
 **Release 1.0 is commit eff57e8.** One `make signoff` of that commit from a clean clone, with build/ empty and an empty HOME (run ms-08, runs/runs.csv), built base and final from committed files, signed off all four levels and ran the own checks on both, and its output was compared with this README: every figure in the two target tables below comes from ms-08 and names its sign-off or own-check run, but for three added after it in the drop's table (the 6-row attempt's utilization and the design bench's coverage alone), which name their own runs. Both slices are signed off (SIGNOFF PASS). Both tops end at SIGNOFF OPEN on the RTL comparison's `tool:` row alone (the check names the bits of a bus from 0 whatever its declared range), so neither top is signed off in the sense of SIGNOFF PASS. The base's own checks pass; the drop's floorplan check fails on its two utilization items, so `make signoff` ends with OWN CHECKS FAIL and a nonzero exit. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison, the global route overflow of the base (`global_route`) and of the drop top (`final_global_route`), and the drop's starting utilization and core use after routing (`final_utilization`, `final_placed_utilization`). The databases of ms-08 are byte for byte those of the earlier runs (base top and slice netlists and DEFs as ms-05 and flow-44; drop top and slice as flow-70 and the drop tree of signoff-23 and signoff-24). Commits after eff57e8 change records and documents (runs/, README.md, doc/, and the reasons in signoff/pending), one build rule, c5596c2, below, and the drop top's design bench (eco/06-bench-runs.patch, section Late drop); no database changes with them.
 
-Found in the release run and mended after it: in the drop tree, the own checks' scan shift asks for the top's placement, and since the drop's separate make calls had written the slice's views again, the drop top's stages from synthesis to global placement ran again with the base's floorplan settings and replaced the drop tree's floorplan and placement stages. The routed databases, which every check and view reads, were not touched, and the figures stand (checks-08 in runs/runs.csv). Commit c5596c2 copies a stage's database into the build folder only when its bytes change, which keeps the views as they are: tried on ms-08's drop tree, where the rule of eff57e8 wrote the slice's views again on one more call and c5596c2 wrote nothing on two. It is not part of release 1.0. `make final-drop` and the drop's own checks with it, on ms-08's tree, laid both drop levels out again to the same databases and then ran the own checks with no stage of the flow run again (checks-09), and so did the drop's whole half of `make signoff` (`make signoff-final`) at d576fa7 in that tree (run ms-11: signoff-30, signoff-31 and checks-10, with every database and figure as in ms-08). The base's half has not run with it. Stage reruns are still decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again.
+Found in the release run and mended after it: in the drop tree, the own checks' scan shift asks for the top's placement, and since the drop's separate make calls had written the slice's views again, the drop top's stages from synthesis to global placement ran again with the base's floorplan settings and replaced the drop tree's floorplan and placement stages. The routed databases, which every check and view reads, were not touched, and the figures stand (checks-08 in runs/runs.csv). Commit c5596c2 copies a stage's database into the build folder only when its bytes change, which keeps the views as they are: tried on ms-08's drop tree, where the rule of eff57e8 wrote the slice's views again on one more call and c5596c2 wrote nothing on two. It is not part of release 1.0. `make final-drop` and the drop's own checks with it, on ms-08's tree, laid both drop levels out again to the same databases and then ran the own checks with no stage of the flow run again (checks-09), and so did the drop's whole half of `make signoff` (`make signoff-final`) at d576fa7 in that tree (run ms-11: signoff-30, signoff-31 and checks-10, with every database and figure as in ms-08; runs/32-drop-half-rerun.rst). The base's half has not run with it. Stage reruns are still decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again.
 
 ### Base
 
@@ -48,7 +48,7 @@ The drop is specified and reviewed (specification section Late drop, doc/design_
 
 `make signoff` lays the drop out on the base's floorplan (`make final-drop`): the slice's CRC pins stand on its north edge, and the top is placed with cells swelling more steeply under routing congestion, which took its first global route from 3,235 to 1,586 tracks over and detailed routing from 2,147 violations to none. A timing round on the routed top repairs slew, setup and the shift mode's register-input hold with margins (flow/tlsu_top/route_eco.tcl in eco/04-flow.patch).
 
-After the release, the sizing parameter was tried on the drop's utilization (runs/31-drop-stage-rows.rst). At `STAGE_ROWS` = 6 the drop starts at 55.2% and is placed at 68.8%, and every bench run passes (`tile_cycles` 130, 136 with skip, 153 at a write response delay of 24), but its top, synthesized and placed anew, ends the first global route 3,550 tracks over in the channel over column 2, and neither the two routing calls nor four further ones close the route (flow-74, flow-75). Most of the added demand is the blend read gather's OR of the four columns, which stood in the row channel over column 2; two placements of it, beside the output register and in the gap between columns 2 and 3, raised the first global route's overflow (flow-76, flow-77). The drop therefore keeps 7 rows and flow-70's routed top, and both utilization items stay open. The drop's design bench now holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release: by itself it covers 100% of the drop top's lines and 99.3% of its branches and catches 28 of 30 mutants (89.7%, 86.5% and 76.7% before; function-02, function-03 and function-04).
+After the release, the sizing parameter was tried on the drop's utilization (runs/31-drop-stage-rows.rst). At `STAGE_ROWS` = 6 the drop starts at 55.2% and is placed at 68.8%, and every bench run passes (`tile_cycles` 130, 136 with skip, 153 at a write response delay of 24), but its top, synthesized and placed anew, ends the first global route 3,550 tracks over in the channel over column 2, and neither the two routing calls nor four further ones close the route (flow-74, flow-75). Most of the added demand is the blend read gather's OR of the four columns, which stood in the row channel over column 2; two placements of it, beside the output register and in the gap between columns 2 and 3, raised the first global route's overflow (flow-76, flow-77; runs/img/tlsu_top_drop6_congestion.png shows flow-74's). The drop therefore keeps 7 rows and flow-70's routed top, and both utilization items stay open. The drop's design bench now holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release: by itself it covers 100% of the drop top's lines and 99.3% of its branches and catches 28 of 30 mutants (89.7%, 86.5% and 76.7% before; function-02, function-03 and function-04).
 
 The drop's top routes with no violation and meets timing (flow-70: setup +20.9 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-28 in the release run ms-08, as signoff-24 before it, and signoff-31 in ms-11 with the drop's design bench of eco/06; the earlier signoff-21 also failed a gate-level run, fixed in 099462d, and the level check, which needs the slice's run in the same tree). The drop slice is **signed off** (SIGNOFF PASS, signoff-27 in ms-08, as signoff-23). The drop's own checks in ms-08: the four-state run at four seeds and scan shift of all 20 slice and 200 block chains pass, flat timing across both levels passes (checks-08: func setup +15.5 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47), and the floorplan check fails on two utilization items, both pending (checks-08; runs/29-drop-utilization.rst counts the area by class and records two placement attempts that added area). Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/tlsu_top_drop_route.png (routed) and runs/img/tlsu_top_drop_congestion.png (first global route), made by `make runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop tree.
 
@@ -61,13 +61,13 @@ The late drop against the same targets (configurations `tlsu_slice_final` and `t
 | drop top layout | routed, signed off, pins and outline of the base | routed with no violation (36,272 at the first pass); frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | signoff-28 (ms-08, eff57e8; the database of flow-70) |
 | global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the first global route (3,235 before the placement change) | open (`final_global_route`) | ms-08 (eff57e8; the database of flow-70); flow-60 |
 | equivalence of the drop top with its RTL | proved | sign-off's equiv passes; make equiv-top in the drop tree passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-28 (ms-08, eff57e8); make equiv-top in the drop tree, equiv-01 (fe4740f, the same top RTL and synthesis) |
-| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound); by the design bench alone, which counts at a release, 89.7%, 86.5% and 76.7% in signoff-28, and 100%, 99.3% and 93.3% with the drop's design bench of eco/06 | met | signoff-28 (ms-08, eff57e8); function-04 (e0a96d3) for the design bench alone |
+| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines, 99.3% branches, mutants 93.3% (survivors 23 and 30 as the base; 95 killed by the completion bound); by the design bench alone, which counts at a release, 89.7%, 86.5% and 76.7% in signoff-28, and 100%, 99.3% and 93.3% with the drop's design bench of eco/06 | met | signoff-28 (ms-08, eff57e8); function-04 (e0a96d3) and signoff-31 (ms-11, d576fa7) for the design bench alone |
 | tile interval with skip | at most 160 cycles | 134 cycles; 152 at a write response delay of 24 | met | the drop bench's design runs in signoff-28 (ms-08, eff57e8), as bench-02 |
 | tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-28 (ms-08, eff57e8) |
 | blend read latency | 6 cycles | 6 cycles | met | signoff-28 (ms-08, eff57e8) |
 | static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-28 (ms-08, eff57e8) |
-| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,795 and top 31,491 cells as synthesized); 55.2% at `STAGE_ROWS` = 6, whose top did not route | open | checks-08 (ms-08, eff57e8); flow-74 for 6 rows |
-| core used after routing | at most 70% (own target) | 71.1%; 68.8% placed at `STAGE_ROWS` = 6, whose top did not route | open | checks-08 (ms-08, eff57e8); flow-74 for 6 rows |
+| starting utilization | near 55% (checked as 53 to 57%) | 57.2% (slice 18,795 and top 31,491 cells as synthesized); 55.2% at `STAGE_ROWS` = 6, whose top did not route | open | checks-08 (ms-08, eff57e8); flow-74 (e5d5a1d) for 6 rows |
+| core used after routing | at most 70% (own target) | 71.1%; 68.8% placed at `STAGE_ROWS` = 6, whose top did not route | open | checks-08 (ms-08, eff57e8); flow-74 (e5d5a1d) for 6 rows |
 | scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 264, top 40 of at most 278; all 200 shift | met | checks-08 (ms-08, eff57e8) |
 | flat timing, drop | no miss; every clock sink within the clock plan | func setup +15.5 ps, hold +4.6 ps (FF); `clk` sinks 346.0 to 398.9 ps at SS (mean 366.2), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-08 (ms-08, eff57e8) |
 
