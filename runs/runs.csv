@@ -166,3 +166,4 @@ signoff-31,2026-12-25,d576fa7,tlsu_top (drop),sign-off,20.9,,4.6,,0,31491,8326.9
 checks-10,2026-12-25,d576fa7,both (drop),own checks,15.5,,4.6,,,236462,,"own checks of the drop in ms-11: four-state run PASS at 4 seeds, scan shift 20 slice and 200 block chains PASS, flat timing PASS (func setup +15.5 ps SS, hold +4.6 ps FF, path skew 41.5 ps), floorplan check FAIL on placed utilization 71.1% and starting utilization 57.2%, the other items pass; no stage of the flow ran again during the checks (c5596c2)"
 ms-11,2026-12-25,d576fa7,both (drop),signoff-final,20.9,,4.6,,0,236462,,"make signoff-final in ms-08's tree moved to d576fa7 (base build of ms-08 kept; empty HOME), 1 h 36 min (17:33 to 19:09): the drop tree laid both levels out again to the same databases, drop slice SIGNOFF PASS (signoff-30), drop top SIGNOFF OPEN on the rtl tool: row only (signoff-31), drop own checks FAIL on the two utilization items only (checks-10); make exit 2 (runs/32-drop-half-rerun.rst)"
 ci-17,2026-12-25,8c93499,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 685 s"
+ci-18,2026-12-25,29ba600,both,global place,,,,,,,,"CI from a clean clone with an empty HOME (.ci/run): 1 passed, 0 failed, 624 s"
