@@ -47,8 +47,10 @@ equiv-slice: place-slice
 	$(call equiv_run,$(EQUIV_SLICE_FOLDER))
 
 # TOP AFTER SYNTHESIS
-# The slices are black boxes, compared at their pins.
-EQUIV_TOP_FOLDER = $(call equiv_folder,tlsu_top)
+# The slices are black boxes, compared at their pins. A top whose netlist came
+# by ECO names that netlist in EQUIV_TOP_NETLIST.
+EQUIV_TOP_FOLDER  = $(call equiv_folder,tlsu_top)
+EQUIV_TOP_NETLIST ?= $(BUILD)/tlsu_top/synth.v
 
 equiv-top: private SYNTH_SCRIPT := $(EQUIV_TOOLS)/equiv_synth.tcl
 equiv-top: synth-top
@@ -56,6 +58,6 @@ equiv-top: synth-top
 	mkdir -p $(EQUIV_TOP_FOLDER)/in
 	$(call equiv_reference,tlsu_top,$(EQUIV_TOP_FOLDER),$(RTL_FILES),,tlsu_slice)
 	$(call equiv_stages,tlsu_top,$(EQUIV_TOP_FOLDER),$(TOP_SDC),$(RTL_FILES),tlsu_slice,$(TOP_KEPT_MODULES))
-	cp $(BUILD)/tlsu_top/synth.v $(EQUIV_TOP_FOLDER)/in/synth.v
+	cp $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_FOLDER)/in/synth.v
 	$(call equiv_job,equiv_top.yaml,$(EQUIV_TOP_FOLDER))
 	$(call equiv_run,$(EQUIV_TOP_FOLDER))
