@@ -9,7 +9,7 @@ include scripts/sim.mk
 include scripts/flat_timing.mk
 include tools/mutant_proofs.mk
 
-.PHONY: help cases check-model pins check-pins model function-slice function-top signoff-top \
+.PHONY: help cases check-model check-eco pins check-pins model function-slice function-top signoff-top \
         early-slice early-top check-floorplan ci signoff own-checks final-tree
 
 help:
@@ -28,6 +28,9 @@ cases:
 
 check-model:
 	$(PYTHON) -m unittest model/test_model.py
+
+check-eco:
+	cd scripts && $(PYTHON) -m unittest test_eco_stage_rows.py
 
 pins:
 	$(PYTHON) scripts/pin_order.py
@@ -60,7 +63,7 @@ check-floorplan: place-slice place-top
 	  --slice-chains $(BUILD)/tlsu_slice/scan_chains.txt --top-chains $(BUILD)/tlsu_top/scan_chains.txt
 
 # CI
-ci: check-model check-pins function-slice function-top place-slice place-top equiv-slice equiv-top early-slice early-top \
+ci: check-model check-eco check-pins function-slice function-top place-slice place-top equiv-slice equiv-top early-slice early-top \
     check-floorplan xprop scan-sim-slice scan-sim-top
 
 # SIGN-OFF
@@ -93,29 +96,42 @@ own-checks:
 # The late drop's RTL, model and bench changes are patches in eco/, applied in
 # name order to a copy of this tree, so that the base builds from its own files.
 # The copy keeps its build folder between runs.
-FINAL_TREE ?= $(BUILD)/final/src
+FINAL_TREE    ?= $(BUILD)/final/src
+FINAL_PATCHES ?= $(sort $(wildcard eco/*.patch))
 final-tree:
 	mkdir -p $(FINAL_TREE)/build
 	find $(FINAL_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(FINAL_TREE)
-	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(FINAL_TREE) < $$patch || exit 1; done
+	for patch in $(FINAL_PATCHES); do patch -p1 -s -d $(FINAL_TREE) < $$patch || exit 1; done
 
 # FINAL DROP LAYOUT
-# The drop tree lays out its own slice and top into its own build folder. The
-# top starts from the base top's floorplan, which holds the die, the rows, the
-# pins and the slice placements. The stock flow refuses a floorplan DEF together
-# with a die and core area, so the sub-make clears both, and it clears the pin
-# and slice placement scripts so that nothing but the DEF places them. The
-# views step runs without these settings, so that a slice rebuild never reads them.
+# The drop's top was routed with 7 staging rows, and the drop then set its
+# sizing parameter to 6 (eco/05-stage-rows.patch). The top depends on the depth
+# only through the reset value of the load engine's credits, so the released
+# drop takes its top by ECO from the routed top of a second tree that holds every
+# patch but that one (specification, Late drop implementation). Each tree lays
+# out its own slice into its own build folder. The 7-row top starts from the
+# base top's floorplan, which holds the die, the rows, the pins and the slice
+# placements. The stock flow refuses a floorplan DEF together with a die and
+# core area, so the sub-make clears both, and it clears the pin and slice
+# placement scripts so that nothing but the DEF places them. Later steps run
+# without these settings, so that a slice rebuild never reads them.
+FINAL_DEPTH_PATCH    := eco/05-stage-rows.patch
+FINAL_ROWS7_TREE     ?= $(BUILD)/final/rows7
 FINAL_BASE_FLOORPLAN ?= $(abspath $(BUILD))/tlsu_top/2_floorplan.def
-FINAL_TOP_START      := $(abspath $(FINAL_TREE))/build/tlsu_top/base_floorplan.def
+FINAL_TOP_START      := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top/base_floorplan.def
 FINAL_TOP_FLOORPLAN  := FLOORPLAN_DEF=$(FINAL_TOP_START) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= MACRO_PLACEMENT_TCL=
 
 .PHONY: final-drop
 final-drop: $(FINAL_TOP_START)
+	$(MAKE) --no-print-directory final-tree FINAL_TREE=$(FINAL_ROWS7_TREE) \
+	  FINAL_PATCHES="$(filter-out $(FINAL_DEPTH_PATCH),$(FINAL_PATCHES))"
+	$(MAKE) --no-print-directory -C $(FINAL_ROWS7_TREE) views-slice BUILD=build NUM_CORES=4
+	$(MAKE) --no-print-directory -C $(FINAL_ROWS7_TREE) route-top BUILD=build NUM_CORES=4 $(FINAL_TOP_FLOORPLAN)
 	$(MAKE) --no-print-directory final-tree
+	echo 'TOP_ECO_FROM := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top' > $(FINAL_TREE)/build/top_eco.mk
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-slice BUILD=build NUM_CORES=4
-	$(MAKE) --no-print-directory -C $(FINAL_TREE) final-top BUILD=build NUM_CORES=4 $(FINAL_TOP_FLOORPLAN)
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) final-top BUILD=build NUM_CORES=4
 	$(MAKE) --no-print-directory -C $(FINAL_TREE) views-top BUILD=build NUM_CORES=4
 
 # FINAL SIGN-OFF
@@ -123,8 +139,9 @@ final-drop: $(FINAL_TOP_START)
 # configurations, whose frozen tables read the base's final databases, and the
 # own checks then run there on the drop's databases.
 # The drop lands near 55% (requirements), taken as 53 to 57%, and its CRC pins
-# stand on the slice's north edge.
-FINAL_FLOORPLAN_CHECK := --starting-range 53 57 --slice-north-pins 'crc_*'
+# stand on the slice's north edge. The top's starting area is its netlist's
+# after the ECO.
+FINAL_FLOORPLAN_CHECK := --starting-range 53 57 --slice-north-pins 'crc_*' --top-count build/tlsu_top/synth_eco_count.txt
 .PHONY: signoff-final
 signoff-final: final-drop
 	cd $(FINAL_TREE) && $(SIGNOFF) run signoff/tlsu_slice_final.toml -j 4 --out build/signoff/tlsu_slice

@@ -9,6 +9,18 @@ BUILD     ?= build
 FLOW_DIR  := $(abspath flow)
 NUM_CORES := 4
 
+# A tree whose top comes by ECO (TOP BY ECO below) says so here.
+-include $(BUILD)/top_eco.mk
+ifneq ($(TOP_ECO_FROM),)
+TOP_LAYOUT_NETLIST := $(BUILD)/tlsu_top/synth_routed.v
+TOP_ECO_RESULTS    := $(abspath $(BUILD))/tlsu_top/orfs/results/asap7/tlsu_top/eco
+TOP_FINAL_RESULTS  := $(TOP_ECO_RESULTS)
+TOP_ECO_SCRIPT     := $(abspath flow)/tlsu_top/eco_stage_rows.tcl
+else
+TOP_LAYOUT_NETLIST := $(BUILD)/tlsu_top/synth.v
+TOP_FINAL_RESULTS   = $(call layout_results,tlsu_top)
+endif
+
 RTL_FILES  := rtl/tlsu_pkg.sv $(filter-out rtl/tlsu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC  ?= constraints/tlsu_slice.func.sdc
 TOP_SDC    ?= constraints/tlsu_top.func.sdc
@@ -69,21 +81,23 @@ STAGE_INPUTS := flow/floorplan.mk:2_1_floorplan flow/LEVEL/config.mk:2_1_floorpl
 # database, and make rebuilds every stage after it; a changed hook or setting
 # rebuilds its own stage on.
 layout_results = $(abspath $(BUILD))/$(1)/orfs/results/asap7/$(1)/base
+layout_netlist = $(if $(filter tlsu_top,$(1)),$(TOP_LAYOUT_NETLIST),$(BUILD)/$(1)/synth.v)
+orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+    WORK_HOME=$(abspath $(BUILD))/$(1)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+    FLOW_DIR=$(FLOW_DIR) LEVEL_DIR=$(abspath $(BUILD))/$(1) LEVEL_SDC=$(abspath $(2)) \
+    CHECKED_SDC_FILE=$(abspath $(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 layout = mkdir -p $(call layout_results,$(1)) && \
-  { cmp -s $(BUILD)/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v && \
+  { cmp -s $(call layout_netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v && \
     cmp -s $(2) $(call layout_results,$(1))/1_2_yosys.sdc || \
-    { cp $(BUILD)/$(1)/synth.v $(call layout_results,$(1))/1_2_yosys.v; \
+    { cp $(call layout_netlist,$(1)) $(call layout_results,$(1))/1_2_yosys.v; \
       cp $(2) $(call layout_results,$(1))/1_2_yosys.sdc; \
       rm -f $(call layout_results,$(1))/1_synth.*; }; } && \
   for pair in $(subst LEVEL,$(1),$(STAGE_INPUTS)); do \
     input=$${pair%%:*}; stage=$(call layout_results,$(1))/$${pair\#\#*:}.odb; \
     if [ $$input -nt $$stage ]; then rm -f $$stage; fi; \
   done && \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
-    WORK_HOME=$(abspath $(BUILD))/$(1)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-    FLOW_DIR=$(FLOW_DIR) LEVEL_DIR=$(abspath $(BUILD))/$(1) LEVEL_SDC=$(abspath $(2)) \
-    CHECKED_SDC_FILE=$(abspath $(2)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  $(call orfs_make,$(1),$(2)) \
     -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(foreach target,$(3),$(call layout_results,$(1))/$(target))
 
@@ -151,7 +165,7 @@ $(TOP_LAYOUT_SDC): $(TOP_SDC)
 	grep -v 'set_case_analysis.*scan_en' $< > $@
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@
 
-floorplan-top: $(BUILD)/tlsu_top/synth.v $(TOP_LAYOUT_SDC) \
+floorplan-top: $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) \
   $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib)
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),2_floorplan.odb)
 	$(call save_stage,tlsu_top,2_floorplan.odb,2_floorplan)
@@ -175,13 +189,57 @@ route-top: grt-top
 	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_route.odb)
 	$(call save_stage,tlsu_top,5_route.odb,5_route)
 
-final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds)
-	$(call install_copy,$(call layout_results,tlsu_top)/6_final.odb,$(BUILD)/tlsu_top/final.odb)
-	$(call install_copy,$(call layout_results,tlsu_top)/6_final.def,$(BUILD)/tlsu_top/final.def)
-	$(call install_copy,$(call layout_results,tlsu_top)/6_final.gds,$(BUILD)/tlsu_top/final.gds)
-	$(call install_copy,$(call layout_results,tlsu_top)/6_final.v,$(BUILD)/tlsu_top/final.v)
-	$(call install_copy,$(call layout_results,tlsu_top)/6_final.spef,$(BUILD)/tlsu_top/final.spef)
+final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds \
+  $(if $(TOP_ECO_FROM),$(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/tlsu_top/synth_eco.v)
+	$(if $(TOP_ECO_FROM),,$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds))
+	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.odb,$(BUILD)/tlsu_top/final.odb)
+	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.def,$(BUILD)/tlsu_top/final.def)
+	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.gds,$(BUILD)/tlsu_top/final.gds)
+	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.v,$(BUILD)/tlsu_top/final.v)
+	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.spef,$(BUILD)/tlsu_top/final.spef)
+
+# TOP BY ECO
+# A tree whose top comes by ECO from another tree's routed top names that top's
+# build folder in TOP_ECO_FROM, in build/top_eco.mk. Its top is then never
+# synthesized or placed here. The layout's stages up to detailed routing are
+# that top's, copied with their dates so that they stay up to date, and the ECO
+# edits and routes a copy of the routed database in a flow variant of its own,
+# which then runs the final steps. The same edits on the synthesized netlist
+# give the netlist that the equivalence proofs and sign-off compare against.
+ifneq ($(TOP_ECO_FROM),)
+.PHONY: top-eco-copy
+$(TOP_LAYOUT_NETLIST): top-eco-copy
+top-eco-copy:
+	for kind in results logs reports; do \
+	  mkdir -p $(abspath $(BUILD))/tlsu_top/orfs/$$kind/asap7/tlsu_top/base && \
+	  rsync -a --delete $(TOP_ECO_FROM)/orfs/$$kind/asap7/tlsu_top/base/ \
+	    $(abspath $(BUILD))/tlsu_top/orfs/$$kind/asap7/tlsu_top/base/ || exit 1; \
+	done
+	rsync -a $(TOP_ECO_FROM)/synth.v $(TOP_LAYOUT_NETLIST)
+	rsync -a $(TOP_ECO_FROM)/scan_chains.txt $(TOP_ECO_FROM)/scan_chains_cts.txt $(BUILD)/tlsu_top/
+
+# The ECO'd netlist is written again only when its bytes change, so that its
+# date follows its content (the copy above runs at every call).
+$(BUILD)/tlsu_top/synth_eco.v: $(TOP_LAYOUT_NETLIST) scripts/eco_stage_rows.py
+	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.next > $(@D)/synth_eco.log
+	$(call install_copy,$(@D)/synth_eco.next,$@)
+	python3 scripts/floorplan.py --count $@ --top tlsu_top > $(@D)/synth_eco_count.txt
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(BUILD)/tlsu_top/5_route.odb $(TOP_ECO_SCRIPT) \
+  flow/report_final.tcl $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib) \
+  $(BUILD)/tlsu_slice/views/tlsu_slice.gds
+	rm -rf $(TOP_ECO_RESULTS) $(abspath $(BUILD))/tlsu_top/orfs/*/asap7/tlsu_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(call layout_results,tlsu_top)/5_route.odb $(TOP_ECO_RESULTS)/5_route_rows7.odb
+	cp $(call layout_results,tlsu_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route_rows7.sdc
+	$(call orfs_make,tlsu_top,$(TOP_LAYOUT_SDC)) FLOW_VARIANT=eco ECO_INPUT_NAME=5_route_rows7 \
+	  RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run > $(BUILD)/tlsu_top/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/tlsu_top/eco.log; exit 1; }
+	grep -q '^ECO: .* nets routed again' $(BUILD)/tlsu_top/eco.log
+	test -f $(TOP_ECO_RESULTS)/5_route.odb
+	$(call orfs_make,tlsu_top,$(TOP_LAYOUT_SDC)) FLOW_VARIANT=eco \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+endif
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display

@@ -8,8 +8,10 @@ patience = 3
 [vars]
 base = "../.."
 
+# The top's synthesized netlist is the 7-row netlist with the staging depth ECO,
+# the same edits that the routed top carries.
 [files]
-synth = "build/tlsu_top/synth.v"
+synth = "build/tlsu_top/synth_eco.v"
 def = "build/tlsu_top/final.def"
 gds = "build/tlsu_top/final.gds"
 
