@@ -165,33 +165,36 @@ $(TOP_LAYOUT_SDC): $(TOP_SDC)
 	grep -v 'set_case_analysis.*scan_en' $< > $@
 	echo 'set_false_path -setup -from [get_ports scan_en]' >> $@
 
+# A top that comes by ECO runs none of these stages (TOP BY ECO).
+top_layout = $(if $(TOP_ECO_FROM),,$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),$(1)))
+
 floorplan-top: $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) \
   $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib)
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),2_floorplan.odb)
+	$(call top_layout,2_floorplan.odb)
 	$(call save_stage,tlsu_top,2_floorplan.odb,2_floorplan)
 
 place-top: floorplan-top
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),3_3_place_gp.odb)
+	$(call top_layout,3_3_place_gp.odb)
 	$(call save_stage,tlsu_top,3_3_place_gp.odb,3_place)
 	cp $(call layout_results,tlsu_top)/scan_chains.txt $(BUILD)/tlsu_top/scan_chains.txt
 
 .PHONY: cts-top grt-top route-top final-top
 cts-top: place-top
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),4_cts.odb)
+	$(call top_layout,4_cts.odb)
 	$(call save_stage,tlsu_top,4_cts.odb,4_cts)
 	cp $(call layout_results,tlsu_top)/scan_chains_cts.txt $(BUILD)/tlsu_top/scan_chains_cts.txt
 
 grt-top: cts-top
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_1_grt.odb)
+	$(call top_layout,5_1_grt.odb)
 	$(call save_stage,tlsu_top,5_1_grt.odb,5_grt)
 
 route-top: grt-top
-	$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),5_route.odb)
+	$(call top_layout,5_route.odb)
 	$(call save_stage,tlsu_top,5_route.odb,5_route)
 
 final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds \
   $(if $(TOP_ECO_FROM),$(TOP_ECO_RESULTS)/6_final.gds $(BUILD)/tlsu_top/synth_eco.v)
-	$(if $(TOP_ECO_FROM),,$(call layout,tlsu_top,$(TOP_LAYOUT_SDC),6_final.gds))
+	$(call top_layout,6_final.gds)
 	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.odb,$(BUILD)/tlsu_top/final.odb)
 	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.def,$(BUILD)/tlsu_top/final.def)
 	$(call install_copy,$(TOP_FINAL_RESULTS)/6_final.gds,$(BUILD)/tlsu_top/final.gds)
@@ -201,10 +204,11 @@ final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds \
 # TOP BY ECO
 # A tree whose top comes by ECO from another tree's routed top names that top's
 # build folder in TOP_ECO_FROM, in build/top_eco.mk. Its top is then never
-# synthesized or placed here. The layout's stages up to detailed routing are
-# that top's, copied with their dates so that they stay up to date, and the ECO
-# edits and routes a copy of the routed database in a flow variant of its own,
-# which then runs the final steps. The same edits on the synthesized netlist
+# synthesized, placed or routed here. The layout's stages up to detailed
+# routing are that top's, copied, and the ECO edits and routes a copy of the
+# routed database in a flow variant of its own, which then runs the final
+# steps. The copies are never judged by date against this tree's hooks, which
+# are the same files with other dates. The same edits on the synthesized netlist
 # give the netlist that the equivalence proofs and sign-off compare against.
 ifneq ($(TOP_ECO_FROM),)
 .PHONY: top-eco-copy
