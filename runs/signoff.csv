@@ -15,18 +15,18 @@ tlsu_slice,timed_endpoints,19622
 tlsu_slice,wire_length_um,172608
 tlsu_slice_final,bench_blend_read_cycles,6
 tlsu_slice_final,bench_tile_cycles,130
-tlsu_slice_final,cell_area_um2,3973.3
+tlsu_slice_final,cell_area_um2,3750.78
 tlsu_slice_final,core_area_um2,7297.93
 tlsu_slice_final,die_area_um2,7484.67
 tlsu_slice_final,excepted_endpoints,0
 tlsu_slice_final,exceptions,2
-tlsu_slice_final,hold_slack_ns,0.010986
+tlsu_slice_final,hold_slack_ns,0.00976
 tlsu_slice_final,period_ns,0.943
-tlsu_slice_final,power_mw,28.272
-tlsu_slice_final,setup_slack_ns,0.059831
-tlsu_slice_final,synth_cells,18795
-tlsu_slice_final,timed_endpoints,22680
-tlsu_slice_final,wire_length_um,191493
+tlsu_slice_final,power_mw,28.115
+tlsu_slice_final,setup_slack_ns,0.057097
+tlsu_slice_final,synth_cells,17766
+tlsu_slice_final,timed_endpoints,21416
+tlsu_slice_final,wire_length_um,181812
 tlsu_top,bench_blend_read_cycles,6
 tlsu_top,bench_tile_cycles,130
 tlsu_top,cell_area_um2,7376.47
