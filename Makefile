@@ -106,16 +106,17 @@ final-tree:
 
 # FINAL DROP LAYOUT
 # The drop's top was routed with 7 staging rows, and the drop then set its
-# sizing parameter to 6 (eco/05-stage-rows.patch). The top depends on the depth
-# only through the reset value of the load engine's credits, so the released
-# drop takes its top by ECO from the routed top of a second tree that holds every
-# patch but that one (specification, Late drop implementation). Each tree lays
-# out its own slice into its own build folder. The 7-row top starts from the
-# base top's floorplan, which holds the die, the rows, the pins and the slice
-# placements. The stock flow refuses a floorplan DEF together with a die and
-# core area, so the sub-make clears both, and it clears the pin and slice
-# placement scripts so that nothing but the DEF places them. Later steps run
-# without these settings, so that a slice rebuild never reads them.
+# sizing parameter to 6 (eco/05-stage-rows.patch). The top depends on the
+# depth only through the reset value of the load engine's credits, so the
+# released drop takes its top by ECO from the routed top of a second tree that
+# holds every patch but that one (specification, section Size and floorplan
+# of the late drop). Each tree lays out its own slice into its own build
+# folder. The 7-row top starts from the base top's floorplan, which holds the
+# die, the rows, the pins and the slice placements. The stock flow refuses a
+# floorplan DEF together with a die and core area, so the sub-make clears
+# both, and it clears the pin and slice placement scripts so that nothing but
+# the DEF places them. Later steps run without these settings, so that a
+# slice rebuild never reads them.
 FINAL_DEPTH_PATCH    := eco/05-stage-rows.patch
 FINAL_ROWS7_TREE     ?= $(BUILD)/final/rows7
 FINAL_BASE_FLOORPLAN ?= $(abspath $(BUILD))/tlsu_top/2_floorplan.def

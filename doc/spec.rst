@@ -1188,7 +1188,8 @@ the late drop) at the 0.161 um2 per cell of the top's synthesis
   leaves no violation (flow-64, runs/28-drop-top-routes.rst).
 * The synthesized drop adds about 14% of cells to the slice and 18% to the
   top, twice the estimate (section Size and floorplan of the late drop), and
-  the starting utilization is 57.2% of the core against the base's 51.0%.
+  the starting utilization is 57.2% of the core against the base's 51.0% at
+  7 staging rows. The drop sets 6 rows and starts at 55.2% (same section).
 
 RTL freeze
 ----------
@@ -1821,21 +1822,29 @@ base is about 8 x 21,700 + 15,700 = 189,300 cells and the final about
 estimates. The top as synthesized is near 27,000 cells
 (runs/top-restructure.rst), and its share of the drop is under 9% of that.
 
-As synthesized, the drop adds 2,254 cells to the slice (18,795 against
-16,541) and 4,764 to the top (31,491 against 26,727), twice the trial
-estimate's 8%, and the starting utilization comes to 57.2% of the core
-against the base's 51.0%. Of the top's share, 1,242 are flops (965 in the
+At the base's 7 staging rows the drop adds 2,254 cells to the slice (18,795
+against 16,541) and 4,764 to the top (31,491 against 26,727) as synthesized,
+twice the trial estimate's 8%, and the starting utilization comes to 57.2% of
+the core against the base's 51.0%. Of the top's share, 1,242 are flops (965 in the
 signature unit, most of them the 512 CRC captures) and 3,522 are logic
 cells, among them the combine's XOR network (not counted apart).
 
-``STAGE_ROWS`` is the parameter that would bring the drop to 55%. At 6 rows
-the slice synthesizes to 17,766 cells, the drop starts at 55.2% and is
-placed at 68.8%, and the workload gives 130 cycles a tile, 136 with skip and
-153 with skip at D = 24. At 5 rows it would start at 53.0%. The drop keeps
-7 rows all the same, because its top, synthesized and placed anew at 6 rows,
-ended the first global route 3,550 tracks over in the channel over column 2
-and no routing call closed it (runs/31-drop-stage-rows.rst), while the top
-at 7 rows routes with no violation.
+``STAGE_ROWS`` is the parameter that brings the drop to 55%, and the drop
+sets it to 6 (``eco/05-stage-rows.patch``). The slice then synthesizes to
+17,766 cells and the drop starts at 55.2% of the core. The workload gives
+130 cycles a tile, 136 with skip and 153 with skip at D = 24. At 5 rows the
+drop would start at 53.0%.
+
+The top depends on the depth only through the reset value of the load
+engine's slice credits, bit 0 of which is 0 at 6 rows and 1 at 7. A top
+synthesized and placed anew at 6 rows came out 207 cells larger, placed its
+blend read gather in the channel over column 2, and did not route
+(runs/31-drop-stage-rows.rst). The drop's top is therefore the routed
+7-row top with a functional ECO: each credit's bit-0 OR with the asserted
+reset becomes an AND with its inverse, from one new inverter, and the same
+edit is made on the synthesized netlist, which is proved equal to the 6-row
+RTL (runs/33-drop-top-eco.rst). The 7-row top is laid out in a second drop
+tree that holds every patch but the depth, as the drop was before.
 
 The captures belong beside the CRC pins, which are on the slice's north edge
 (section Room for the late drop): the far row's in the die's north margin
