@@ -188,8 +188,9 @@ grt-top: cts-top
 	$(call top_layout,5_1_grt.odb)
 	$(call save_stage,tlsu_top,5_1_grt.odb,5_grt)
 
+# The routed stage's SDC is made here too, since a top by ECO starts from it.
 route-top: grt-top
-	$(call top_layout,5_route.odb)
+	$(call top_layout,5_route.odb 5_route.sdc)
 	$(call save_stage,tlsu_top,5_route.odb,5_route)
 
 final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds \
