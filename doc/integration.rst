@@ -91,7 +91,8 @@ session from the functional SDC, without its driving cells and with
 ``make signoff`` writes these views for both levels of the base and, in the
 drop tree (``build/final/src/build/``), for both levels of the final drop
 (section Late drop). The base's were last written by the clean run ms-05, and the
-final's by ``make views-top`` in the drop tree on flow-70.
+final's by ``make signoff-final`` in the drop tree of ms-16, on the 6-row
+drop whose top comes by ECO from flow-70's.
 
 Clocks
 ------
@@ -532,6 +533,9 @@ Registers and Signature skip:
 
 Inside, the slices' CRC pins stand on their north edge, and the top's cells
 are placed with steeper swelling under routing congestion (runs/28-drop-top-routes.rst).
+The drop's slices have 6 staging rows a direction, and its top is the routed
+7-row top with an ECO on the reset value of the load engine's credits, one
+inverter more and eight gates swapped in place (runs/33-drop-top-eco.rst).
 Its views are written into ``build/final/src/build/tlsu_top/views/`` and
 ``build/final/src/build/tlsu_slice/views/`` by ``make signoff`` and have the
 same files as the base's.
@@ -545,34 +549,34 @@ same files as the base's.
      - Final
    * - cells, top as synthesized
      - 26,727
-     - 31,491
+     - 31,492 (31,491 and the ECO's inverter)
    * - cells, slice as synthesized
      - 16,541
-     - 18,795
+     - 17,766
    * - starting utilization of the core
      - 51.5%
-     - 57.2% (the requirements ask near 55%, open)
+     - 55.2% (checks-12)
    * - cells placed in the top
-     - 46,791 (ms-08, as flow-44)
-     - 52,342 (ms-08, as flow-70)
+     - 46,791 (ms-08, ms-15, as flow-44)
+     - 52,343 (ms-16, flow-70's and one)
    * - core used after routing, both levels
-     - 64.3% (checks-07)
-     - 71.1% (checks-08, open)
+     - 64.3% (checks-07, checks-11)
+     - 68.7% (checks-12)
    * - setup, functional, SS
-     - +8.8 ps (signoff-26)
-     - +20.9 ps (signoff-28)
+     - +8.8 ps (signoff-26, signoff-36)
+     - +19.0 ps (signoff-38)
    * - hold, FF
-     - +2.9 ps, shift (signoff-26)
-     - +4.6 ps, both modes (signoff-28)
+     - +2.9 ps, shift (signoff-26, signoff-36)
+     - +4.6 ps, both modes (signoff-38)
    * - clock arrival, ``clk`` / ``clk_reg`` means at SS
      - 330.5 / 345.5 ps
-     - 366.7 / 399.9 ps (signoff-21 and signoff-28, the top's own registers)
+     - 366.7 / 399.9 ps (signoff-38, the top's own registers)
    * - power, whole block, with 3 mW per SRAM
      - 148.7 mW (signoff-26)
-     - 151.2 mW (signoff-28)
+     - 151.2 mW (signoff-38)
    * - static IR drop, top
      - 1.65% (signoff-26)
-     - 1.65% (signoff-28)
+     - 1.65% (signoff-38)
 
 The port budgets count from the mean clock arrival at the top's registers,
 which is 36 ps later in the final than in the base at SS, so the chip's
@@ -585,12 +589,14 @@ Open items
 The items below stand in the repository's status (README.md) and in
 signoff/pending.
 
-* The release run ms-08, a clean ``make signoff`` of eff57e8, gave SIGNOFF
-  PASS for the base slice (signoff-25) and SIGNOFF OPEN for the base top
-  (signoff-26), whose only open check is the RTL comparison below; its top
-  database is flow-44's, and the project's own checks passed on it
-  (checks-07, as ms-04 before). The top is therefore not signed off in the
-  sense of SIGNOFF PASS.
+* Release 1.0 is commit 545f80e. Its base half is the clean run ms-15 of
+  c43097c: SIGNOFF PASS for the base slice (signoff-35) and SIGNOFF OPEN for
+  the base top (signoff-36), whose only open check is the RTL comparison
+  below, with flow-44's databases byte for byte and the own checks passing
+  (checks-11). Its drop half ran in the same tree at 545f80e (ms-16),
+  after a fix to the drop's make rule; a single clean ``make signoff`` of
+  545f80e has not been run. Neither top is signed off in the sense of
+  SIGNOFF PASS.
 * Sign-off's comparison of the final netlist with the RTL stays open as a
   ``tool:`` row. It names the bits of every bus from 0 whatever the
   declared range, so registers declared with a nonzero low bit meet the
@@ -615,19 +621,14 @@ signoff/pending.
   departure, listed in the header of eco/01-rtl.patch: the slices are set
   up for the write pass in the cycle after the compare misses, not after
   the invalid value's OKAY response. Both its levels are laid out in the
-  base's outline and pins: the drop slice passes its whole sign-off
-  (signoff-27 in the release run ms-08, as signoff-23), and the drop top's
-  whole sign-off is OPEN on the RTL comparison's ``tool:`` row alone
-  (signoff-28, as signoff-24), with flat timing, scan shift and the
-  four-state run passing (checks-08). Its starting
-  utilization (57.2%) and the core used after routing (71.1%) miss the
-  targets and stand in signoff/pending. At 6 staging rows both would be met,
-  but the drop top at that depth did not route (runs/31-drop-stage-rows.rst).
-* Release 1.0 is commit eff57e8: one clean ``make signoff`` of it (run
-  ms-08) built and signed off base and final together. Both slices pass;
-  both tops are OPEN on the RTL comparison's ``tool:`` row alone; the
-  base's own checks pass and the drop's floorplan check fails on its two
-  utilization items (README.md).
+  base's outline and pins at 6 staging rows, its top by ECO from the routed
+  7-row top. In ms-16 the drop slice passes its whole sign-off
+  (signoff-37), the drop top's whole sign-off is OPEN on the RTL
+  comparison's ``tool:`` row alone (signoff-38), and the own checks pass
+  (checks-12): flat timing, scan shift, the four-state run and the
+  floorplan check, with 55.2% of the core at the start and 68.7% after
+  routing. The drop top's first global route, that of the 7-row top, starts
+  1,586 tracks over, which the router clears (``final_global_route``).
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's
