@@ -162,6 +162,12 @@ of them buses declared with a nonzero low bit or registers that read them).
 The 8 edited credit bits are not among them. In signoff-37 the mutant draw
 leaves three survivors of 30 in the slice (tb/README.rst).
 
+runs/img/tlsu_slice_drop_route.png and runs/img/tlsu_top_drop_route.png show
+the routed drop slice and top of ms-16 (made by ``make
+runs/img/tlsu_slice_route.png runs/img/tlsu_top_route.png`` in the drop tree;
+the slice's picture was drawn from ms-14's database, which is byte for byte
+ms-16's).
+
 Excerpts (ms-16)::
 
   SIGNOFF PASS tlsu_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

@@ -22,25 +22,25 @@ Still open in the base: the global route starts with 691 tracks over (flow-44, a
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-25 (ms-08, eff57e8) |
-| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-26 (ms-08, eff57e8) |
-| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | checks-07 (ms-08, eff57e8) |
-| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps (SS), hold +9.0 ps (FF); every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | checks-07 (ms-08, eff57e8) |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-26 (ms-08, eff57e8) |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-26 and checks-07 (ms-08, eff57e8) |
-| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | checks-07 (ms-08, eff57e8) |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-26 (ms-08, eff57e8) |
-| starting utilization | 51% with the base netlist | 51.5% of the core | met | checks-07 (ms-08, eff57e8) |
-| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | checks-07 (ms-08, eff57e8) |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | checks-07 (ms-08, eff57e8) |
-| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-25, signoff-26 (ms-08, eff57e8) |
-| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-25, signoff-26 (ms-08, eff57e8) |
-| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-26 (ms-08, eff57e8); make equiv-top in ci-13 (da68f49, the same RTL and synthesis) |
-| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-25, signoff-26 (ms-08, eff57e8) |
-| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | ms-08 (eff57e8, the database of flow-44); attempts flow-47 to flow-49, flow-63 |
-| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing, 5,642 in all (10,257 in flow-32), with hold +2.9 ps and the strip 70.4% used | met, see runs/23-blend-region.rst | ms-08 (eff57e8, the database of flow-44) |
-| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | checks-07 (ms-08, eff57e8) |
-| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | checks-07 (ms-08, eff57e8) |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-25 (ms-08, eff57e8); the same in signoff-35 (ms-15, c43097c) |
+| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
+| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps (SS), hold +9.0 ps (FF); every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-26 and checks-07 (ms-08, eff57e8); the same in signoff-36, checks-11 (ms-15, c43097c) |
+| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
+| starting utilization | 51% with the base netlist | 51.5% of the core | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
+| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
+| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-26 (ms-08, eff57e8); make equiv-top in ci-13 (da68f49, the same RTL and synthesis); the same in signoff-36 (ms-15, c43097c) |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | ms-08 (eff57e8, the database of flow-44) and ms-15 (c43097c, the same database); attempts flow-47 to flow-49, flow-63 |
+| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing, 5,642 in all (10,257 in flow-32), with hold +2.9 ps and the strip 70.4% used | met, see runs/23-blend-region.rst | ms-08 (eff57e8, the database of flow-44) and ms-15 (c43097c, the same database) |
+| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
 
 ### Late drop
 
@@ -50,7 +50,7 @@ The drop is specified and reviewed (specification section Late drop, doc/design_
 
 The sizing parameter was tried first with a top synthesized and placed anew at 6 rows (runs/31-drop-stage-rows.rst). That top came out 207 cells larger, its first global route ended 3,550 tracks over in the channel over column 2, and no routing call closed it (flow-74, flow-75). Most of the added demand was the blend read gather's OR of the four columns, which stood in the row channel over column 2; two placements of it raised the overflow (flow-76, flow-77; runs/img/tlsu_top_drop6_congestion.png shows flow-74's). The ECO above keeps flow-70's placement and routes instead. The drop's design bench holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release: by itself it covers 100% of the drop top's lines and 99.3% of its branches and catches 28 of 30 mutants (89.7%, 86.5% and 76.7% before; function-02, function-03 and function-04).
 
-The drop's top routes with no violation and meets timing (setup +19.0 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-38 in ms-16, as signoff-34 in ms-14; at 7 rows signoff-28 and signoff-31). The drop slice is **signed off** (SIGNOFF PASS, signoff-37). The drop's own checks in ms-16 pass (checks-12): the four-state run at four seeds, scan shift of all 20 slice and 200 block chains, flat timing across both levels (func setup +5.7 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47) and the floorplan and scan targets, with 55.2% of the core at the start and 68.7% after routing. Pictures: runs/img/tlsu_slice_drop_route.png (the routed 6-row drop slice, the database of ms-16), runs/img/tlsu_top_drop_route.png (the routed 7-row top of flow-70, which the ECO leaves in place but for one inverter) and runs/img/tlsu_top_drop_congestion.png (its first global route), made by `make runs/img/tlsu_slice_route.png runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop trees.
+The drop's top routes with no violation and meets timing (setup +19.0 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-38 in ms-16, as signoff-34 in ms-14; at 7 rows signoff-28 and signoff-31). The drop slice is **signed off** (SIGNOFF PASS, signoff-37). The drop's own checks in ms-16 pass (checks-12): the four-state run at four seeds, scan shift of all 20 slice and 200 block chains, flat timing across both levels (func setup +5.7 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47) and the floorplan and scan targets, with 55.2% of the core at the start and 68.7% after routing. Pictures: runs/img/tlsu_slice_drop_route.png (the routed 6-row drop slice, the database of ms-16), runs/img/tlsu_top_drop_route.png (the routed drop top of ms-16: flow-70's 7-row top with the ECO's gates and inverter) and runs/img/tlsu_top_drop_congestion.png (its first global route), made by `make runs/img/tlsu_slice_route.png runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop trees.
 
 The late drop against the same targets (configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst, runs/27-drop-bench-and-slice.rst, runs/28-drop-top-routes.rst and runs/33-drop-top-eco.rst):
 
