@@ -50,18 +50,16 @@ Clocks and modes
 
 ``clk_reg`` is a divide-by-2 generated clock of ``clk``. It is created on the
 output pin of the test mux in ``u_clock_divider``, not on the divider register,
-because a clock on a register output stops the clock tree builder. Synthesis
-keeps the divider wrapper apart, so its cells carry the instance path in the
-flat netlist. The SDC finds the mux among them as the cell where ``clk`` and the
-divider register meet, and takes the last such cell when the mux is mapped to
-several. It stops with an error if there is none.
+because a clock on a register output stops the clock tree builder. The RTL
+instantiates the mux as a kit cell (``AO22x1_ASAP7_75t_R``) named
+``u_clock_mux``, beside an inverter of ``test_mode``, and ``tlsu_top.func.sdc``
+takes it by the pattern ``*u_clock_mux``. The pattern matches in the
+hierarchical netlist of synthesis and in the flat netlist of the layout.
 
-A behavioural mux can be mapped to a cell in which ``clk`` still reaches the
-output while ``test_mode`` is 0, masked only by reconvergence (synthesis maps
-the present ``?:`` to an ``OA222``). The register domain would then be clocked by both ``clk`` and
-``clk_reg``. In ``func`` the arcs from the mux inputs that ``clk`` drives are
-therefore disabled. With a kit-cell mux (``AO22x1_ASAP7_75t_R``, select inverted)
-case analysis alone disables that arc, and the same constraint changes nothing.
+The AO22 passes ``clk`` when ``test_mode`` is 1 and the divider register when
+it is 0. In ``func`` the case analysis of ``test_mode`` at 0 blocks the ``clk``
+arc of the AO22, so the register domain is clocked by ``clk_reg`` alone and no
+arc needs to be disabled.
 
 In ``shift`` the mux passes ``clk``, no generated clock exists, and every chain
 shifts on ``clk``.
@@ -158,10 +156,10 @@ not show.
 Exceptions
 ----------
 
-The SDCs hold no multicycle path or clock group, and one false path. The
-other exceptions are the case analysis of ``test_mode`` and ``scan_en``, the
-generated clock on the test mux and, in ``func``, the disabled ``clk`` inputs
-of that mux. Each has its reason beside it.
+The SDCs hold no multicycle path, clock group or disabled arc, and one false
+path. The other exceptions are the case analysis of ``test_mode`` and
+``scan_en`` and the generated clock on the test mux. Each has its reason
+beside it.
 
 The false path cuts setup, in ``func`` only, from the ``m_axi_rdata`` pins to
 the slices' ``scan_in`` pins. The slices' scan inputs share these pins with

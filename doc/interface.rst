@@ -656,13 +656,18 @@ which end the core cycles marked by ``clk_reg_phase``.
 Commands and completions
 ------------------------
 
-The command queue holds four commands. Commands leave it in order from the
-head. A legal command goes to the load engine or the store engine, each of
-which holds up to two tiles. The head waits while its engine is full or while
-one of the ordering rules holds it (the specification, section Ordering),
-and the commands behind it wait too. An illegal command (the specification,
-section Alignment and illegal commands) takes no engine entry, touches
-neither memory nor the buffer, and completes with status 1.
+The command queue holds four commands. The sequencer takes the oldest into
+its own head register, where it is decoded and compared with the tiles in
+flight, and commands leave the head in order. A legal command goes to the
+load engine or the store engine, each of which holds up to two tiles. The
+head waits while its engine is full or while one of the ordering rules holds
+it (the specification, section Ordering), and the commands behind it wait
+too. The queue's four entries fill behind a fifth command that waits at the
+head in the sequencer. While both tiles of an engine are held (for loads, by
+``m_axi_arready`` low), seven commands of that direction are therefore
+accepted. An illegal command (the specification, section Alignment and
+illegal commands) takes no engine entry, touches neither memory nor the
+buffer, and completes with status 1.
 
 Every command gets exactly one completion, which carries its
 ``cmd_tile_id``. The rules for completions are:
@@ -674,6 +679,9 @@ Every command gets exactly one completion, which carries its
 * A tile that saw SLVERR or DECERR on any of its beats or responses runs
   to its end and completes with status 2. A load that did so leaves its slot
   planes undefined, and a store that did so leaves its memory tile undefined.
+* A compressed load's header beat that carries SLVERR or DECERR is used as
+  returned, and the load completes with status 2, also when the header shows
+  a reserved mode.
 * In the final drop a store with skip enabled whose signature matches
   writes nothing and completes with status 3 (section Signature skip).
 * A completion queue holds completions while ``cpl_ready`` is low. When it
@@ -729,8 +737,9 @@ address from 0x030 up.
      - STATUS
      - RO
      - 0
-     - [0] load engine holds a tile, [1] store engine holds a tile,
-       [2] command queue not empty
+     - [0] a tile of the load engine, [1] a tile of the store engine, is
+       between its dispatch and its completion, [2] a command waits in the
+       command queue or at its head in the sequencer
    * - 0x00C
      - LOAD_COUNT
      - RO
@@ -797,11 +806,12 @@ address from 0x030 up.
   two ``clk_reg`` cycles.
 * AW and W are taken into holding registers independently. The write is
   performed, and ``s_axil_bvalid`` rises, at the second ``clk_reg`` edge
-  after the later of the two transfers. The next write is performed only
-  after that B transfer.
-* Reads are answered in order, one R per AR. ``s_axil_rvalid`` rises with
-  the read data at the second ``clk_reg`` edge after the AR transfer, or
-  after the previous R transfer if that comes later.
+  after the later of the two transfers or at the first edge after the
+  previous B transfer, whichever is later.
+* Reads are answered in order, one R per AR. ``s_axil_rvalid`` rises, and
+  the read data is loaded, at the second ``clk_reg`` edge after the AR
+  transfer or at the first edge after the previous R transfer, whichever is
+  later.
 
 Signature skip
 --------------
@@ -852,8 +862,8 @@ ran with skip enabled:
 
 With these rules kept, and the L2 keeping the requirements below, a valid
 entry always holds the signature of the data in its memory tile (for RGB565,
-of the buffer data that was packed into it). The testbench checks this after
-every completion and every reset.
+or a row-linear tile with pitch 0, of the buffer data that was stored). The
+testbench checks this after every completion and every reset.
 
 Bus order of a store
 ~~~~~~~~~~~~~~~~~~~~
@@ -896,11 +906,12 @@ The order is free in these cases:
 * Completions of loads against stores, as in the base. Stores complete in
   command order, skipped ones included.
 
-In the final drop the reads of IDs 0 and 1 are paced to one beat a cycle.
-While ``m_axi_arready`` is high, a read of ID 0 or 1 is presented no
-earlier than n cycles after a read of n beats of any ID before it, and a
-signature read is presented as soon as it is ready. The pace changes no
-order.
+In the final drop the reads of IDs 0 and 1 are paced to one beat a cycle
+where they enter the AR skid buffer (specification, section Read pacing). A
+read of ID 0 or 1 enters no earlier than n cycles after a read of n beats of
+any ID before it, and a signature read enters as soon as it is ready. Reads
+that queued there behind a low ``m_axi_arready`` can be presented back to
+back once it rises. The pace changes no order.
 
 Rules and outcomes
 ~~~~~~~~~~~~~~~~~~
@@ -1146,11 +1157,12 @@ them (section Clocks and resets). Let cycle r be the first core cycle with
      - Queued commands, tiles in flight and completions not yet handed
        over are dropped, with no completion. Memory that an abandoned store
        was writing may hold old and new data, and slot planes that an
-       abandoned load was writing are undefined. Blend writes transferred
-       before the reset may or may not reach the buffer. The rest of the
-       buffer keeps its content. Blend reads whose data falls due during
-       the reset return nothing. STATUS, the counters and LAST_ERROR read
-       0 afterwards.
+       abandoned load was writing are undefined. Blend writes that had not
+       yet drained from their bank queue (specification, section Blend
+       write) when ``rst_n`` fell may or may not reach the buffer. The rest
+       of the buffer keeps its content. Blend reads whose data falls due
+       during the reset return nothing. STATUS, the counters and LAST_ERROR
+       read 0 afterwards.
    * - Outputs during ``rst_n`` low
      - In the first cycle of the reset the registered outputs still show
        what was registered before it. From the second cycle on,
@@ -1161,12 +1173,14 @@ them (section Clocks and resets). Let cycle r be the first core cycle with
      - ``clk_reg`` stops low, so no AXI4-Lite transfer takes place. The
        interface and CONFIG keep their state and go on when the reset ends.
    * - ``s_axil_aresetn`` alone in mid-traffic
-     - AXI4-Lite transfers in progress are dropped with no response, and
-       CONFIG returns to 0x00000033 at the second ``clk_reg`` edge that
-       samples the reset low. Bursts take the reset value as they take a
-       CONFIG write (section Registers against copies), with cycle b the
-       core cycle that starts at that edge. Copies and blend traffic go on,
-       and the counters keep counting.
+     - AXI4-Lite transfers in progress are dropped with no response. A
+       write performed at the first ``clk_reg`` edge that samples the reset
+       low takes effect, and its response is dropped. CONFIG returns to
+       0x00000033 at the second ``clk_reg`` edge that samples the reset low.
+       Bursts take the reset value as they take a CONFIG write (section
+       Registers against copies), with cycle b the core cycle that starts at
+       that edge. Copies and blend traffic go on, and the counters keep
+       counting.
    * - AXI4-Lite outputs during ``s_axil_aresetn`` low
      - From the ``clk_reg`` cycle after the first edge that samples it low,
        the AXI4-Lite readies and valids are low.
