@@ -98,7 +98,8 @@ reason = "scan data only: with scan_en held at 0 every scan flop of a slice take
 
 [power]
 workload = "test=workload"
-# Each slice at the base slice's logic power (3.72 mW of 27.68 in signoff-02)
-# plus four SRAMs at the 3 mW that the static IR budget assumes. The drop
-# slice's own figure replaces it once its sign-off run has given one.
-macro_mw.tlsu_slice = 15.72
+# Each slice at the drop slice's own logic power (4.12 mW of 28.11 in its
+# sign-off run signoff-39) plus four SRAMs at the 3 mW that the static IR
+# budget assumes, in place of the 24.00 mW that the SRAM model's internal
+# power gives.
+macro_mw.tlsu_slice = 16.12
