@@ -30,7 +30,7 @@ check-model:
 	$(PYTHON) -m unittest model/test_model.py
 
 check-eco:
-	cd scripts && $(PYTHON) -m unittest test_eco_stage_rows.py
+	cd scripts && $(PYTHON) -m unittest test_eco_stage_rows.py test_eco_skip_enable.py
 
 pins:
 	$(PYTHON) scripts/pin_order.py
@@ -105,19 +105,21 @@ final-tree:
 	for patch in $(FINAL_PATCHES); do patch -p1 -s -d $(FINAL_TREE) < $$patch || exit 1; done
 
 # FINAL DROP LAYOUT
-# The drop's top was routed with 7 staging rows, and the drop then set its
-# sizing parameter to 6 (eco/05-stage-rows.patch). The top depends on the
-# depth only through the reset value of the load engine's credits, so the
-# released drop takes its top by ECO from the routed top of a second tree that
-# holds every patch but that one (specification, section Size and floorplan
-# of the late drop). Each tree lays out its own slice into its own build
-# folder. The 7-row top starts from the base top's floorplan, which holds the
-# die, the rows, the pins and the slice placements. The stock flow refuses a
-# floorplan DEF together with a die and core area, so the sub-make clears
-# both, and it clears the pin and slice placement scripts so that nothing but
-# the DEF places them. Later steps run without these settings, so that a
-# slice rebuild never reads them.
-FINAL_DEPTH_PATCH    := eco/05-stage-rows.patch
+# The drop's top was routed with 7 staging rows and with the skip enable taken
+# through two registers. The drop then set its sizing parameter to 6
+# (eco/05-stage-rows.patch) and took the skip enable through one register
+# (eco/07-skip-enable.patch). The top depends on the depth only through the
+# reset value of the load engine's credits, and the second change removes one
+# register, so the released drop takes its top by ECO from the routed top of a
+# second tree that holds every patch but those two (specification, section
+# Size and floorplan of the late drop). Each tree lays out its own slice into
+# its own build folder. The 7-row top starts from the base top's floorplan,
+# which holds the die, the rows, the pins and the slice placements. The stock
+# flow refuses a floorplan DEF together with a die and core area, so the
+# sub-make clears both, and it clears the pin and slice placement scripts so
+# that nothing but the DEF places them. Later steps run without these
+# settings, so that a slice rebuild never reads them.
+FINAL_TOP_ECO_PATCHES := eco/05-stage-rows.patch eco/07-skip-enable.patch
 FINAL_ROWS7_TREE     ?= $(BUILD)/final/rows7
 FINAL_BASE_FLOORPLAN ?= $(abspath $(BUILD))/tlsu_top/2_floorplan.def
 FINAL_TOP_START      := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top/base_floorplan.def
@@ -126,7 +128,7 @@ FINAL_TOP_FLOORPLAN  := FLOORPLAN_DEF=$(FINAL_TOP_START) DIE_AREA= CORE_AREA= FO
 .PHONY: final-drop
 final-drop: $(FINAL_TOP_START)
 	$(MAKE) --no-print-directory final-tree FINAL_TREE=$(FINAL_ROWS7_TREE) \
-	  FINAL_PATCHES="$(filter-out $(FINAL_DEPTH_PATCH),$(FINAL_PATCHES))"
+	  FINAL_PATCHES="$(filter-out $(FINAL_TOP_ECO_PATCHES),$(FINAL_PATCHES))"
 	$(MAKE) --no-print-directory -C $(FINAL_ROWS7_TREE) views-slice BUILD=build NUM_CORES=4
 	$(MAKE) --no-print-directory -C $(FINAL_ROWS7_TREE) route-top BUILD=build NUM_CORES=4 $(FINAL_TOP_FLOORPLAN)
 	$(MAKE) --no-print-directory final-tree

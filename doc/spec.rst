@@ -1843,8 +1843,17 @@ blend read gather in the channel over column 2, and did not route
 7-row top with a functional ECO: each credit's bit-0 OR with the asserted
 reset becomes an AND with its inverse, from one new inverter, and the same
 edit is made on the synthesized netlist, which is proved equal to the 6-row
-RTL (runs/33-drop-top-eco.rst). The 7-row top is laid out in a second drop
-tree that holds every patch but the depth, as the drop was before.
+RTL (runs/33-drop-top-eco.rst).
+
+The sequencer takes the skip enable and the signature entry address through
+one register each (``eco/07-skip-enable.patch``), since a register-domain
+reset changes both at one ``clk_reg`` edge and a store must take both from
+before that edge or both from after it. The routed top took the enable
+through two registers, so the same ECO also connects ``skip_q`` to the net
+at the first register's input and removes that register, with the inverter
+behind it, and closes its scan chain over it (runs/34-drop-skip-enable.rst).
+The 7-row top is laid out in a second drop tree that holds every patch but
+these two.
 
 The captures belong beside the CRC pins, which are on the slice's north edge
 (section Room for the late drop): the far row's in the die's north margin

@@ -15,7 +15,7 @@ ifneq ($(TOP_ECO_FROM),)
 TOP_LAYOUT_NETLIST := $(BUILD)/tlsu_top/synth_routed.v
 TOP_ECO_RESULTS    := $(abspath $(BUILD))/tlsu_top/orfs/results/asap7/tlsu_top/eco
 TOP_FINAL_RESULTS  := $(TOP_ECO_RESULTS)
-TOP_ECO_SCRIPT     := $(abspath flow)/tlsu_top/eco_stage_rows.tcl
+TOP_ECO_SCRIPT     := $(abspath flow)/tlsu_top/eco_top.tcl
 else
 TOP_LAYOUT_NETLIST := $(BUILD)/tlsu_top/synth.v
 TOP_FINAL_RESULTS   = $(call layout_results,tlsu_top)
@@ -221,16 +221,21 @@ top-eco-copy:
 	    $(abspath $(BUILD))/tlsu_top/orfs/$$kind/asap7/tlsu_top/base/ || exit 1; \
 	done
 	rsync -a $(TOP_ECO_FROM)/synth.v $(TOP_LAYOUT_NETLIST)
-	rsync -a $(TOP_ECO_FROM)/scan_chains.txt $(TOP_ECO_FROM)/scan_chains_cts.txt $(BUILD)/tlsu_top/
+	for chains in scan_chains scan_chains_cts; do \
+	  python3 scripts/eco_skip_enable.py --chains $(TOP_ECO_FROM)/$$chains.txt $(BUILD)/tlsu_top/$$chains.next || exit 1; \
+	  $(call install_copy,$(BUILD)/tlsu_top/$$chains.next,$(BUILD)/tlsu_top/$$chains.txt); \
+	done
 
 # The ECO'd netlist is written again only when its bytes change, so that its
 # date follows its content (the copy above runs at every call).
-$(BUILD)/tlsu_top/synth_eco.v: $(TOP_LAYOUT_NETLIST) scripts/eco_stage_rows.py
-	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.next > $(@D)/synth_eco.log
+$(BUILD)/tlsu_top/synth_eco.v: $(TOP_LAYOUT_NETLIST) scripts/eco_stage_rows.py scripts/eco_skip_enable.py
+	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.rows > $(@D)/synth_eco.log
+	python3 scripts/eco_skip_enable.py $(@D)/synth_eco.rows $(@D)/synth_eco.next >> $(@D)/synth_eco.log
 	$(call install_copy,$(@D)/synth_eco.next,$@)
 	python3 scripts/floorplan.py --count $@ --top tlsu_top > $(@D)/synth_eco_count.txt
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(BUILD)/tlsu_top/5_route.odb $(TOP_ECO_SCRIPT) \
+  flow/tlsu_top/eco_stage_rows.tcl flow/tlsu_top/eco_skip_enable.tcl \
   flow/report_final.tcl $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib) \
   $(BUILD)/tlsu_slice/views/tlsu_slice.gds
 	rm -rf $(TOP_ECO_RESULTS) $(abspath $(BUILD))/tlsu_top/orfs/*/asap7/tlsu_top/eco

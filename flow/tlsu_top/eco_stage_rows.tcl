@@ -1,4 +1,4 @@
-# STAGING DEPTH ECO ON THE ROUTED TOP
+# STAGING DEPTH
 # The top depends on the slices' staging depth only through the reset value of
 # the load engine's eight slice credits. Going from 7 rows to 6 clears bit 0 of
 # each credit_q at reset. Synthesis builds that bit's next state as
@@ -6,44 +6,16 @@
 # load_rst_n register. The OR becomes an AND with the reset's inverse, which one
 # new inverter gives all eight gates: AND(next, not reset asserted). OR2x2 and
 # AND2x2 have the same footprint, so the routed block keeps every cell in place,
-# and only the inverter is placed and only the nets at those gates are routed
-# again.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT_NAME).odb $::env(ECO_INPUT_NAME).sdc
-source $::env(FASTROUTE_TCL)
-
-set block [ord::get_db_block]
-set db [ord::get_db]
+# and only the inverter is placed.
 set and_master [$db findMaster AND2x2_ASAP7_75t_R]
 set inverter_master [$db findMaster INVx4_ASAP7_75t_R]
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  error "ECO: net [$net getName] has no driver"
-}
-
-# The net behind any chain of plain buffers.
-proc buffer_source { net } {
-  set driver [driver_of $net]
-  while { [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    set net [[[$driver getInst] findITerm A] getNet]
-    set driver [driver_of $net]
-  }
-  return $driver
-}
-
 # FIND THE EIGHT RESET GATES
-# Every structural assumption is checked, and the script stops on the first
-# that does not hold.
 set reset_register [$block findInst {load_rst_n$_DFF_P_}]
 if { $reset_register == "NULL" } {
   error "ECO: register load_rst_n not found"
 }
-set gates {}
+set stage_rows_gates {}
 for { set slice 0 } { $slice < 8 } { incr slice } {
   set register [$block findInst "u_load_engine.g_credit\[$slice\].credit_q\[0\]\$_DFF_P_"]
   if { $register == "NULL" } {
@@ -67,14 +39,11 @@ for { set slice 0 } { $slice < 8 } { incr slice } {
   if { $reset_pin == "" } {
     error "ECO: neither input of [$gate getName] comes from load_rst_n's QN through buffers"
   }
-  lappend gates [list $slice $gate $reset_pin]
+  lappend stage_rows_gates [list $slice $gate $reset_pin]
   puts "ECO: slice $slice credit bit 0 gate [$gate getName], reset on pin $reset_pin"
 }
 
 # EDIT
-remove_fillers
-global_route -start_incremental
-
 set fixed {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
@@ -84,21 +53,16 @@ foreach inst [$block getInsts] {
 }
 
 # The inverter starts at the gates' centre and legalization finds it a site.
-set inverter [odb::dbInst_create $block $inverter_master eco_stage_rows_inverter]
+set stage_rows_inverter [odb::dbInst_create $block $inverter_master eco_stage_rows_inverter]
 set reset_net [odb::dbNet_create $block eco_stage_rows_reset]
-set touched [dict create [$reset_net getName] $reset_net]
+dict set touched [$reset_net getName] $reset_net
 set sum_x 0
 set sum_y 0
-foreach entry $gates {
+foreach entry $stage_rows_gates {
   lassign $entry slice gate reset_pin
   set reset_iterm [$gate findITerm $reset_pin]
   set reset_source [$reset_iterm getNet]
-  foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      dict set touched [$net getName] $net
-    }
-  }
+  touch_nets $gate
   $gate swapMaster $and_master
   $reset_iterm disconnect
   $reset_iterm connect $reset_net
@@ -106,50 +70,21 @@ foreach entry $gates {
   set sum_x [expr { $sum_x + $x }]
   set sum_y [expr { $sum_y + $y }]
 }
-[$inverter findITerm A] connect $reset_source
-[$inverter findITerm Y] connect $reset_net
-$inverter setLocation [expr { $sum_x / [llength $gates] }] [expr { $sum_y / [llength $gates] }]
-$inverter setPlacementStatus PLACED
+[$stage_rows_inverter findITerm A] connect $reset_source
+[$stage_rows_inverter findITerm Y] connect $reset_net
+$stage_rows_inverter setLocation [expr { $sum_x / [llength $stage_rows_gates] }] \
+  [expr { $sum_y / [llength $stage_rows_gates] }]
+$stage_rows_inverter setPlacementStatus PLACED
 
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
-global_connect
 
-foreach entry $gates {
+foreach entry $stage_rows_gates {
   lassign $entry slice gate reset_pin
   lassign [$gate getLocation] x y
   puts "ECO: slice $slice [$gate getName] now [[$gate getMaster] getName] at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }])"
 }
-lassign [$inverter getLocation] x y
-puts "ECO: [$inverter getName] at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }])"
-dict for { name net } $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets routed again"
-
-# ROUTE
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# TIMING AT THE EDITED GATES
-estimate_parasitics -global_routing
-foreach entry $gates {
-  lassign $entry slice gate reset_pin
-  report_checks -path_delay max -through [get_pins "[$gate getName]/Y"] -format end
-}
-report_checks -path_delay min_max -through [get_pins [$inverter getName]/Y] -fields { slew cap }
-report_check_types -max_slew -max_capacitance -violators
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+lassign [$stage_rows_inverter getLocation] x y
+puts "ECO: [$stage_rows_inverter getName] at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }])"
