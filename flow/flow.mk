@@ -176,13 +176,13 @@ floorplan-top: $(TOP_LAYOUT_NETLIST) $(TOP_LAYOUT_SDC) \
 place-top: floorplan-top
 	$(call top_layout,3_3_place_gp.odb)
 	$(call save_stage,tlsu_top,3_3_place_gp.odb,3_place)
-	cp $(call layout_results,tlsu_top)/scan_chains.txt $(BUILD)/tlsu_top/scan_chains.txt
+	$(if $(TOP_ECO_FROM),,cp $(call layout_results,tlsu_top)/scan_chains.txt $(BUILD)/tlsu_top/scan_chains.txt)
 
 .PHONY: cts-top grt-top route-top final-top
 cts-top: place-top
 	$(call top_layout,4_cts.odb)
 	$(call save_stage,tlsu_top,4_cts.odb,4_cts)
-	cp $(call layout_results,tlsu_top)/scan_chains_cts.txt $(BUILD)/tlsu_top/scan_chains_cts.txt
+	$(if $(TOP_ECO_FROM),,cp $(call layout_results,tlsu_top)/scan_chains_cts.txt $(BUILD)/tlsu_top/scan_chains_cts.txt)
 
 grt-top: cts-top
 	$(call top_layout,5_1_grt.odb)
@@ -210,7 +210,8 @@ final-top: route-top $(BUILD)/tlsu_slice/views/tlsu_slice.gds \
 # routed database in a flow variant of its own, which then runs the final
 # steps. The copies are never judged by date against this tree's hooks, which
 # are the same files with other dates. The same edits on the synthesized netlist
-# give the netlist that the equivalence proofs and sign-off compare against.
+# give the netlist that the equivalence proofs and sign-off compare against,
+# and the scan chain lists, which the stages above then leave as they are.
 ifneq ($(TOP_ECO_FROM),)
 .PHONY: top-eco-copy
 $(TOP_LAYOUT_NETLIST): top-eco-copy
@@ -221,6 +222,7 @@ top-eco-copy:
 	    $(abspath $(BUILD))/tlsu_top/orfs/$$kind/asap7/tlsu_top/base/ || exit 1; \
 	done
 	rsync -a $(TOP_ECO_FROM)/synth.v $(TOP_LAYOUT_NETLIST)
+	mkdir -p $(BUILD)/tlsu_top
 	for chains in scan_chains scan_chains_cts; do \
 	  python3 scripts/eco_skip_enable.py --chains $(TOP_ECO_FROM)/$$chains.txt $(BUILD)/tlsu_top/$$chains.next || exit 1; \
 	  $(call install_copy,$(BUILD)/tlsu_top/$$chains.next,$(BUILD)/tlsu_top/$$chains.txt); \
