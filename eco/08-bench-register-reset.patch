@@ -83,11 +83,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  check also failed on a workload whose matching entries stood over memory
  that did not hold their data.
  
-+The register reset sweep ran on the RTL patch of SHA-256
-+03008047...1b9c97e4, where the twelve runs of the design bench pass in
++The register reset sweep ran on the drop's RTL with its last patch
++(``eco/07-skip-enable.patch``), where the twelve runs of the design bench pass in
 +sign-off's bench check and ``+test=signature_resets`` takes 66,161 cycles.
 +That run also passes in four states (``make bench-4state``).
-+On the RTL patch before it (SHA-256 054a142a...d0e83a8a), whose sequencer
++Without that patch the sequencer
 +took the skip enable through two registers and the entry address through
 +one, the sweep fails at offset 3 from the command transfer, with and
 +without ``m_axi_arready`` held low, and at offset -5 behind two stores. At
