@@ -48,12 +48,12 @@ equiv-slice: place-slice
 
 # TOP AFTER SYNTHESIS
 # The slices are black boxes, compared at their pins. A top whose netlist came
-# by ECO names that netlist in EQUIV_TOP_NETLIST.
+# by ECO names that netlist in EQUIV_TOP_NETLIST, and the proof waits for it.
 EQUIV_TOP_FOLDER  = $(call equiv_folder,tlsu_top)
 EQUIV_TOP_NETLIST ?= $(BUILD)/tlsu_top/synth.v
 
 equiv-top: private SYNTH_SCRIPT := $(EQUIV_TOOLS)/equiv_synth.tcl
-equiv-top: synth-top
+equiv-top: $(EQUIV_TOP_NETLIST)
 	rm -rf $(EQUIV_TOP_FOLDER)
 	mkdir -p $(EQUIV_TOP_FOLDER)/in
 	$(call equiv_reference,tlsu_top,$(EQUIV_TOP_FOLDER),$(RTL_FILES),,tlsu_slice)
