@@ -14,6 +14,7 @@ include tools/mutant_proofs.mk
 
 help:
 	@echo "make ci               what CI runs: function, slice flow to global placement, equivalence, early checks"
+	@echo "make ci-final         the same on the drop's levels, which CI also runs"
 	@echo "make synth-slice      synthesis of one level (also synth-top)"
 	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
 	@echo "make cases            regenerate tests/cases from the reference model"
@@ -44,18 +45,22 @@ model:
 	scripts/run_models.sh $(abspath $(BUILD))/murphi
 
 # FUNCTION
+# The drop's checks name its own configurations here.
+SLICE_SIGNOFF ?= signoff/tlsu_slice.toml
+TOP_SIGNOFF   ?= signoff/tlsu_top.toml
+
 function-slice:
-	$(SIGNOFF) run signoff/tlsu_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice
+	$(SIGNOFF) run $(SLICE_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_slice
 
 function-top:
-	$(SIGNOFF) run signoff/tlsu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
+	$(SIGNOFF) run $(TOP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_top
 
 # EARLY CHECKS
 early-slice: place-slice
-	$(SIGNOFF) run signoff/tlsu_slice.toml --early $(BUILD)/tlsu_slice/3_place.def --out $(BUILD)/signoff/early_slice
+	$(SIGNOFF) run $(SLICE_SIGNOFF) --early $(BUILD)/tlsu_slice/3_place.def --out $(BUILD)/signoff/early_slice
 
 early-top: place-top views-slice
-	$(SIGNOFF) run signoff/tlsu_top.toml --early $(BUILD)/tlsu_top/3_place.def --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) run $(TOP_SIGNOFF) --early $(BUILD)/tlsu_top/3_place.def --out $(BUILD)/signoff/early_top
 
 check-floorplan: place-slice place-top
 	$(PYTHON) scripts/check_floorplan.py --slice-def $(BUILD)/tlsu_slice/3_place.def --top-def $(BUILD)/tlsu_top/3_place.def \
@@ -169,6 +174,63 @@ $(FINAL_TOP_START): $(FINAL_BASE_FLOORPLAN)
 # A clean checkout floorplans the base top first.
 $(abspath $(BUILD))/tlsu_top/2_floorplan.def:
 	$(MAKE) --no-print-directory floorplan-top
+
+# CI OF THE DROP
+# Each landing also applies the drop's patches and runs CI's checks on the
+# drop's levels as final-drop lays them out: the slice of the drop tree, and
+# the top of the 7-row tree, placed on that tree's routed slice from the base
+# top's floorplan. The drop tree proves the ECO's edit of the 7-row top's
+# synthesized netlist against its 6-row RTL, and the floorplan check reads
+# the drop slice and the 7-row top.
+FINAL_ROWS7_TOP := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top
+FINAL_CONFIGS   := SLICE_SIGNOFF=signoff/tlsu_slice_final.toml TOP_SIGNOFF=signoff/tlsu_top_final.toml
+final_make       = $(MAKE) --no-print-directory -C $(1) BUILD=build NUM_CORES=4
+
+.PHONY: ci-final final-ci-trees final-ci-drop final-ci-eco final-ci-rows7-synth final-ci-rows7-slice \
+        final-ci-rows7-equiv final-ci-rows7-place final-ci-rows7-checks final-ci-floorplan
+
+ci-final: final-ci-drop final-ci-eco final-ci-rows7-equiv final-ci-rows7-checks final-ci-floorplan
+
+final-ci-trees:
+	$(MAKE) --no-print-directory final-tree FINAL_TREE=$(FINAL_ROWS7_TREE) \
+	  FINAL_PATCHES="$(filter-out $(FINAL_TOP_ECO_PATCHES),$(FINAL_PATCHES))"
+	$(MAKE) --no-print-directory final-tree
+
+# Calls into one tree overlap only where they write different files, and one
+# call at a time lays out a level there.
+final-ci-drop: final-ci-trees
+	$(call final_make,$(FINAL_TREE)) $(FINAL_CONFIGS) check-model xprop function-slice function-top \
+	  equiv-slice early-slice scan-sim-slice
+
+final-ci-rows7-synth: final-ci-trees
+	$(call final_make,$(FINAL_ROWS7_TREE)) synth-top
+
+final-ci-rows7-slice: final-ci-trees
+	$(call final_make,$(FINAL_ROWS7_TREE)) views-slice
+
+final-ci-rows7-equiv: final-ci-rows7-synth
+	$(call final_make,$(FINAL_ROWS7_TREE)) equiv-top
+
+final-ci-eco: final-ci-rows7-synth
+	$(call final_make,$(FINAL_TREE)) equiv-top EQUIV_TOP_NETLIST=build/tlsu_top/synth_eco.v \
+	  TOP_ECO_SOURCE=$(FINAL_ROWS7_TOP)/synth.v
+
+# The start is cut from the base top's floorplan only after that is written.
+final-ci-rows7-place: floorplan-top final-ci-rows7-synth final-ci-rows7-slice
+	$(MAKE) --no-print-directory $(FINAL_TOP_START)
+	$(call final_make,$(FINAL_ROWS7_TREE)) place-top $(FINAL_TOP_FLOORPLAN)
+
+# Both levels are laid out by the calls above, so this call takes their stages
+# as made rather than walking the slice's stages again (a minute of DEF writes).
+final-ci-rows7-checks: final-ci-rows7-place
+	$(call final_make,$(FINAL_ROWS7_TREE)) $(FINAL_CONFIGS) -o views-slice -o place-slice -o place-top \
+	  early-top scan-sim-top
+
+final-ci-floorplan: final-ci-drop final-ci-eco final-ci-rows7-place
+	cd $(FINAL_TREE) && $(PYTHON) scripts/check_floorplan.py --slice-def build/tlsu_slice/3_place.def \
+	  --top-def $(FINAL_ROWS7_TOP)/3_place.def --slice-chains build/tlsu_slice/scan_chains.txt \
+	  --top-chains $(FINAL_ROWS7_TOP)/scan_chains.txt --slice-count build/tlsu_slice/synth_count.txt \
+	  $(FINAL_FLOORPLAN_CHECK)
 
 # CONGESTION PICTURE
 # M6 and M7 use of the top's global routes, with overflow in red.

@@ -228,14 +228,6 @@ top-eco-copy:
 	  $(call install_copy,$(BUILD)/tlsu_top/$$chains.next,$(BUILD)/tlsu_top/$$chains.txt); \
 	done
 
-# The ECO'd netlist is written again only when its bytes change, so that its
-# date follows its content (the copy above runs at every call).
-$(BUILD)/tlsu_top/synth_eco.v: $(TOP_LAYOUT_NETLIST) scripts/eco_stage_rows.py scripts/eco_skip_enable.py
-	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.rows > $(@D)/synth_eco.log
-	python3 scripts/eco_skip_enable.py $(@D)/synth_eco.rows $(@D)/synth_eco.next >> $(@D)/synth_eco.log
-	$(call install_copy,$(@D)/synth_eco.next,$@)
-	python3 scripts/floorplan.py --count $@ --top tlsu_top > $(@D)/synth_eco_count.txt
-
 $(TOP_ECO_RESULTS)/6_final.gds: $(BUILD)/tlsu_top/5_route.odb $(TOP_ECO_SCRIPT) \
   flow/tlsu_top/eco_stage_rows.tcl flow/tlsu_top/eco_skip_enable.tcl \
   flow/report_final.tcl $(foreach corner,slow fast,$(BUILD)/tlsu_slice/views/tlsu_slice_$(corner).lib) \
@@ -252,6 +244,18 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(BUILD)/tlsu_top/5_route.odb $(TOP_ECO_SCRIPT) 
 	$(call orfs_make,tlsu_top,$(TOP_LAYOUT_SDC)) FLOW_VARIANT=eco \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endif
+
+# The ECO'd netlist is written again only when its bytes change, so that its
+# date follows its content (the copy above runs at every call). CI takes it
+# from the 7-row tree's synthesized top, named in TOP_ECO_SOURCE, before that
+# top is routed.
+TOP_ECO_SOURCE ?= $(TOP_LAYOUT_NETLIST)
+$(BUILD)/tlsu_top/synth_eco.v: $(TOP_ECO_SOURCE) scripts/eco_stage_rows.py scripts/eco_skip_enable.py
+	mkdir -p $(@D)
+	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.rows > $(@D)/synth_eco.log
+	python3 scripts/eco_skip_enable.py $(@D)/synth_eco.rows $(@D)/synth_eco.next >> $(@D)/synth_eco.log
+	$(call install_copy,$(@D)/synth_eco.next,$@)
+	python3 scripts/floorplan.py --count $@ --top tlsu_top > $(@D)/synth_eco_count.txt
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display
