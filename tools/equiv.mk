@@ -2,7 +2,7 @@
 EQUIV_CHECKER := eqcheck
 EQUIV_TOOLS   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-.PHONY: equiv-slice equiv-top
+.PHONY: equiv-slice equiv-top equiv-top-place
 
 # The checker refuses a path through a symbolic link and inputs in its working
 # folder, so each proof runs in the resolved build folder with its inputs in in/.
@@ -61,3 +61,19 @@ equiv-top: $(EQUIV_TOP_NETLIST)
 	cp $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_FOLDER)/in/synth.v
 	$(call equiv_job,equiv_top.yaml,$(EQUIV_TOP_FOLDER))
 	$(call equiv_run,$(EQUIV_TOP_FOLDER))
+
+# TOP AFTER GLOBAL PLACEMENT
+# The netlist carries the top's stitched chains and placement buffers.
+EQUIV_TOP_PLACE_FOLDER = $(shell readlink -f $(BUILD))/tlsu_top/equiv_place
+
+equiv-top-place: private SYNTH_SCRIPT := $(EQUIV_TOOLS)/equiv_synth.tcl
+equiv-top-place: place-top
+	rm -rf $(EQUIV_TOP_PLACE_FOLDER)
+	mkdir -p $(EQUIV_TOP_PLACE_FOLDER)/in
+	$(call equiv_reference,tlsu_top,$(EQUIV_TOP_PLACE_FOLDER),$(RTL_FILES),,tlsu_slice)
+	$(call equiv_stages,tlsu_top,$(EQUIV_TOP_PLACE_FOLDER),$(TOP_SDC),$(RTL_FILES),tlsu_slice,$(TOP_KEPT_MODULES))
+	DB_FILE=$(abspath $(BUILD))/tlsu_top/3_place.odb NETLIST_FILE=$(EQUIV_TOP_PLACE_FOLDER)/in/place.v \
+	  REMOVED_PORTS= $(PNR_EXE) -exit $(EQUIV_TOOLS)/equiv_netlist.tcl \
+	  > $(EQUIV_TOP_PLACE_FOLDER)/netlist.log 2>&1 || { tail -20 $(EQUIV_TOP_PLACE_FOLDER)/netlist.log; exit 1; }
+	$(call equiv_job,equiv_top_place.yaml,$(EQUIV_TOP_PLACE_FOLDER))
+	$(call equiv_run,$(EQUIV_TOP_PLACE_FOLDER))
