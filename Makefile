@@ -179,9 +179,10 @@ $(abspath $(BUILD))/tlsu_top/2_floorplan.def:
 # Each landing also applies the drop's patches and runs CI's checks on the
 # drop's levels as final-drop lays them out: the slice of the drop tree, and
 # the top of the 7-row tree, placed on that tree's routed slice from the base
-# top's floorplan. The drop tree proves the ECO's edit of the 7-row top's
-# synthesized netlist against its 6-row RTL, and the floorplan check reads
-# the drop slice and the 7-row top.
+# top's floorplan. That top is proved against its RTL after synthesis, as
+# the base top is, and after placement. The drop tree proves the ECO's edit
+# of its synthesized netlist against the 6-row RTL, and the floorplan check
+# reads the drop slice and the 7-row top.
 FINAL_ROWS7_TOP := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top
 FINAL_CONFIGS   := SLICE_SIGNOFF=signoff/tlsu_slice_final.toml TOP_SIGNOFF=signoff/tlsu_top_final.toml
 final_make       = $(MAKE) --no-print-directory -C $(1) BUILD=build NUM_CORES=4
@@ -224,7 +225,7 @@ final-ci-rows7-place: floorplan-top final-ci-rows7-synth final-ci-rows7-slice
 # as made rather than walking the slice's stages again (a minute of DEF writes).
 final-ci-rows7-checks: final-ci-rows7-place
 	$(call final_make,$(FINAL_ROWS7_TREE)) $(FINAL_CONFIGS) -o views-slice -o place-slice -o place-top \
-	  early-top scan-sim-top
+	  early-top scan-sim-top equiv-top-place
 
 final-ci-floorplan: final-ci-drop final-ci-eco final-ci-rows7-place
 	cd $(FINAL_TREE) && $(PYTHON) scripts/check_floorplan.py --slice-def build/tlsu_slice/3_place.def \
