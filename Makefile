@@ -13,8 +13,8 @@ include tools/mutant_proofs.mk
         early-slice early-top check-floorplan ci signoff own-checks final-tree
 
 help:
-	@echo "make ci               what CI runs: function, slice flow to global placement, equivalence, early checks"
-	@echo "make ci-final         the same on the drop's levels, which CI also runs"
+	@echo "make ci               CI on the base: function, flow to global placement, equivalence, early checks"
+	@echo "make ci-final         the same on the drop's levels; .ci/run runs both"
 	@echo "make synth-slice      synthesis of one level (also synth-top)"
 	@echo "make place-slice      floorplan and global placement of one level (also place-top)"
 	@echo "make cases            regenerate tests/cases from the reference model"
