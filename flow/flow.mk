@@ -249,13 +249,15 @@ endif
 # date follows its content (the copy above runs at every call). CI takes it
 # from the 7-row tree's synthesized top, named in TOP_ECO_SOURCE, before that
 # top is routed.
-TOP_ECO_SOURCE ?= $(TOP_LAYOUT_NETLIST)
+TOP_ECO_SOURCE ?= $(if $(TOP_ECO_FROM),$(TOP_LAYOUT_NETLIST))
+ifneq ($(TOP_ECO_SOURCE),)
 $(BUILD)/tlsu_top/synth_eco.v: $(TOP_ECO_SOURCE) scripts/eco_stage_rows.py scripts/eco_skip_enable.py
 	mkdir -p $(@D)
 	python3 scripts/eco_stage_rows.py $< $(@D)/synth_eco.rows > $(@D)/synth_eco.log
 	python3 scripts/eco_skip_enable.py $(@D)/synth_eco.rows $(@D)/synth_eco.next >> $(@D)/synth_eco.log
 	$(call install_copy,$(@D)/synth_eco.next,$@)
 	python3 scripts/floorplan.py --count $@ --top tlsu_top > $(@D)/synth_eco_count.txt
+endif
 
 # PICTURES
 # Global placement of each level, drawn large from its DEF without a display
