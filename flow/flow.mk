@@ -298,9 +298,8 @@ views-slice: final-slice
 	cp $(BUILD)/tlsu_slice/final.v $(BUILD)/tlsu_slice/final.spef $(BUILD)/tlsu_slice/scan_chains_cts.txt $(SLICE_VIEWS)/
 	cp constraints/tlsu_slice.func.sdc constraints/tlsu_slice.shift.sdc $(SLICE_VIEWS)/
 
-# A clean checkout routes the slice first. It does so in the same make call,
-# because a second call beside place-slice under make -j ran the slice's
-# stages twice at once, and one stopped when the other moved its log.
+# A clean checkout routes the slice first, in the same make call, so that a
+# parallel make never runs the slice's stages twice at once.
 $(BUILD)/tlsu_slice/final.odb $(BUILD)/tlsu_slice/final.gds: $(if $(wildcard $(BUILD)/tlsu_slice/final.odb),,final-slice) ;
 
 $(SLICE_VIEWS)/views.sdc: $(SLICE_SDC)
