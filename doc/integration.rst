@@ -90,9 +90,8 @@ session from the functional SDC, without its driving cells and with
 
 ``make signoff`` writes these views for both levels of the base and, in the
 drop tree (``build/final/src/build/``), for both levels of the final drop
-(section Late drop). The base's were last written by the clean run ms-05, and the
-final's by ``make signoff-final`` in the drop tree of ms-16, on the 6-row
-drop whose top comes by ECO from flow-70's.
+(section Late drop). Both were last written by the clean run ms-18, in which
+the drop's top comes by ECO from flow-70's routed 7-row top.
 
 Clocks
 ------
@@ -534,8 +533,10 @@ Registers and Signature skip:
 Inside, the slices' CRC pins stand on their north edge, and the top's cells
 are placed with steeper swelling under routing congestion (runs/28-drop-top-routes.rst).
 The drop's slices have 6 staging rows a direction, and its top is the routed
-7-row top with an ECO on the reset value of the load engine's credits, one
-inverter more and eight gates swapped in place (runs/33-drop-top-eco.rst).
+7-row top with two ECOs: the reset value of the load engine's credits, one
+inverter more and eight gates swapped in place (runs/33-drop-top-eco.rst),
+and the skip enable taken through one register, one register and one
+inverter fewer (runs/34-drop-skip-enable.rst).
 Its views are written into ``build/final/src/build/tlsu_top/views/`` and
 ``build/final/src/build/tlsu_slice/views/`` by ``make signoff`` and have the
 same files as the base's.
@@ -549,34 +550,34 @@ same files as the base's.
      - Final
    * - cells, top as synthesized
      - 26,727
-     - 31,492 (31,491 and the ECO's inverter)
+     - 31,490 (31,491 with the ECOs' one cell more and two fewer)
    * - cells, slice as synthesized
      - 16,541
      - 17,766
    * - starting utilization of the core
-     - 51.5%
-     - 55.2% (checks-12)
+     - 51.5% (checks-13)
+     - 55.2% (checks-14)
    * - cells placed in the top
-     - 46,791 (ms-08, ms-15, as flow-44)
-     - 52,343 (ms-16, flow-70's and one)
+     - 46,791 (ms-18, as flow-44)
+     - 52,341 (ms-18, flow-70's with the ECOs)
    * - core used after routing, both levels
-     - 64.3% (checks-07, checks-11)
-     - 68.7% (checks-12)
+     - 64.3% (checks-13)
+     - 68.7% (checks-14)
    * - setup, functional, SS
-     - +8.8 ps (signoff-26, signoff-36)
-     - +19.0 ps (signoff-38)
+     - +8.8 ps (signoff-42)
+     - +20.5 ps (signoff-44)
    * - hold, FF
-     - +2.9 ps, shift (signoff-26, signoff-36)
-     - +4.6 ps, both modes (signoff-38)
+     - +2.9 ps, shift (signoff-42)
+     - +4.6 ps, both modes (signoff-44)
    * - clock arrival, ``clk`` / ``clk_reg`` means at SS
      - 330.5 / 345.5 ps
-     - 366.7 / 399.9 ps (signoff-38, the top's own registers)
+     - 366.7 / 399.9 ps (signoff-44, the top's own registers)
    * - power, whole block, with 3 mW per SRAM
-     - 148.7 mW (signoff-26)
-     - 151.2 mW (signoff-38)
+     - 148.7 mW (signoff-42)
+     - 154.4 mW (signoff-44)
    * - static IR drop, top
-     - 1.65% (signoff-26)
-     - 1.65% (signoff-38)
+     - 1.65% (signoff-42)
+     - 1.69% (signoff-44, each slice at the drop slice's own logic power)
 
 The port budgets count from the mean clock arrival at the top's registers,
 which is 36 ps later in the final than in the base at SS, so the chip's
@@ -589,24 +590,21 @@ Open items
 The items below stand in the repository's status (README.md) and in
 signoff/pending.
 
-* Release 1.0 is commit 545f80e. Its base half is the clean run ms-15 of
-  c43097c: SIGNOFF PASS for the base slice (signoff-35) and SIGNOFF OPEN for
-  the base top (signoff-36), whose only open check is the RTL comparison
-  below, with flow-44's databases byte for byte and the own checks passing
-  (checks-11). Its drop half ran in the same tree at 545f80e (ms-16),
-  after a fix to the drop's make rule; a single clean ``make signoff`` of
-  545f80e has not been run. Neither top is signed off in the sense of
-  SIGNOFF PASS.
+* The release is one clean ``make signoff`` (run ms-18, README.md). The
+  base slice and the drop slice give SIGNOFF PASS (signoff-41, signoff-43),
+  both tops SIGNOFF OPEN on the RTL comparison below alone (signoff-42,
+  signoff-44), and the own checks pass at both (checks-13, checks-14).
+  Neither top is signed off in the sense of SIGNOFF PASS.
 * Sign-off's comparison of the final netlist with the RTL stays open as a
   ``tool:`` row. It names the bits of every bus from 0 whatever the
   declared range, so registers declared with a nonzero low bit meet the
-  wrong partner. In signoff-12 and signoff-26 the outputs, clocks, resets and macro inputs
+  wrong partner. In signoff-42 the outputs, clocks, resets and macro inputs
   pass, and 356 of 9,794 registers' next states differ, all of them bits of
   such buses or registers that read them. The equivalence of the
   synthesized top with the RTL (``make equiv-top``, in CI) and sign-off's
   equivalence of the final netlist with the synthesized one both pass.
-* The first global route of the top starts with 691 tracks over (flow-44,
-  14,264 in flow-32). The router clears them, and detailed routing ends
+* The first global route of the top starts with 691 tracks over (flow-44
+  and ms-18, 14,264 in flow-32). The router clears them, and detailed routing ends
   with no violation.
 * Not a pending item, for the integrator's information: the top carries
   5,642 hold buffers, 2,357 from the tree stage and 3,285 from global
@@ -621,14 +619,10 @@ signoff/pending.
   departure, listed in the header of eco/01-rtl.patch: the slices are set
   up for the write pass in the cycle after the compare misses, not after
   the invalid value's OKAY response. Both its levels are laid out in the
-  base's outline and pins at 6 staging rows, its top by ECO from the routed
-  7-row top. In ms-16 the drop slice passes its whole sign-off
-  (signoff-37), the drop top's whole sign-off is OPEN on the RTL
-  comparison's ``tool:`` row alone (signoff-38), and the own checks pass
-  (checks-12): flat timing, scan shift, the four-state run and the
-  floorplan check, with 55.2% of the core at the start and 68.7% after
-  routing. The drop top's first global route, that of the 7-row top, starts
-  1,586 tracks over, which the router clears (``final_global_route``).
+  base's outline and pins at 6 staging rows, its top by two ECOs from the
+  routed 7-row top. The drop top's first global route, that of the 7-row
+  top, starts 1,586 tracks over, which the router clears
+  (``final_global_route``).
 * The SDCs take ``at_mean_arrival`` from the sign-off command's SDC
   procedures, so they read only where that command is installed. Whether
   the timing models time the AXI4-Lite ports from the register clock's

@@ -1,79 +1,87 @@
 # Promontory-TLSU
 
-Promontory-TLSU is the tile-memory load/store unit of a mobile GPU shader core, in ASAP7 at 1.06 GHz (943 ps). It copies 32x32 tiles between system memory, over a 256-bit AXI4 master to the core's L2, and the core's 32 KB tile buffer. On the way it converts RGBA8, RGB10A2, RGB565 and RGBA16F surfaces in row-linear or Morton order, and it decodes lossless compressed tiles on load. It also serves the blend unit's quad reads, with a fixed latency of six cycles, and its quad writes. The buffer is eight hardened slices (`tlsu_slice`) of four 128x64 SRAMs each, placed in two rows above a strip of shared logic (`tlsu_top`) that holds every pin on the south edge.
+Promontory-TLSU is the tile-memory load/store unit of a mobile GPU shader core, in ASAP7 at 1.06 GHz (943 ps). It copies 32x32 tiles between system memory, over a 256-bit AXI4 master to the core's L2, and the core's 32 KB tile buffer. On the way it converts RGBA8, RGB10A2, RGB565 and RGBA16F surfaces in row-linear or Morton order, and it decodes lossless compressed tiles on load. It also serves the blend unit's quad reads, with a fixed latency of six cycles, and its quad writes. The buffer is eight hardened slices (`tlsu_slice`) of four 128x64 SRAMs each, placed in two rows above a strip of shared logic (`tlsu_top`) that holds every pin on the south edge. The late drop adds tile signature skip.
 
 ![The routed top](runs/img/tlsu_top_route.png)
 
-The picture is the routed top of run flow-44 (runs/runs.csv): the near row of slices (`u_slice_0` to `u_slice_3`, mirrored so that their pins face north) above the strip of top logic along the south edge, the far row above the channel between the rows, and the top's M6 and M7 wires over both rows. The routed slice alone is in runs/img/tlsu_slice_route.png, and the M6 and M7 use of flow-44's first global route in runs/img/tlsu_top_congestion.png.
+The picture is the routed base top of ms-18 (flow-44's database again: the pictures drawn from ms-18's base databases are byte for byte the committed ones): the near row of slices (`u_slice_0` to `u_slice_3`, mirrored so that their pins face north) above the strip of top logic along the south edge, the far row above the channel between the rows, and the top's M6 and M7 wires over both rows. runs/img/ also holds the routed slice, both drop levels and the congestion maps of the first global routes.
 
 ## Status
 
-The RTL is **frozen** (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. After the freeze the top's registers lost their constant bits (commit ee5e3eb, same ports and function, proved equal to the frozen RTL from a core reset). The late drop (tile signature skip) goes into that outline as patches in eco/ (`make final-tree`).
+The RTL is frozen (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The late drop goes into that outline as patches in eco/ (`make final-tree`).
 
-**Release 1.0 is commit 545f80e.** Its base half is one `make signoff` of c43097c from a clean clone, with build/ empty and an empty HOME (run ms-15, runs/runs.csv): the base slice gave SIGNOFF PASS (signoff-35), the base top SIGNOFF OPEN on the RTL comparison's `tool:` row alone (signoff-36, the check names the bits of a bus from 0 whatever its declared range), and the own checks passed (checks-11), with every database byte for byte that of the earlier release run ms-08 (eff57e8). The drop half of ms-15 stopped at the drop top's new staging depth ECO, which in a clean tree found no SDC of the routed 7-row top. 545f80e makes that SDC, aa40ec5 renews the drop slice's recorded figures, and `make signoff-final` then ran the whole drop half in ms-15's tree at 545f80e (run ms-16, runs/33-drop-top-eco.rst): the drop slice gave SIGNOFF PASS (signoff-37), the drop top SIGNOFF OPEN on the RTL comparison's `tool:` row alone (signoff-38), and the drop's own checks passed (checks-12), its floorplan check included: 55.2% of the core at the start and 68.7% after routing. Between c43097c and 545f80e only that make rule, the drop slice's recorded figures, the specification and a build comment changed, and no base database; one clean `make signoff` of 545f80e as a whole has not been run. Commits after 545f80e change records and documents. Neither top is signed off in the sense of SIGNOFF PASS. Every miss stands in `signoff/pending` with its figure: the two `tool:` rows of the RTL comparison and the first global route's overflow of the base (`global_route`) and of the drop top (`final_global_route`), which the router clears. Until the drop met its utilization, release 1.0 was eff57e8 (ms-08, runs/30-release-1.0.rst), whose drop started at 57.2% of the core at 7 staging rows.
+**The figures below come from one `make signoff` of commit 6fe1580 from a clean clone, with build/ empty and an empty HOME (run ms-18, 3 h 17 min, runs/34-drop-skip-enable.rst), and from the drop's own checks in its tree after it stopped.** ms-18 laid out and signed off every level. It stopped at the drop top's record check, which found the power figure 2.1% above runs/signoff.csv (154.38 against 151.18 mW, 2% allowed), because the drop top's IR input now counts each slice at the drop slice's own logic power. make then ran no own checks of the drop. In ms-18's tree, at the same commit, the drop's own checks then ran and passed (checks-14). The drop top's figures in runs/signoff.csv are not yet renewed, so its record item stays failed on the power figure. Commits after 6fe1580 change CI, the make rules that CI needs (the slice's routing call, the rule of the ECO'd netlist, the prerequisite of the top's equivalence proof), the records and the documents. None of them changes an RTL, bench, constraint, hook or configuration file.
 
-Stage reruns are decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again, and each `make signoff-final` lays the drop's two slices and its 7-row top out again, because the drop's patches rewrite some of the layout's hooks; the same databases come out each time (ms-11, ms-16). A stage's database is copied into the build folder only when its bytes change (c5596c2), so the views and the stages after it keep their dates. The drop tree's top is never laid out: its stages are copied from the 7-row tree and only the ECO runs (c43097c).
+| level | sign-off | run |
+|---|---|---|
+| base slice | **SIGNOFF PASS** | signoff-41 (ms-18) |
+| base top | **SIGNOFF OPEN**, the RTL comparison's `tool:` row alone | signoff-42 (ms-18) |
+| base own checks | pass | checks-13 (ms-18) |
+| drop slice | **SIGNOFF PASS** | signoff-43 (ms-18) |
+| drop top | **SIGNOFF FAIL** on record (power, above), OPEN on the `tool:` row, every other check passed | signoff-44 (ms-18) |
+| drop own checks | pass (run in ms-18's tree after it stopped) | checks-14 |
+
+Neither top is signed off in the sense of SIGNOFF PASS. The RTL comparison names the bits of a bus from 0 whatever its declared range, so every register declared with a nonzero low bit meets the wrong partner (`signoff/pending`, rows `tlsu_top:rtl` and `tlsu_top_final:rtl`). In its place the equivalence tool proves each top's synthesized netlist equal to its RTL, and sign-off's equiv check proves the routed netlist equal to that netlist. The other open items are the first global route's overflow at both tops (rows `global_route` and `final_global_route`), which the detailed router clears with no violation, and the drop top's recorded power figure (row `tlsu_top_final:record`). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
 ### Base
 
-In ms-08 (eff57e8) the base slice gave **SIGNOFF PASS** (signoff-25, 28 passed) and the base top **SIGNOFF OPEN** (signoff-26, 28 passed), whose only open check is the RTL comparison, a `tool:` row of `signoff/pending`: its failing points are all bits of buses declared with a nonzero low index (which the check names from 0) or registers reading them, the same 330 differing, 26 unmatched, 68 one-sided and 3 undecided points as in signoff-19, and the equivalence of the final netlist with synthesis (sign-off's equiv) and of synthesis with the RTL (make equiv-top) stand in. The top is therefore not signed off in the sense of SIGNOFF PASS. Every own check passed (checks-07): flat timing across both levels with the clock plan, scan shift of all 20 slice chains and all 200 top chains on the routed databases, the four-state reset run at four seeds, and the floorplan and scan targets. Earlier clean runs of the base, ms-04 (d5a4f8c), ms-05 (8639555) and the base part of ms-07 (3e60a74), gave the same databases and figures, and so did the base half of the clean run ms-15 (c43097c: signoff-35, signoff-36 and checks-11), which release 1.0 takes.
-
-Still open in the base: the global route starts with 691 tracks over (flow-44, again in ms-08), which the router clears with no violation. The hold buffers are what remains after the chains were restitched by leaf buffer, 5,642 against 10,257 before, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries; no check limits them, so they stand as a figure, not a pending row. The overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run; three attempts (column regions, a held channel density, the router's adjustments) did not reach zero (runs/25-channel-congestion.rst), and the drop's placement setting took it to 347, not zero, at a setup cost of 128 ps before repair (flow-63), so the base keeps its settings. The RTL comparison's `tool:` row was run again with signoff 1.6d (signoff-19, signoff-26, alone in signoff-29, and signoff-36) and gave the same points.
-
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-25 (ms-08, eff57e8); the same in signoff-35 (ms-15, c43097c) |
-| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
-| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps (SS), hold +9.0 ps (FF); every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
-| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-26 and checks-07 (ms-08, eff57e8); the same in signoff-36, checks-11 (ms-15, c43097c) |
-| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-26 (ms-08, eff57e8); the same in signoff-36 (ms-15, c43097c) |
-| starting utilization | 51% with the base netlist | 51.5% of the core | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
-| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
-| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) passes, make equiv-top (synthesis against RTL) passes; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-26 (ms-08, eff57e8); make equiv-top in ci-13 (da68f49, the same RTL and synthesis); the same in signoff-36 (ms-15, c43097c) |
-| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-25, signoff-26 (ms-08, eff57e8); the same in signoff-35, signoff-36 (ms-15, c43097c) |
-| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route (14,264 in flow-32); detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open | ms-08 (eff57e8, the database of flow-44) and ms-15 (c43097c, the same database); attempts flow-47 to flow-49, flow-63 |
-| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing, 5,642 in all (10,257 in flow-32), with hold +2.9 ps and the strip 70.4% used | met, see runs/23-blend-region.rst | ms-08 (eff57e8, the database of flow-44) and ms-15 (c43097c, the same database) |
-| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
-| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | checks-07 (ms-08, eff57e8); the same in checks-11 (ms-15, c43097c) |
+| core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-41 |
+| core clock, top | 943 ps | setup +8.8 ps (func SS), hold +2.9 ps (shift FF); shift setup +3.7 ns | met | signoff-42 |
+| register clock | 1,886 ps, divided from `clk`, balanced with it | `clk_reg` flops at 345.5 ps mean (SS) against 330.5 ps for `clk`'s top flops, skew 2.4 ps | met | checks-13 |
+| flat timing across both levels | no miss; every clock sink within the clock plan | func setup +6.6 ps (SS), hold +9.0 ps (FF); every `clk` and `clk_reg` register and SRAM within 47 ps of the mean, path skew at most 28.1 ps (SS) | met | checks-13 |
+| tile interval, sustained (`tile_cycles`) | at most 160 cycles | 130 cycles | met | bench `+test=workload` in signoff-42 |
+| blend read latency (`blend_read_cycles`) | 6 cycles | 6 cycles | met | signoff-42, checks-13 |
+| SLVT share | at most 32% of cells | 1.9% whole, 6.6% top, 0.5% slice | met | checks-13 |
+| outline | 1.5:1, long edge south | 333.072 x 221.94 um (die area 73,922 um2, the goal) | met, frozen | signoff-42 |
+| starting utilization | 51% with the base netlist | 51.5% of the core | met | checks-13 |
+| channels between slices | at most 12 um | 5.36 um in a row, 10.8 um between rows | met | checks-13 |
+| scan chains | at most 300 flops, inside each partition | slice 20 chains of at most 227, top 40 of at most 248; all 200 shift | met | checks-13 |
+| static IR drop | slice 1.0%, top 2.0% of the 3% | slice 0.43%, top 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-41, signoff-42 |
+| slew and capacitance | the kit's limits | no pin over at either level | met | signoff-41, signoff-42 |
+| equivalence of the final top with its RTL | proved | sign-off's equiv (final against synthesis) and make equiv-top (synthesis against RTL, in CI: ci-23) pass; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-42 |
+| coverage and mutants | 90% lines and branches; mutants | slice 100%, 100%, 30 of 30 and 20 of 20 in control logic; top 100%, 100%, 28 of 30 (two survivors, tb/README.rst) and 20 of 20 | met | signoff-41, signoff-42 |
+| global routing, top | no overflow before detailed routing | 691 tracks over at the first global route; detailed routing ends with no violation; four further attempts missed (runs/25-channel-congestion.rst, runs/28-drop-top-routes.rst) | open (`global_route`) | ms-18 (flow-44's database); attempts flow-47 to flow-49, flow-63 |
+| hold buffers, top | only what remains after restitching | 2,357 at the tree stage and 3,285 at global routing, 5,642 in all (10,257 in flow-32), with hold +2.9 ps and the strip 70.4% used | met, see runs/23-blend-region.rst | ms-18 (flow-44's database) |
+| room for the late drop | about 8% more logic in this outline | slice rows 61.4% used, top rows 63.9%, the strip 70.4% | met | checks-13 |
+| cells, whole | about 208,000 (plan) | 209,351 (8 x 20,320 in the slices, 46,791 in the top) | close to plan | checks-13 |
+
+The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers. The hold buffers are what remains after the chains were restitched by leaf buffer, largely on port registers with a 0 ps minimum input budget and on the store engine's FIFO entries. The slice is smaller than planned, and the base sets `STAGE_ROWS` to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). The first global route's overflow lies in the channel between the rows, where the shortest trees of the beat broadcast and of the store and blend gathers run. Four attempts did not reach zero (runs/25-channel-congestion.rst, flow-63).
 
 ### Late drop
 
-The drop is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/. Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Load reads are paced to one beat a cycle on AR, so that signature reads return within the budget. Every drop run of the bench passes, and each writing store's completion is held to the budget's 4 cycles after its final response, which kills the one new surviving mutant (tb/README.rst). Each row's CRC captures and combine word select stand in a module that synthesis keeps, so that the far row's captures stand by the die's north margin (runs/28-drop-top-routes.rst).
+The drop is specified and reviewed (specification section Late drop, doc/design_review.rst), modelled in Murphi (doc/murphi.rst), and its RTL, model, bench and flow changes stand as patches in eco/. Its RTL follows the specification but for one listed departure (the header of eco/01-rtl.patch). Load reads are paced to one beat a cycle where they enter the AR skid buffer, so that signature reads return within the budget. The slice's CRC pins stand on its north edge, and each row's CRC captures and combine word select stand in a module that synthesis keeps, so that the far row's captures stand by the die's north margin (runs/28-drop-top-routes.rst). The drop sets `STAGE_ROWS` to 6, its sizing parameter (eco/05-stage-rows.patch), and lands at 55.2% of the core. The sequencer takes the skip enable through one register, as it takes the signature entry address (eco/07-skip-enable.patch), because a register-domain reset clears both at one `clk_reg` edge and a store must take both from before it or both from after it. The bench's `+test=signature_resets` run sweeps a reset of minimum length across a store's command transfer and dispatch (eco/08-bench-register-reset.patch), and it fails on the sequencer without that patch (tb/README.rst).
 
-`make signoff` lays the drop out on the base's floorplan (`make final-drop`): the slice's CRC pins stand on its north edge, and the top is placed with cells swelling more steeply under routing congestion, which took its first global route from 3,235 to 1,586 tracks over and detailed routing from 2,147 violations to none. A timing round on the routed top repairs slew, setup and the shift mode's register-input hold with margins (flow/tlsu_top/route_eco.tcl in eco/04-flow.patch). The drop sets 6 staging rows (eco/05-stage-rows.patch) and takes its top by ECO from a routed 7-row top: `make final-drop` lays out a second drop tree without the depth patch, whose top routes as flow-70's did, and the drop tree takes that routed top, swaps the eight OR2x2 gates that set bit 0 of the load engine's credits at reset for AND2x2 gates of the same footprint fed by one new INVx4, and routes the 18 touched nets again with no violation (flow/tlsu_top/eco_stage_rows.tcl, runs/33-drop-top-eco.rst). The same edit on the synthesized netlist (scripts/eco_stage_rows.py) is proved equal to the 6-row RTL, while the unedited netlist is not (equiv-02, equiv-03), and sign-off's equiv compares the routed netlist with the edited one.
+The drop's top is flow-70's routed 7-row top with two ECOs (runs/33-drop-top-eco.rst, runs/34-drop-skip-enable.rst). `make final-drop` lays out a second drop tree without patches 05 and 07, whose top routes as flow-70's did. The drop tree takes that routed top, swaps the eight OR2x2 gates that set bit 0 of the load engine's credits at reset for AND2x2 gates of the same footprint fed by one new INVx4, connects `skip_q` to the net at `skip_early`'s input and removes `skip_early` and its inverter, and routes the 24 touched nets again with no violation (flow/tlsu_top/eco_top.tcl). The same edits on the synthesized netlist (scripts/eco_stage_rows.py, scripts/eco_skip_enable.py) are proved equal to the drop's RTL, and the netlist without the second edit is not (equiv-04, equiv-05). Sign-off's equiv compares the routed netlist with the edited one. Laid out anew, neither a 6-row top (flow-74 to flow-77, runs/31-drop-stage-rows.rst) nor the mended 7-row top (flow-79, 4,690 tracks over at its first global route) came near flow-70's routing. The drop's design bench holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release.
 
-The sizing parameter was tried first with a top synthesized and placed anew at 6 rows (runs/31-drop-stage-rows.rst). That top came out 207 cells larger, its first global route ended 3,550 tracks over in the channel over column 2, and no routing call closed it (flow-74, flow-75). Most of the added demand was the blend read gather's OR of the four columns, which stood in the row channel over column 2; two placements of it raised the overflow (flow-76, flow-77; runs/img/tlsu_top_drop6_congestion.png shows flow-74's). The ECO above keeps flow-70's placement and routes instead. The drop's design bench holds the signature runs and the workload with skip in place of three stall seeds, because sign-off counts only the design bench at a release: by itself it covers 100% of the drop top's lines and 99.3% of its branches and catches 28 of 30 mutants (89.7%, 86.5% and 76.7% before; function-02, function-03 and function-04).
+The whole final design has 225,709 cells placed (8 x 21,671 in the slices, 52,341 in the top).
 
-The drop's top routes with no violation and meets timing (setup +19.0 ps, hold +4.6 ps in sign-off), keeps the base's pins, pin order and outline (frozen check), and its whole sign-off is **SIGNOFF OPEN** with only the RTL comparison's `tool:` row open (signoff-38 in ms-16, as signoff-34 in ms-14; at 7 rows signoff-28 and signoff-31). The drop slice is **signed off** (SIGNOFF PASS, signoff-37). The drop's own checks in ms-16 pass (checks-12): the four-state run at four seeds, scan shift of all 20 slice and 200 block chains, flat timing across both levels (func setup +5.7 ps at SS, hold +4.6 ps at FF; every `clk` and `clk_reg` register and SRAM within the plan's window at SS, path skew at most 41.5 ps against 47) and the floorplan and scan targets, with 55.2% of the core at the start and 68.7% after routing. Pictures: runs/img/tlsu_slice_drop_route.png (the routed 6-row drop slice, the database of ms-16), runs/img/tlsu_top_drop_route.png (the routed drop top of ms-16: flow-70's 7-row top with the ECO's gates and inverter) and runs/img/tlsu_top_drop_congestion.png (its first global route), made by `make runs/img/tlsu_slice_route.png runs/img/tlsu_top_route.png runs/img/tlsu_top_congestion.png` in the drop trees.
-
-The late drop against the same targets (configurations `tlsu_slice_final` and `tlsu_top_final`; runs in runs/runs.csv, records in runs/26-drop-channel.rst, runs/27-drop-bench-and-slice.rst, runs/28-drop-top-routes.rst and runs/33-drop-top-eco.rst):
+Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/tlsu_top_drop_route.png (the routed drop top with both ECOs) and runs/img/tlsu_top_drop_congestion.png (the first global route of the 7-row top), all of ms-18.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock, drop slice | 943 ps | setup +57.1 ps, hold +9.8 ps, whole sign-off SIGNOFF PASS | met | signoff-37 (ms-16, 545f80e) |
-| core clock, drop top | 943 ps | setup +19.0 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-38 (ms-16, 545f80e) |
-| drop top layout | routed, signed off, pins and outline of the base | the 7-row top routed with no violation (flow-70), the ECO's 18 nets routed again with none left; frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | signoff-38 (ms-16, 545f80e; flow-70's database with the ECO) |
-| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the 7-row top's first global route (3,235 before the placement change); the ECO routes 18 nets | open (`final_global_route`) | ms-16 (545f80e, as flow-70); flow-60 |
-| equivalence of the drop top with its RTL | proved | sign-off's equiv (routed netlist against the edited synthesis) passes; the edited synthesized netlist is proved equal to the 6-row RTL, the unedited one is not; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-38 (ms-16, 545f80e); equiv-02 and equiv-03 (make equiv-top in a 6-row drop tree) |
-| coverage and mutants, drop | 90% lines and branches; mutants | by the design bench alone: top 100% lines, 99.3% branches, 28 of 30 mutants (survivors 23 and 30 as the base), 100% in control logic; slice 100%, 100%, 27 of 30 (survivors 3, 11 and 14, tb/README.rst), 100% in control logic | met | signoff-37, signoff-38 (ms-16, 545f80e) |
-| tile interval with skip | at most 160 cycles | 136 cycles; 153 at a write response delay of 24 | met | the drop top's bench runs in signoff-38 (ms-16, 545f80e) |
-| tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-38 (ms-16, 545f80e) |
-| blend read latency | 6 cycles | 6 cycles | met | signoff-38 (ms-16, 545f80e) |
-| static IR drop, drop top | 2.0% | 1.65% (each slice at its logic power plus 3 mW an SRAM) | met (estimate) | signoff-38 (ms-16, 545f80e) |
-| starting utilization | near 55% (checked as 53 to 57%) | 55.2% (slice 17,766 and top 31,492 cells as synthesized, at 6 staging rows; 57.2% at 7) | met | checks-12 (ms-16, 545f80e) |
-| core used after routing | at most 70% (own target) | 68.7% (71.1% at 7 rows) | met | checks-12 (ms-16, 545f80e) |
-| scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 249, top 40 of at most 278; all 200 shift | met | checks-12 (ms-16, 545f80e) |
-| flat timing, drop | no miss; every clock sink within the clock plan | func setup +5.7 ps (SS), hold +4.6 ps (FF); `clk` top flops 346.0 to 398.9 ps at SS (mean 366.9), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-12 (ms-16, 545f80e) |
+| core clock, drop slice | 943 ps | setup +57.1 ps, hold +9.8 ps, whole sign-off SIGNOFF PASS | met | signoff-43 |
+| core clock, drop top | 943 ps | setup +20.5 ps (func SS), hold +4.6 ps (FF, both modes); shift setup +4.1 ns | met | signoff-44 |
+| drop top layout | routed, signed off, pins and outline of the base | the 7-row top routed with no violation (flow-70's database again), the ECOs' 24 nets routed again with none left; frozen pins, pin order and outline pass; sign-off OPEN on the `tool:` row only | met but for the `tool:` row | signoff-44 |
+| global routing, drop top | no overflow before detailed routing | 1,586 tracks over at the 7-row top's first global route (3,235 before the placement change, 4,690 laid out anew from the mended RTL); the ECOs route 24 nets | open (`final_global_route`) | ms-18 (as flow-70); flow-60, flow-79 |
+| equivalence of the drop top with its RTL | proved | sign-off's equiv (routed netlist against the edited synthesis) passes; the edited synthesized netlist is proved equal to the drop's RTL, and without the skip enable edit it is not; sign-off's rtl check fails on its own bus naming | open (`tool:` row) | signoff-44; equiv-04, equiv-05, ci-23 |
+| coverage and mutants, drop | 90% lines and branches; mutants | top 100% lines and 99.3% branches by the design bench alone, 28 of 30 mutants (survivors 23 and 30, as in the base) and 20 of 20 in control logic; slice 91.8% lines and 91.0% branches by the design bench alone (100% and 100% with its other runs), 27 of 30 mutants (survivors 3, 11 and 14, tb/README.rst) and 20 of 20 in control logic | met | signoff-43, signoff-44 |
+| tile interval with skip | at most 160 cycles | 136 cycles; 153 at a write response delay of 24 | met | the drop top's bench runs in signoff-44 |
+| tile interval without skip | at most 160 cycles | 130 cycles | met | signoff-44 |
+| blend read latency | 6 cycles | 6 cycles | met | signoff-44 |
+| static IR drop, drop top | 2.0% | 1.69% (each slice at the drop slice's 4.12 mW of logic plus 3 mW an SRAM) | met (estimate) | signoff-44; the slice's power from signoff-39 and signoff-43 |
+| starting utilization | near 55% (checked as 53 to 57%) | 55.2% (slice 17,766 and top 31,490 cells as synthesized, at 6 staging rows) | met | checks-14 |
+| core used after routing | at most 70% (own target) | 68.7% | met | checks-14 |
+| scan chains, drop | at most 300 flops, inside each partition | slice 20 chains of at most 249, top 40 of at most 278; all 200 shift | met | checks-14 |
+| SLVT share, drop | at most 32% of cells | 3.9% whole, 11.1% top, 1.8% slice | met | checks-14 |
+| flat timing, drop | no miss; every clock sink within the clock plan | func setup +13.8 ps (SS), hold +4.6 ps (FF); `clk` top flops 346.0 to 398.9 ps at SS (mean 366.9), `clk_reg` 400.0 ps mean, path skew at most 41.5 ps | met | checks-14 |
 
-The top is larger than planned because its long trips are registered per column of slices (runs/top-restructure.rst) and because of its hold buffers; the slice is smaller, and the base sets `STAGE_ROWS` to 7, the depth nearest the planned size (runs/stage-rows-sweep.rst). The drop adds twice the planned 8% of logic, so it sets `STAGE_ROWS` to 6, its sizing parameter, and lands at 55.2% of the core; its top comes by ECO from the routed 7-row top, since a top placed anew at 6 rows did not route (runs/31-drop-stage-rows.rst, runs/33-drop-top-eco.rst). The whole final design has 225,711 cells placed (8 x 21,671 in the slices, 52,343 in the top). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
+### Checks besides sign-off
 
-Own checks besides `signoff`, all run by `make signoff` for base and final: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets (scripts/check_floorplan.py). Each runs even when one before it fails. The SDCs do not limit clock slew, so no clock slew check of our own runs; sign-off measures it. The integration notes for chip integration are doc/integration.rst.
+`make signoff` runs the project's own checks on each level's final databases: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets (scripts/check_floorplan.py). Each runs even when one before it fails. The SDCs do not limit clock slew, so no clock slew check of our own runs, and sign-off measures it. The integration notes for chip integration are doc/integration.rst.
+
+CI (.ci/run, about 16 minutes at `make -j 8`: ci-23) runs `make ci ci-final`. `make ci` checks the base: sign-off's lock, design, bench, coverage and mutants of both levels, the model's and the ECO scripts' unit tests, the pin order, both levels through global placement with the equivalence proofs of the slice's placed netlist and the top's synthesized netlist, `signoff run --early` on both placed DEFs, scan shift, the four-state run and the floorplan check. `make ci-final` applies the drop's patches to the drop tree and to the 7-row tree, as `make final-drop` does, and runs there the same function checks with both final configurations, the patched model's unit tests and the four-state run; the drop slice through global placement with its proof, early check and scan shift; the 7-row top through global placement from the base top's floorplan, with its synthesized and placed netlists proved equal to its RTL, its early check under `tlsu_top_final.toml` and scan shift; the proof of both ECO edits of the 7-row synthesized top against the drop's RTL; and the floorplan check on the drop slice and the 7-row top. CI leaves out for the drop what exists only after routing: the drop top itself comes from the routed 7-row top by the ECO (flow/tlsu_top/eco_top.tcl), which only `make signoff` runs, so CI places the 7-row top and proves the ECO's netlist edits. Sign-off's lock check finds no lock beside the drop trees under build/final and reports N/A there, and no patch touches signoff/; check-eco and check-pins run once, since no patch touches scripts/ or the pin order.
 
 ## Layout of the repository
 
@@ -84,7 +92,8 @@ Own checks besides `signoff`, all run by `make signoff` for base and final: flat
 | `model/` | Python reference model, case generator and Murphi models |
 | `tests/` | directed cases generated by `model/gen_cases.py`, and the benches of the scan and four-state runs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and view scripts for OpenROAD-flow-scripts |
+| `eco/` | the late drop's RTL, model, bench and flow changes as patches |
 | `tools/` | the tool layer: synthesis script, make includes, equivalence and simulation jobs, versions (tools/README.rst) |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, constraints, design review, Murphi notes |
@@ -94,7 +103,7 @@ Own checks besides `signoff`, all run by `make signoff` for base and final: flat
 
 The project needs `signoff` (the sign-off command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst.
 
-    make ci              # what CI runs (.ci/run)
+    make ci ci-final     # what CI runs (.ci/run), on the base and on the drop
     make final-slice     # the slice from RTL to GDS (final-top for the top)
     make views-top       # the hand-off views: GDS, abstract, netlist, SPEF, SDC, Liberty per corner
     make signoff-slice   # the slice's whole sign-off run (signoff-top for the top)
@@ -103,3 +112,5 @@ The project needs `signoff` (the sign-off command; only SIGNOFF PASS is signed o
     make signoff-final   # the late drop: both levels in the drop tree, their sign-off and the own checks
     make cases           # regenerate tests/cases from the reference model
     make model           # the Murphi models (installs rumur; outside CI)
+
+Stage reruns are decided by file dates (flow/flow.mk), not contents, so a checkout laid anew over a kept build folder runs every stage again, and each `make signoff-final` lays the drop's two slices and its 7-row top out again, because the drop's patches rewrite some of the layout's hooks. The same databases come out each time. A stage's database is copied into the build folder only when its bytes change, so the views and the stages after it keep their dates.
