@@ -180,8 +180,8 @@ $(abspath $(BUILD))/tlsu_top/2_floorplan.def:
 # drop's levels as final-drop lays them out: the slice of the drop tree, and
 # the top of the 7-row tree, placed on that tree's routed slice from the base
 # top's floorplan. That top is proved against its RTL after synthesis, as
-# the base top is, and after placement. The drop tree proves the ECO's edit
-# of its synthesized netlist against the 6-row RTL, and the floorplan check
+# the base top is, and after placement. The drop tree proves the ECOs' edits
+# of its synthesized netlist against the drop's RTL, and the floorplan check
 # reads the drop slice and the 7-row top.
 FINAL_ROWS7_TOP := $(abspath $(FINAL_ROWS7_TREE))/build/tlsu_top
 FINAL_CONFIGS   := SLICE_SIGNOFF=signoff/tlsu_slice_final.toml TOP_SIGNOFF=signoff/tlsu_top_final.toml
