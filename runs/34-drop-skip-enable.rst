@@ -138,7 +138,10 @@ scan shift of all 20 slice and 200 top chains (77 of the top's chains
 inverting, one fewer than before the ECO), the floorplan and scan targets
 with 55.2% of the core at the start and 68.7% after routing, and flat timing
 across both levels at func setup +13.8 ps (SS) and hold +4.6 ps (FF), path
-skew at most 41.5 ps.
+skew at most 41.5 ps. A whole sign-off of the drop top with ``--record`` in
+the same tree (signoff-45) renewed runs/signoff.csv and gave SIGNOFF OPEN on
+the ``tool:`` row alone, with the timing, power and IR figures of
+signoff-44.
 
 .. list-table::
    :header-rows: 1

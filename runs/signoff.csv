@@ -43,15 +43,15 @@ tlsu_top,timed_endpoints,47464
 tlsu_top,wire_length_um,1.02659e+06
 tlsu_top_final,bench_blend_read_cycles,6
 tlsu_top_final,bench_tile_cycles,130
-tlsu_top_final,cell_area_um2,8326.93
+tlsu_top_final,cell_area_um2,8326.61
 tlsu_top_final,core_area_um2,73323.8
 tlsu_top_final,die_area_um2,73922
 tlsu_top_final,excepted_endpoints,160
 tlsu_top_final,exceptions,5
 tlsu_top_final,hold_slack_ns,0.004557
 tlsu_top_final,period_ns,0.943
-tlsu_top_final,power_mw,151.177
-tlsu_top_final,setup_slack_ns,0.020865
-tlsu_top_final,synth_cells,31491
-tlsu_top_final,timed_endpoints,52402
-tlsu_top_final,wire_length_um,1.26201e+06
+tlsu_top_final,power_mw,154.381
+tlsu_top_final,setup_slack_ns,0.020505
+tlsu_top_final,synth_cells,31490
+tlsu_top_final,timed_endpoints,52398
+tlsu_top_final,wire_length_um,1.26213e+06

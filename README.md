@@ -10,7 +10,7 @@ The picture is the routed base top of ms-18 (flow-44's database again: the pictu
 
 The RTL is frozen (commit ae29249, specification section RTL freeze), with the die of 333.072 x 221.94 um, the slice outline of 77.868 x 96.12 um and the eight slice placements fixed. The late drop goes into that outline as patches in eco/ (`make final-tree`).
 
-**The figures below come from one `make signoff` of commit 6fe1580 from a clean clone, with build/ empty and an empty HOME (run ms-18, 3 h 17 min, runs/34-drop-skip-enable.rst), and from the drop's own checks in its tree after it stopped.** ms-18 laid out and signed off every level. It stopped at the drop top's record check, which found the power figure 2.1% above runs/signoff.csv (154.38 against 151.18 mW, 2% allowed), because the drop top's IR input now counts each slice at the drop slice's own logic power. make then ran no own checks of the drop. In ms-18's tree, at the same commit, the drop's own checks then ran and passed (checks-14). The drop top's figures in runs/signoff.csv are not yet renewed, so its record item stays failed on the power figure. Commits after 6fe1580 change CI, the make rules that CI needs (the slice's routing call, the rule of the ECO'd netlist, the prerequisite of the top's equivalence proof), the records and the documents. None of them changes an RTL, bench, constraint, hook or configuration file.
+**The figures below come from one `make signoff` of commit 6fe1580 from a clean clone, with build/ empty and an empty HOME (run ms-18, 3 h 17 min, runs/34-drop-skip-enable.rst), and from two runs in its tree after it stopped.** ms-18 laid out and signed off every level. It stopped at the drop top's record check, which found the power figure 2.1% above runs/signoff.csv (154.38 against 151.18 mW, 2% allowed), because the drop top's IR input now counts each slice at the drop slice's own logic power. make then ran no own checks of the drop. In ms-18's tree, at the same commit, the drop's own checks then ran and passed (checks-14), and a whole sign-off of the drop top with `--record` renewed its figures in runs/signoff.csv (signoff-45): SIGNOFF OPEN on the `tool:` row alone, with the same timing, power and IR figures as signoff-44 (record does not apply in a recording run). Commits after 6fe1580 change CI, the make rules that CI needs (the slice's routing call, the rule of the ECO'd netlist, the prerequisite of the top's equivalence proof), the records and the documents. None of them changes an RTL, bench, constraint, hook or configuration file.
 
 | level | sign-off | run |
 |---|---|---|
@@ -18,10 +18,10 @@ The RTL is frozen (commit ae29249, specification section RTL freeze), with the d
 | base top | **SIGNOFF OPEN**, the RTL comparison's `tool:` row alone | signoff-42 (ms-18) |
 | base own checks | pass | checks-13 (ms-18) |
 | drop slice | **SIGNOFF PASS** | signoff-43 (ms-18) |
-| drop top | **SIGNOFF FAIL** on record (power, above), OPEN on the `tool:` row, every other check passed | signoff-44 (ms-18) |
+| drop top | **SIGNOFF FAIL** on record (power, above) and OPEN on the `tool:` row in ms-18; with the figures renewed, **SIGNOFF OPEN**, the RTL comparison's `tool:` row alone | signoff-44 (ms-18), signoff-45 |
 | drop own checks | pass (run in ms-18's tree after it stopped) | checks-14 |
 
-Neither top is signed off in the sense of SIGNOFF PASS. The RTL comparison names the bits of a bus from 0 whatever its declared range, so every register declared with a nonzero low bit meets the wrong partner (`signoff/pending`, rows `tlsu_top:rtl` and `tlsu_top_final:rtl`). In its place the equivalence tool proves each top's synthesized netlist equal to its RTL, and sign-off's equiv check proves the routed netlist equal to that netlist. The other open items are the first global route's overflow at both tops (rows `global_route` and `final_global_route`), which the detailed router clears with no violation, and the drop top's recorded power figure (row `tlsu_top_final:record`). SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
+Neither top is signed off in the sense of SIGNOFF PASS. The RTL comparison names the bits of a bus from 0 whatever its declared range, so every register declared with a nonzero low bit meets the wrong partner (`signoff/pending`, rows `tlsu_top:rtl` and `tlsu_top_final:rtl`). In its place the equivalence tool proves each top's synthesized netlist equal to its RTL, and sign-off's equiv check proves the routed netlist equal to that netlist. The other open items are the first global route's overflow at both tops (rows `global_route` and `final_global_route`), which the detailed router clears with no violation. SRAM timing, power and IR drop rest on the SRAM's typical-only view and on the 3 mW estimate, so they are estimates.
 
 ### Base
 
