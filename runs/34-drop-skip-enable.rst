@@ -170,3 +170,21 @@ signoff-44.
    * - mutants caught
      - 28 of 30
      - 28 of 30 (survivors 23 and 30)
+
+Sign-off summary lines (signoff-41 to signoff-44 from ms-18's log,
+signoff-45 from its own):
+
+::
+
+  SIGNOFF PASS tlsu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN tlsu_top (not signed off): 28 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS tlsu_slice_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL tlsu_top_final (not signed off): 28 passed; failed: record; open: rtl; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF OPEN tlsu_top_final (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, faults, record
+
+Drop top's static IR drop in signoff-44 (ir/VDD.log):
+
+::
+
+  Worstcase IR drop: 1.18e-02 V
+  Percentage drop  : 1.69 %

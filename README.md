@@ -25,6 +25,8 @@ Neither top is signed off in the sense of SIGNOFF PASS. The RTL comparison names
 
 ### Base
 
+Every run named in this table is part of ms-18 (commit 6fe1580); flow-44 and the attempts are older runs of the same database or settings (runs/runs.csv).
+
 | target | specification | measured | status | run |
 |---|---|---|---|---|
 | core clock, slice | 943 ps, SS 0.63 V 100 C, 5% OCV | setup +51.7 ps, hold +10.2 ps | met | signoff-41 |
@@ -59,6 +61,8 @@ The whole final design has 225,709 cells placed (8 x 21,671 in the slices, 52,34
 
 Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/tlsu_top_drop_route.png (the routed drop top with both ECOs) and runs/img/tlsu_top_drop_congestion.png (the first global route of the 7-row top), all of ms-18.
 
+The runs in this table are ms-18's (commit 6fe1580) or, for checks-14, ran in its tree at that commit after it stopped; equiv-04, equiv-05, flow-60 and flow-79 are earlier runs recorded in runs/runs.csv.
+
 | target | specification | measured | status | run |
 |---|---|---|---|---|
 | core clock, drop slice | 943 ps | setup +57.1 ps, hold +9.8 ps, whole sign-off SIGNOFF PASS | met | signoff-43 |
@@ -81,7 +85,7 @@ Pictures: runs/img/tlsu_slice_drop_route.png (the routed drop slice), runs/img/t
 
 `make signoff` runs the project's own checks on each level's final databases: flat timing across the hierarchy with the clock plan (scripts/flat_timing.mk), scan shift through every chain at both levels, the four-state reset simulation, and the floorplan and scan targets (scripts/check_floorplan.py). Each runs even when one before it fails. The SDCs do not limit clock slew, so no clock slew check of our own runs, and sign-off measures it. The integration notes for chip integration are doc/integration.rst.
 
-CI (.ci/run, about 16 minutes at `make -j 8`: ci-23) runs `make ci ci-final`. `make ci` checks the base: sign-off's lock, design, bench, coverage and mutants of both levels, the model's and the ECO scripts' unit tests, the pin order, both levels through global placement with the equivalence proofs of the slice's placed netlist and the top's synthesized netlist, `signoff run --early` on both placed DEFs, scan shift, the four-state run and the floorplan check. `make ci-final` applies the drop's patches to the drop tree and to the 7-row tree, as `make final-drop` does, and runs there the same function checks with both final configurations, the patched model's unit tests and the four-state run; the drop slice through global placement with its proof, early check and scan shift; the 7-row top through global placement from the base top's floorplan, with its synthesized and placed netlists proved equal to its RTL, its early check under `tlsu_top_final.toml` and scan shift; the proof of both ECO edits of the 7-row synthesized top against the drop's RTL; and the floorplan check on the drop slice and the 7-row top. CI leaves out for the drop what exists only after routing: the drop top itself comes from the routed 7-row top by the ECO (flow/tlsu_top/eco_top.tcl), which only `make signoff` runs, so CI places the 7-row top and proves the ECO's netlist edits. Sign-off's lock check finds no lock beside the drop trees under build/final and reports N/A there, and no patch touches signoff/; check-eco and check-pins run once, since no patch touches scripts/ or the pin order.
+CI (.ci/run, 15 to 17 minutes at `make -j 8`: ci-23, and ci-24 on the release record's commit 49da83e, 908 s) runs `make ci ci-final`. `make ci` checks the base: sign-off's lock, design, bench, coverage and mutants of both levels, the model's and the ECO scripts' unit tests, the pin order, both levels through global placement with the equivalence proofs of the slice's placed netlist and the top's synthesized netlist, `signoff run --early` on both placed DEFs, scan shift, the four-state run and the floorplan check. `make ci-final` applies the drop's patches to the drop tree and to the 7-row tree, as `make final-drop` does, and runs there the same function checks with both final configurations, the patched model's unit tests and the four-state run; the drop slice through global placement with its proof, early check and scan shift; the 7-row top through global placement from the base top's floorplan, with its synthesized and placed netlists proved equal to its RTL, its early check under `tlsu_top_final.toml` and scan shift; the proof of both ECO edits of the 7-row synthesized top against the drop's RTL; and the floorplan check on the drop slice and the 7-row top. CI leaves out for the drop what exists only after routing: the drop top itself comes from the routed 7-row top by the ECO (flow/tlsu_top/eco_top.tcl), which only `make signoff` runs, so CI places the 7-row top and proves the ECO's netlist edits. Sign-off's lock check finds no lock beside the drop trees under build/final and reports N/A there, and no patch touches signoff/; check-eco and check-pins run once, since no patch touches scripts/ or the pin order.
 
 ## Layout of the repository
 
